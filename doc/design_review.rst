@@ -92,9 +92,12 @@ Plan review
      - minor
      - Among the tiles whose brick holds the cell, the atom goes to the
        lowest-numbered one with a free atom slot.
-     - a ``workload`` variant with equal bases, which measures the spread
-     - not yet written. The ``range`` case has four tiles with equal bases
-       and checks their records, not the spread
+     - bench run ``workload``, phases 2 and 3: every tile on one brick
+       (``shared_brick_cycles_per_atom``), and tiles 2, 5 and 7 on one brick
+       with the others apart (``three_tile_brick_cycles_per_atom``). Each
+       must reach 20 cycles per atom per tile of the shared brick, where
+       first-match routing gives 160 and 60
+     - passes (bench), 20.0 in both phases
    * - R7
      - Records of atoms outside every brick have no path, since the
        collector merges only tile records.

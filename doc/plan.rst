@@ -764,6 +764,9 @@ Target                              Limit                   Measured by
 =================================== ======================= ==========================
 atom interval per tile              20 cycles               bench run ``workload``
                                                             (``tile_cycles_per_atom``)
+same, over tiles that share a brick 20 cycles               bench run ``workload``
+                                                            (``shared_brick_cycles_per_atom``,
+                                                            ``three_tile_brick_cycles_per_atom``)
 latency, each of the eight tiles    56 cycles               bench run ``latency``
                                                             (``latency_cycles``)
 setup, hold, port budgets           as above                sign-off timing, per mode

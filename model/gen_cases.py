@@ -235,13 +235,36 @@ def differs_after_write(case, packets, destination, node, values):
 
 def workload():
     case = Case("workload", 101)
-    random_setup(case)
+    origin, spacing, bases = random_setup(case)
     case.load(range(model.TILES), nodes_up_to(BRICK_CELLS))
     case.drain()
 
     for index in range(1200):
         tile = index % model.TILES
         case.atom_at(tile, case.random_cell(BRICK_CELLS), case.random_fractions(), case.random_charge())
+    case.drain()
+
+    # Every tile on one brick, loaded by broadcast. The bench measures this
+    # phase as eight tiles, so it fails unless the free-slot rule spreads the
+    # atoms over all of them.
+    region = (3, 3, 3)
+    shared = separate_bases(case, origin, spacing, 1)[0]
+    for tile in range(model.TILES):
+        case.set_brick(tile, shared)
+    case.broadcast_load(nodes_up_to(region))
+    case.drain()
+    for _ in range(400):
+        case.atom_at(0, case.random_cell(region), case.random_fractions(), case.random_charge())
+    case.drain()
+
+    # three tiles on one brick and the others apart, measured as three tiles
+    group = (2, 5, 7)
+    shared = separate_bases(case, origin, spacing, 1)[0]
+    others = separate_bases(case, origin, spacing, model.TILES - len(group), [shared])
+    for tile in range(model.TILES):
+        case.set_brick(tile, shared if tile in group else others.pop())
+    for _ in range(150):
+        case.atom_at(group[0], case.random_cell(region), case.random_fractions(), case.random_charge())
     case.save()
 
 

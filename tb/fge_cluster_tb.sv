@@ -107,6 +107,7 @@ module fge_cluster_tb;
     atom_state_t atom_state [ATOM_DEPTH];
     longint accept_edge [ATOM_DEPTH];
     longint arrival_edges [$];
+    int drain_marks [$];
     int in_flight = 0;
     int dropped = 0;
     longint largest_latency = 0;
@@ -605,26 +606,53 @@ module fge_cluster_tb;
 
     // figures
 
-    function automatic void report_throughput();
+    // Each phase of the workload case ends in a drain. Phase 1 spreads its atoms over eight separate
+    // bricks, phase 2 sends every atom to a brick that all eight tiles share and phase 3 to one that
+    // tiles 2, 5 and 7 share, so phases 2 and 3 reach the rate only if the atoms are spread over the
+    // tiles of the shared brick.
+    localparam int WORKLOAD_PHASES = 3;
+    string phase_figure [WORKLOAD_PHASES] = '{"tile_cycles_per_atom", "shared_brick_cycles_per_atom",
+                                               "three_tile_brick_cycles_per_atom"};
+    int phase_tiles [WORKLOAD_PHASES] = '{TILES, TILES, 3};
+
+    function automatic void report_throughput(int begin_record, int end_record, int tiles, string figure);
         int total;
         int first;
         int last;
         real cycles_per_atom;
 
-        total = arrival_edges.size();
-        first = total / 10;
-        last = first + ((total - 2 * first) / TILES) * TILES;
-        if (total < 10 * TILES || last <= first) begin
-            fail($sformatf("throughput: %0d records are too few for a steady-state window", total));
+        total = end_record - begin_record;
+        first = begin_record + total / 10;
+        last = first + ((total - 2 * (total / 10)) / tiles) * tiles;
+        if (total < 10 * tiles || last <= first) begin
+            fail($sformatf("%s: %0d records are too few for a steady-state window", figure, total));
             return;
         end
-        cycles_per_atom = real'(arrival_edges[last - 1] - arrival_edges[first - 1]) * TILES / real'(last - first);
-        $display("window: records %0d to %0d of %0d, edges %0d to %0d", first, last, total,
-                 arrival_edges[first - 1], arrival_edges[last - 1]);
-        $display("FIGURE tile_cycles_per_atom %0.3f", cycles_per_atom);
+        cycles_per_atom = real'(arrival_edges[last - 1] - arrival_edges[first - 1]) * tiles / real'(last - first);
+        $display("window: records %0d to %0d of %0d to %0d, edges %0d to %0d", first, last, begin_record,
+                 end_record, arrival_edges[first - 1], arrival_edges[last - 1]);
+        $display("FIGURE %s %0.3f", figure, cycles_per_atom);
         assert (cycles_per_atom <= TILE_CYCLES_LIMIT)
-        else fail($sformatf("%0.3f cycles per atom per tile exceeds the specification's %0.1f",
-                            cycles_per_atom, TILE_CYCLES_LIMIT));
+        else fail($sformatf("%s: %0.3f cycles per atom per tile over %0d tiles exceeds the specification's %0.1f",
+                            figure, cycles_per_atom, tiles, TILE_CYCLES_LIMIT));
+    endfunction
+
+    function automatic void report_workload();
+        int phase;
+        int begin_record;
+
+        phase = 0;
+        begin_record = 0;
+        foreach (drain_marks[index]) begin
+            if (drain_marks[index] == begin_record)
+                continue;
+            if (phase < WORKLOAD_PHASES)
+                report_throughput(begin_record, drain_marks[index], phase_tiles[phase], phase_figure[phase]);
+            phase++;
+            begin_record = drain_marks[index];
+        end
+        if (phase != WORKLOAD_PHASES)
+            fail($sformatf("workload: %0d phases with records, expected %0d", phase, WORKLOAD_PHASES));
     endfunction
 
     function automatic void report_latency();
@@ -694,6 +722,7 @@ module fge_cluster_tb;
                 end
                 EVENT_DRAIN: begin
                     drain();
+                    drain_marks.push_back(arrival_edges.size());
                     after_reset = 1'b0;
                 end
                 EVENT_RESET: begin
@@ -729,7 +758,7 @@ module fge_cluster_tb;
 
         $display("FIGURE cycles %0d", edge_count);
         if (test_name == "workload")
-            report_throughput();
+            report_workload();
         if (test_name == "latency")
             report_latency();
         finish_run();
