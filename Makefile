@@ -92,10 +92,10 @@ model-check:
 # signoff's function groups at both levels, each in its own folder
 .PHONY: function-tile function-cluster
 function-tile:
-	signoff run signoff/fge_tile.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function_tile
+	signoff run signoff/fge_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_tile
 
 function-cluster:
-	signoff run signoff/fge_cluster.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function_cluster
+	signoff run signoff/fge_cluster.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function_cluster
 
 # constraints and taps before routing
 .PHONY: early-tile early-cluster
