@@ -29,8 +29,10 @@ column (the runs are in runs/index.rst, the bench runs in tb/).
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Cycles per atom per tile, sustained | at most 20 | 20.0 | bench run workload, `signoff --only bench` |
+| Cycles per atom per tile, tiles on one brick | at most 20 | 20.0 (eight tiles), 20.0 (three tiles) | bench run workload |
 | Atom input to force output, idle | at most 56 cycles | 54 | bench run latency |
-| Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 29/30, 19/20 and 27/30, 18/20 | `signoff --only mutants` |
+| Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 29/30, 17/20 and 27/30, 18/20 | `signoff --only mutants` |
+| RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff --only coverage` |
 | Tile cells | 26,000 planned, locked 52,000 | 64,756 placed (65,152 synthesized) | run "tile, two-stage basis" |
 | Top cells | 15,000 planned, locked 30,000 | 44,525 synthesized | cluster synthesis |
 | Tile outline | about 1.6:1, 52% | 128.7 x 206.6 um, 1.60:1, 52.5% | floorplan check |
@@ -57,11 +59,12 @@ The test command, run by CI on every landing, is:
 
     make ci
 
-It runs the model's own checks, `signoff run --only lock,design,bench,mutants`
-at both levels, the tile flow through global placement with its checks, the
-early sign-off of the placed tile and of the synthesized top, and the tile
-floorplan check, once on the placed tile and once on a copy with one SRAM
-turned, which it must reject. It ends with one line of totals.
+It runs the model's own checks,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+tile flow through global placement with its checks, the early sign-off of the
+placed tile and of the synthesized top, and the tile floorplan check, once on
+the placed tile and once on a copy with one SRAM turned, which it must reject.
+It ends with one line of totals.
 
 Other targets:
 
@@ -87,14 +90,37 @@ keeps a hash of its inputs and runs again only when they change.
 - The cluster placement in runs/ rests on an abstract of an earlier tile
   written outside the flow; the flow now writes its own views
   (`make tile-views`).
-- Mutants pass their bars, but seven survive without a better test yet.
-  Four change only the clock-gate wake of the tile (`wake | reset` and the
-  wake register stuck at 1), which shows only in power or from a random
-  start state. One inverts a stage-register bit of tile 5
-  (`stage_regs.y_results[98]`), which suggests a y-result bit that no later
-  step reads at ten columns and needs checking in the RTL. One lets the
-  grid write queue load its free entry on every cycle, and one changes a
-  pending-write compare in the grid broadcast unit.
+- Mutants pass their bars, and nine survive at the two levels (numbers as
+  in `mutants/mutants.csv`). None of them changes a record, a ready or a
+  valid under any input that the specification allows, so no bench check
+  can catch them:
+  - Tile clock-gate wake (cluster 6, 90 and 98, tile 20). The mutants hold
+    the tile gate open in more cycles, or drop the `reset` term of
+    `wake | reset`, so that the gate opens one edge after the tile's reset
+    stage rises. At the minimum reset of 3 edges the gated logic then sees
+    2 reset edges instead of 3, and every gated register clears in one.
+    Extra open cycles load nothing that an output reads. They show only in
+    power, which is not visible at the ports.
+  - Column accumulator (tile 101 and 103). The extra accumulates, in reset
+    or between dot products, add products of zero operands or land in an
+    accumulator that the next dot product's first term clears before any
+    read.
+  - Bit 2 of `y_results[6]` (ydv_z1_k0) in tile 5 (cluster 14). The
+    inversion also feeds the register's own hold path, so the bit toggles
+    on every edge while held. Its only reader, the gx dot product, takes it
+    at a fixed distance from the store at which the bit is back at its
+    stored value. An inversion seen only by the reader fails every run.
+  - Pending compare of the grid broadcast (cluster 15). Bit 0 of tile 6's
+    write credit count is stuck at 0 in `credit != 2`. The count only holds
+    0, 1 or 2, for which the compare gives the same answer.
+  - Entry write of the tile's grid write queue (tile 108). The queue writes
+    its free entry in every cycle, which differs only when both entries are
+    full in a cycle without a push. The top sends a tile at most one write
+    every two cycles, a write takes two SRAM cycles and never waits,
+    because no atom is queued in a tile while a write is pending there. The
+    queue therefore never holds two writes. The tile's interface allows two
+    writes back to back and writes that yield to atom reads, which only a
+    bench on the tile's own ports could reach. The tile is tested in place.
 - Clock trees, routing, fill, GDS, the hand-off views (LEF, Liberty,
   netlist, SPEF, SDC of a routed tile), power, IR drop and the full
   `signoff run` of both levels are not done. The project's own scripts for
