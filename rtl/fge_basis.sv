@@ -39,10 +39,12 @@ module fge_basis (
     logic [11:0]      multiplier_input;
     logic [1:0]       issue;
     logic [1:0]       partial_kind;
-    logic [15:0]      partial_low;
-    logic [15:0]      partial_middle;
-    logic [15:0]      partial_high;
+    logic [23:0]      partial_sum_next;
+    logic [23:0]      partial_carry_next;
+    logic [23:0]      partial_sum;
+    logic [23:0]      partial_carry;
     logic [23:0]      product;
+    logic [11:0]      formed_fraction;
     logic             parity_selected;
 
     logic signed [17:0] t_wide;
@@ -116,13 +118,30 @@ module fge_basis (
         end
     end
 
+    fge_carry_save_multiplier #(
+        .MULTIPLICAND (13),
+        .MULTIPLIER   (14),
+        .WIDTH        (24)
+    ) partial_products (
+        .multiplicand ({1'b0, multiplicand}),
+        .multiplier   ({2'b0, multiplier_input}),
+        .sum          (partial_sum_next),
+        .carry        (partial_carry_next)
+    );
+
     always_ff @(posedge clk) begin
-        partial_low <= multiplicand * multiplier_input[3:0];
-        partial_middle <= multiplicand * multiplier_input[7:4];
-        partial_high <= multiplicand * multiplier_input[11:8];
+        partial_sum <= partial_sum_next;
+        partial_carry <= partial_carry_next;
     end
 
-    assign product = {partial_high, 8'b0} + {4'b0, partial_middle, 4'b0} + 24'(partial_low);
+    assign product = partial_sum + partial_carry;
+
+    // the fraction of a cube is held for the formation two cycles later
+    always_ff @(posedge clk) begin
+        if (issue == CUBE) begin
+            formed_fraction <= multiplier_input;
+        end
+    end
 
     // the x cube also moves the x square to the formation register
     always_ff @(posedge clk) begin
@@ -143,7 +162,7 @@ module fge_basis (
     // complement of corner 1 (h00 = 1024 - h01, d00 = -d01 after rounding), so a flat field
     // gives exactly zero force. It is formed directly, with a bias of 1 in place of 2, which
     // gives the same rounded values and keeps a second carry chain out of this path.
-    assign t = fraction[form_axis];
+    assign t = formed_fraction;
     assign t_wide = $signed({6'b0, t});
     assign squared_wide = $signed({6'b0, t_squared});
     assign cubed_wide = $signed({6'b0, t_cubed});

@@ -31,8 +31,10 @@ module fge_charge_scale #(
     logic [15:0]                  value_next;
     logic [15:0]                  value_operand;
     logic [15:0]                  scale_operand;
-    logic signed [24:0]           product_low;
-    logic signed [23:0]           product_high;
+    logic [31:0]                  partial_sum_next;
+    logic [31:0]                  partial_carry_next;
+    logic [31:0]                  partial_sum;
+    logic [31:0]                  partial_carry;
     logic                         multiply_valid;
     logic                         multiply_last;
     logic [1:0]                   multiply_field;
@@ -69,10 +71,21 @@ module fge_charge_scale #(
         end
     end
 
-    // multiplier, partial products
+    // multiplier, Booth rows to carry-save form
+    fge_carry_save_multiplier #(
+        .MULTIPLICAND (16),
+        .MULTIPLIER   (16),
+        .WIDTH        (32)
+    ) partial_products (
+        .multiplicand (value_operand),
+        .multiplier   (scale_operand),
+        .sum          (partial_sum_next),
+        .carry        (partial_carry_next)
+    );
+
     always_ff @(posedge clk) begin
-        product_low <= $signed(value_operand) * $signed({1'b0, scale_operand[7:0]});
-        product_high <= $signed(value_operand) * $signed(scale_operand[15:8]);
+        partial_sum <= partial_sum_next;
+        partial_carry <= partial_carry_next;
     end
 
     always_ff @(posedge clk) begin
@@ -93,7 +106,7 @@ module fge_charge_scale #(
     end
 
     // multiplier, final sum
-    assign result = 32'($signed({product_high, 8'b0}) + 32'(product_low));
+    assign result = partial_sum + partial_carry;
     assign result_id = ids[STAGES-1];
 
 endmodule

@@ -29,9 +29,10 @@ module fge_mac_column #(
     logic [15:0] value_next;
     logic [11:0] weight_next;
 
-    logic signed [20:0] product_low;
-    logic signed [20:0] product_middle;
-    logic signed [19:0] product_high;
+    logic [27:0]        partial_sum_next;
+    logic [27:0]        partial_carry_next;
+    logic [27:0]        partial_sum;
+    logic [27:0]        partial_carry;
     logic signed [27:0] product;
     logic signed [35:0] accumulator;
     logic               positive_overflow;
@@ -85,32 +86,40 @@ module fge_mac_column #(
         accumulate_first <= sum_first;
     end
 
-    // multiplier, one partial product per four weight bits
+    // multiplier, Booth rows to carry-save form
+    fge_carry_save_multiplier #(
+        .MULTIPLICAND (16),
+        .MULTIPLIER   (12),
+        .WIDTH        (28)
+    ) partial_products (
+        .multiplicand (value_operand),
+        .multiplier   (weight_operand),
+        .sum          (partial_sum_next),
+        .carry        (partial_carry_next)
+    );
+
     always_ff @(posedge column_clk) begin
-        product_low <= $signed(value_operand) * $signed({1'b0, weight_operand[3:0]});
-        product_middle <= $signed(value_operand) * $signed({1'b0, weight_operand[7:4]});
-        product_high <= $signed(value_operand) * $signed(weight_operand[11:8]);
+        partial_sum <= partial_sum_next;
+        partial_carry <= partial_carry_next;
     end
 
     // multiplier, final sum
     always_ff @(posedge column_clk) begin
-        product <= $signed({product_high, 8'b0}) + $signed({{3{product_middle[20]}}, product_middle, 4'b0})
-                 + 28'(product_low);
+        product <= $signed(partial_sum + partial_carry);
     end
 
-    // accumulator
+    // The accumulator starts from the rounding bias of 512 in place of zero, so the rounded
+    // result is a plain bit field and the bypass to other columns carries no increment.
     always_ff @(posedge column_clk) begin
         if (accumulate_valid) begin
-            accumulator <= (accumulate_first ? 36'sd0 : accumulator) + 36'(product);
+            accumulator <= (accumulate_first ? 36'sd512 : accumulator) + 36'(product);
         end
     end
 
-    // Rounding and saturation, read through the bypass by other columns in the cycle after the
-    // last accumulate. Overflow is taken from the accumulator bits beside the 16-bit increment to
-    // keep this path short. A negative sum below -32768 * 1024 always rounds to -32768 or less.
-    assign positive_overflow = ~accumulator[35] & ((|accumulator[34:25]) | (&accumulator[24:9]));
+    // saturation, read through the bypass in the cycle after the last accumulate
+    assign positive_overflow = ~accumulator[35] & (|accumulator[34:25]);
     assign negative_overflow = accumulator[35] & ~(&accumulator[34:25]);
-    assign rounded_sum = accumulator[25:10] + {15'b0, accumulator[9]};
+    assign rounded_sum = accumulator[25:10];
 
     assign rounded = positive_overflow ? 16'h7fff
                    : negative_overflow ? 16'h8000

@@ -125,7 +125,8 @@ module fge_sequencer #(
         form_axis <= y_form_next ? 2'd1 : (z_form_next ? 2'd2 : 2'd0);
     end
 
-    // operand selects
+    // Operand selects, decoded from the next phase and registered, so that the column muxes
+    // start from flops.
     logic [SELECTS-1:0][LANES-1:0]        value_votes;
     logic [SELECTS-1:0][WEIGHT_LANES-1:0] weight_votes;
     logic [SELECTS-1:0][COLUMNS-1:0]      valid_votes;
@@ -139,23 +140,42 @@ module fge_sequencer #(
         localparam int WEIGHT = select_field(COLUMNS, entry, 16, 4);
         localparam int FIRST = select_field(COLUMNS, entry, 20, 1);
         logic hit;
-        assign hit = phase[PHASE] & age_valid[AGE];
+        assign hit = phase_next[PHASE] & age_valid_next[AGE];
         assign value_votes[entry] = LANES'(hit) << (COLUMN * VALUE_LIMIT + VALUE);
         assign weight_votes[entry] = WEIGHT_LANES'(hit) << (COLUMN * WEIGHT_LIMIT + WEIGHT);
         assign valid_votes[entry] = COLUMNS'(hit) << COLUMN;
         assign first_votes[entry] = COLUMNS'(hit & (FIRST != 0)) << COLUMN;
     end
 
+    logic [COLUMNS-1:0][VALUE_LIMIT-1:0]  value_select_next;
+    logic [COLUMNS-1:0][WEIGHT_LIMIT-1:0] weight_select_next;
+    logic [COLUMNS-1:0]                   select_valid_next;
+    logic [COLUMNS-1:0]                   select_first_next;
+
     always_comb begin
-        value_select = '0;
-        weight_select = '0;
-        select_valid = '0;
-        select_first = '0;
+        value_select_next = '0;
+        weight_select_next = '0;
+        select_valid_next = '0;
+        select_first_next = '0;
         for (int entry = 0; entry < SELECTS; entry++) begin
-            value_select = value_select | value_votes[entry];
-            weight_select = weight_select | weight_votes[entry];
-            select_valid = select_valid | valid_votes[entry];
-            select_first = select_first | first_votes[entry];
+            value_select_next = value_select_next | value_votes[entry];
+            weight_select_next = weight_select_next | weight_votes[entry];
+            select_valid_next = select_valid_next | valid_votes[entry];
+            select_first_next = select_first_next | first_votes[entry];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            value_select <= '0;
+            weight_select <= '0;
+            select_valid <= '0;
+            select_first <= '0;
+        end else begin
+            value_select <= value_select_next;
+            weight_select <= weight_select_next;
+            select_valid <= select_valid_next;
+            select_first <= select_first_next;
         end
     end
 

@@ -12,31 +12,33 @@ module fge_tile_queue #(
     output logic [WIDTH-1:0] head
 );
 
-    logic [1:0][WIDTH-1:0] entries;
-    logic                  write_pointer;
-    logic                  read_pointer;
-    logic [1:0]            count;
+    logic             spare_valid;
+    logic [WIDTH-1:0] spare;
+    logic             load_head;
+    logic             load_spare;
 
-    // entries stay in place, so a pop moves only the pointers
+    // The head is a register of its own, so its readers see no pointer mux. The spare entry
+    // moves up when the head leaves.
+    assign load_head = ~head_valid | pop;
+    assign load_spare = push & head_valid & (spare_valid | ~pop);
+
     always_ff @(posedge clk) begin
-        if (push) begin
-            entries[write_pointer] <= push_data;
+        if (load_head) begin
+            head <= spare_valid ? spare : push_data;
+        end
+        if (load_spare) begin
+            spare <= push_data;
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            write_pointer <= 1'b0;
-            read_pointer <= 1'b0;
-            count <= 2'd0;
+            head_valid <= 1'b0;
+            spare_valid <= 1'b0;
         end else begin
-            write_pointer <= write_pointer ^ push;
-            read_pointer <= read_pointer ^ pop;
-            count <= count + 2'(push) - 2'(pop);
+            head_valid <= (head_valid & ~pop) | spare_valid | push;
+            spare_valid <= (spare_valid & ~pop) | (push & head_valid & (spare_valid | ~pop));
         end
     end
-
-    assign head_valid = count != 2'd0;
-    assign head = entries[read_pointer];
 
 endmodule
