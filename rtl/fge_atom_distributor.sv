@@ -22,11 +22,15 @@ module fge_atom_distributor (
     input  logic              miss_taken
 );
 
-    logic             advance;
+    localparam int DEPTH = 3;
+
+    logic             accept;
+    logic             room;
+    logic [1:0]       occupancy;
+    logic [1:0]       occupancy_next;
     logic             valid1;
     logic             valid2;
     logic             valid3;
-    logic             valid4;
     logic [2:0]       below1;
     logic [16:0]      neg_charge1;
     logic [15:0]      charge1;
@@ -41,25 +45,22 @@ module fge_atom_distributor (
     logic [2:0][11:0] fraction3;
     logic [2:0][15:0] force_scale3;
     logic [7:0]       hit;
-    logic [7:0][9:0]  brick_cell;
-    logic [7:0]       hit4;
-    logic [7:0][9:0]  cell4;
-    logic [2:0][11:0] fraction4;
-    logic [2:0][15:0] force_scale4;
-    logic [15:0]      charge4;
-    logic [23:0]      id4;
+
+    // The transform pipeline never stalls. An atom enters only while the atoms already in the
+    // pipeline and the dispatch queue leave an entry free for it, so the stall of the tile
+    // selection reaches only the queue pointers, the occupancy and the row bus valids.
+    assign accept = head_valid & room;
+    assign head_taken = room;
 
     always_ff @(posedge clk) begin
         if (!rst_stage2_n) begin
             valid1 <= 1'b0;
             valid2 <= 1'b0;
             valid3 <= 1'b0;
-            valid4 <= 1'b0;
-        end else if (advance) begin
-            valid1 <= head_valid;
+        end else begin
+            valid1 <= accept;
             valid2 <= valid1;
             valid3 <= valid2;
-            valid4 <= valid3;
         end
     end
 
@@ -91,10 +92,8 @@ module fge_atom_distributor (
         assign difference = {1'b0, head_data[24 * axis +: 24]} - {1'b0, origin[24 * axis +: 24]};
 
         always_ff @(posedge clk) begin
-            if (advance) begin
-                offset1 <= difference[23:0];
-                below1[axis] <= difference[24];
-            end
+            offset1 <= difference[23:0];
+            below1[axis] <= difference[24];
         end
 
         assign spacing = inv_spacing[16 * axis +: 16];
@@ -117,12 +116,10 @@ module fge_atom_distributor (
         );
 
         always_ff @(posedge clk) begin
-            if (advance) begin
-                grid_sum2 <= grid_sum;
-                grid_carry2 <= grid_carry;
-                scale_sum2 <= scale_sum;
-                scale_carry2 <= scale_carry;
-            end
+            grid_sum2 <= grid_sum;
+            grid_carry2 <= grid_carry;
+            scale_sum2 <= scale_sum;
+            scale_carry2 <= scale_carry;
         end
 
         // Both sums are carry-select adders split in two, so that their
@@ -139,26 +136,22 @@ module fge_atom_distributor (
         assign scale_total = scale_low[16] ? scale_high_carried : scale_high;
 
         always_ff @(posedge clk) begin
-            if (advance) begin
-                node3[axis] <= grid_total[23:12];
-                fraction3[axis] <= grid_total[11:0];
-                force_scale3[axis] <= scale_total;
-            end
+            node3[axis] <= grid_total[23:12];
+            fraction3[axis] <= grid_total[11:0];
+            force_scale3[axis] <= scale_total;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (advance) begin
-            neg_charge1 <= 17'd0 - {head_data[87], head_data[87:72]};
-            charge1 <= head_data[87:72];
-            id1 <= head_data[111:88];
-            below2 <= |below1;
-            charge2 <= charge1;
-            id2 <= id1;
-            below3 <= below2;
-            charge3 <= charge2;
-            id3 <= id2;
-        end
+        neg_charge1 <= 17'd0 - {head_data[87], head_data[87:72]};
+        charge1 <= head_data[87:72];
+        id1 <= head_data[111:88];
+        below2 <= |below1;
+        charge2 <= charge1;
+        id2 <= id1;
+        below3 <= below2;
+        charge3 <= charge2;
+        id3 <= id2;
     end
 
     // brick match
@@ -177,19 +170,36 @@ module fge_atom_distributor (
         assign inside_y = ~|local_y[12:3] & ~&local_y[2:0];
         assign inside_z = ~|local_z[12:4] & ~&local_z[3:0];
         assign hit[tile] = ~below3 & inside_x & inside_y & inside_z;
-        assign brick_cell[tile] = {local_z[3:0], local_y[2:0], local_x[2:0]};
     end
 
+    // Dispatch queue. It takes the place of the fourth pipeline register, so an atom that finds
+    // it empty is dispatched in the same cycle as before. Only the low bits of the node index
+    // are kept, because the local cell of the tile that is picked follows from them.
+    logic [DEPTH-1:0][141:0] entries;
+    logic [1:0]              write_pointer;
+    logic [1:0]              read_pointer;
+    logic [1:0]              count;
+    logic [141:0]            head_entry;
+    logic                    queued;
+    logic [7:0]              head_hit;
+    logic [9:0]              head_node;
+    logic [123:0]            head_fields;
+
     always_ff @(posedge clk) begin
-        if (advance) begin
-            hit4 <= hit;
-            cell4 <= brick_cell;
-            fraction4 <= fraction3;
-            force_scale4 <= force_scale3;
-            charge4 <= charge3;
-            id4 <= id3;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+            if (valid3 & (write_pointer == 2'(entry))) begin
+                entries[entry] <= {id3, force_scale3[2], force_scale3[1], force_scale3[0], charge3,
+                                   fraction3[2], fraction3[1], fraction3[0],
+                                   node3[2][3:0], node3[1][2:0], node3[0][2:0], hit};
+            end
         end
     end
+
+    assign head_entry = entries[read_pointer];
+    assign head_hit = head_entry[7:0];
+    assign head_node = head_entry[17:8];
+    assign head_fields = head_entry[141:18];
+    assign queued = count != 2'd0;
 
     // tile selection
     logic [7:0][1:0] credit;
@@ -197,8 +207,10 @@ module fge_atom_distributor (
     logic [7:0]      has_credit;
     logic [7:0]      eligible;
     logic [7:0]      pick;
+    logic [7:0][9:0] tile_cell;
     logic            issue;
     logic            miss;
+    logic            pop;
     logic [9:0]      picked_cell;
     logic [133:0]    record;
 
@@ -206,7 +218,10 @@ module fge_atom_distributor (
         logic [1:0] credit_next;
 
         assign credit_next = credit[tile] + {1'b0, ready_q[tile]} - {1'b0, issue & pick[tile]};
-        assign eligible[tile] = hit4[tile] & has_credit[tile] & ~write_pending[tile];
+        assign eligible[tile] = head_hit[tile] & has_credit[tile] & ~write_pending[tile];
+        assign tile_cell[tile][2:0] = head_node[2:0] - brick_base[tile][2:0];
+        assign tile_cell[tile][5:3] = head_node[5:3] - brick_base[tile][14:12];
+        assign tile_cell[tile][9:6] = head_node[9:6] - brick_base[tile][27:24];
 
         always_ff @(posedge clk) begin
             if (!rst_stage2_n) begin
@@ -222,21 +237,43 @@ module fge_atom_distributor (
     end
 
     assign pick = eligible & (~eligible + 8'd1);
-    assign issue = valid4 & |eligible;
-    assign miss = valid4 & ~|hit4;
-    assign advance = ~valid4 | issue | (miss & ~miss_valid);
-    assign head_taken = advance;
+    assign issue = queued & |eligible;
+    assign miss = queued & ~|head_hit;
+    assign pop = issue | (miss & ~miss_valid);
 
     always_comb begin
         picked_cell = '0;
         for (int tile = 0; tile < 8; tile++) begin
-            picked_cell = picked_cell | ({10{pick[tile]}} & cell4[tile]);
+            picked_cell = picked_cell | ({10{pick[tile]}} & tile_cell[tile]);
         end
     end
 
-    assign record = {id4, force_scale4[2], force_scale4[1], force_scale4[0], charge4, fraction4[2], fraction4[1], fraction4[0], picked_cell};
+    assign record = {head_fields, picked_cell};
 
-    assign idle = ~valid1 & ~valid2 & ~valid3 & ~valid4 & (credit == {8{2'd2}});
+    // queue pointers and occupancy
+    assign occupancy_next = occupancy + 2'(accept) - 2'(pop);
+
+    always_ff @(posedge clk) begin
+        if (!rst_stage2_n) begin
+            write_pointer <= '0;
+            read_pointer <= '0;
+            count <= '0;
+            occupancy <= '0;
+            room <= 1'b1;
+        end else begin
+            if (valid3) begin
+                write_pointer <= (write_pointer == 2'(DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
+            end
+            if (pop) begin
+                read_pointer <= (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+            end
+            count <= count + 2'(valid3) - 2'(pop);
+            occupancy <= occupancy_next;
+            room <= occupancy_next != 2'(DEPTH);
+        end
+    end
+
+    assign idle = (occupancy == 2'd0) & (credit == {8{2'd2}});
 
     // out-of-range records
     always_ff @(posedge clk) begin
@@ -251,7 +288,7 @@ module fge_atom_distributor (
 
     always_ff @(posedge clk) begin
         if (miss & ~miss_valid) begin
-            miss_id <= id4;
+            miss_id <= head_fields[123:100];
         end
     end
 
@@ -272,10 +309,9 @@ module fge_atom_distributor (
             end
         end
 
+        // west_data is read only in the cycle after an issue, so it follows the queue head
         always_ff @(posedge clk) begin
-            if (issue & |pick[4 * row +: 4]) begin
-                west_data <= record;
-            end
+            west_data <= record;
             if (|west_valid[3:2]) begin
                 east_data <= west_data;
             end
