@@ -7,12 +7,13 @@ module fge_basis (
     input  logic [35:0]       head_fraction,
     input  logic [2:0]        head_parity,
     input  logic              start_window,
+    input  logic              next_window,
     input  logic              start,
     output logic              head_squared,
 
     input  logic              square,
     input  logic              cube,
-    input  logic [1:0]        multiply_axis,
+    input  logic [1:0]        next_axis,
     input  logic              form,
     input  logic [1:0]        form_axis,
 
@@ -35,6 +36,7 @@ module fge_basis (
     logic             head_cube;
     logic [11:0]      head_x;
     logic             head_pending;
+    logic             head_squared_next;
     logic [11:0]      multiplicand;
     logic [11:0]      multiplier_input;
     logic [1:0]       issue;
@@ -72,22 +74,28 @@ module fge_basis (
     // The x square of the next atom is formed ahead in a free multiplier cycle, and the atom
     // may start only once it is held. Its x cube is then issued in every cycle that may start
     // it, whether or not it starts, to keep the start decision out of the multiplier path.
+    // That cycle is decoded a cycle ahead into a register of its own, because start_window
+    // loads every atom register of the tile.
     assign issue_head = next_valid & ~head_squared & ~head_pending & ~square & ~cube;
+    assign head_squared_next = (head_squared & ~start) | head_pending;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             head_pending <= 1'b0;
             head_squared <= 1'b0;
+            head_cube <= 1'b0;
         end else begin
             head_pending <= issue_head;
-            head_squared <= (head_squared & ~start) | head_pending;
+            head_squared <= head_squared_next;
+            head_cube <= next_window & head_squared_next;
         end
     end
 
     // shared multiplier, two stages
-    assign t_multiply = fraction[multiply_axis];
+    always_ff @(posedge clk) begin
+        t_multiply <= fraction[next_axis];
+    end
 
-    assign head_cube = start_window & head_squared;
     assign head_x = head_fraction[11:0];
 
     always_comb begin

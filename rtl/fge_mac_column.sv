@@ -8,21 +8,27 @@ module fge_mac_column #(
 
     input  logic [VALUES-1:0][15:0]   value_candidates,
     input  logic [WEIGHTS-1:0][11:0]  weight_candidates,
-    input  logic [VALUES-1:0]         value_select,
-    input  logic [WEIGHTS-1:0]        weight_select,
-    input  logic                      select_valid,
-    input  logic                      select_first,
+    input  logic [VALUES-1:0]         value_select_next,
+    input  logic [WEIGHTS-1:0]        weight_select_next,
+    input  logic                      select_valid_next,
+    input  logic                      select_first_next,
+    input  logic                      wake,
 
     output logic [15:0]               rounded
 );
 
     logic        column_clk;
+    logic        select_valid;
+    logic        select_first;
     logic        multiply_valid;
     logic        multiply_first;
     logic        sum_valid;
     logic        sum_first;
     logic        accumulate_valid;
     logic        accumulate_first;
+
+    logic [VALUES-1:0]  value_select;
+    logic [WEIGHTS-1:0] weight_select;
 
     logic [15:0] value_operand;
     logic [11:0] weight_operand;
@@ -42,12 +48,26 @@ module fge_mac_column #(
     // the gate opens for every cycle in which a term is in flight
     fge_clock_gate gate (
         .clk       (clk),
-        .enable    (select_valid | multiply_valid | sum_valid | accumulate_valid | reset),
+        .enable    (wake | select_valid | multiply_valid | sum_valid | accumulate_valid | reset),
         .scan_en   (scan_en),
         .gated_clk (column_clk)
     );
 
     // operand select
+    always_ff @(posedge column_clk) begin
+        if (reset) begin
+            value_select <= '0;
+            weight_select <= '0;
+            select_valid <= 1'b0;
+            select_first <= 1'b0;
+        end else begin
+            value_select <= value_select_next;
+            weight_select <= weight_select_next;
+            select_valid <= select_valid_next;
+            select_first <= select_first_next;
+        end
+    end
+
     always_comb begin
         value_next = '0;
         for (int index = 0; index < VALUES; index++) begin

@@ -12,17 +12,19 @@ module fge_sequencer #(
     output logic capture_second,
 
     output logic start_window,
+    output logic next_window,
     input  logic head_squared,
     output logic square,
     output logic cube,
-    output logic [1:0] multiply_axis,
+    output logic [1:0] next_axis,
     output logic form,
     output logic [1:0] form_axis,
 
-    output logic [COLUMNS-1:0][fge_schedule_pkg::VALUE_LIMIT-1:0] value_select,
-    output logic [COLUMNS-1:0][fge_schedule_pkg::WEIGHT_LIMIT-1:0] weight_select,
-    output logic [COLUMNS-1:0] select_valid,
-    output logic [COLUMNS-1:0] select_first,
+    output logic [COLUMNS-1:0][fge_schedule_pkg::VALUE_LIMIT-1:0] value_select_next,
+    output logic [COLUMNS-1:0][fge_schedule_pkg::WEIGHT_LIMIT-1:0] weight_select_next,
+    output logic [COLUMNS-1:0] select_valid_next,
+    output logic [COLUMNS-1:0] select_first_next,
+    output logic [COLUMNS-1:0] column_wake,
 
     output logic [43:0] store,
 
@@ -68,9 +70,11 @@ module fge_sequencer #(
         end else begin
             phase <= phase_next;
             age_valid <= age_valid_next;
-            start_window <= phase_next[0] | ~|age_valid_next;
+            start_window <= next_window;
         end
     end
+
+    assign next_window = phase_next[0] | ~|age_valid_next;
 
     assign active = ~idle;
 
@@ -120,17 +124,29 @@ module fge_sequencer #(
         end
     end
 
+    // the basis takes the fraction of the next y or z issue a cycle ahead
+    assign next_axis = (y_square_next | y_cube_next) ? 2'd1 : 2'd2;
+
     always_ff @(posedge clk) begin
-        multiply_axis <= (y_square_next | y_cube_next) ? 2'd1 : 2'd2;
         form_axis <= y_form_next ? 2'd1 : (z_form_next ? 2'd2 : 2'd0);
     end
 
-    // Operand selects, decoded from the next phase and registered, so that the column muxes
-    // start from flops.
+    // Operand selects for the next cycle. Each column registers its own on its gated clock, so
+    // that synthesis cannot merge equal select registers of columns placed far apart. A column
+    // gate is woken a cycle ahead of its first select by a decode of the phase after next. No
+    // select falls within two cycles of its atom's start, so that decode need not know whether
+    // an atom starts in the next cycle.
+    logic [PERIOD-1:0]                    phase_after;
+    logic [AGES-1:0]                      age_valid_after;
     logic [SELECTS-1:0][LANES-1:0]        value_votes;
     logic [SELECTS-1:0][WEIGHT_LANES-1:0] weight_votes;
     logic [SELECTS-1:0][COLUMNS-1:0]      valid_votes;
     logic [SELECTS-1:0][COLUMNS-1:0]      first_votes;
+    logic [SELECTS-1:0][COLUMNS-1:0]      wake_votes;
+    logic [COLUMNS-1:0]                   wake_next;
+
+    assign phase_after = {phase_next[PERIOD-2:0], phase_next[PERIOD-1]};
+    assign age_valid_after = phase_next[PERIOD-1] ? {age_valid_next[AGES-2:0], 1'b0} : age_valid_next;
 
     for (genvar entry = 0; entry < SELECTS; entry++) begin : gen_select
         localparam int COLUMN = select_field(COLUMNS, entry, 0, 4);
@@ -140,42 +156,36 @@ module fge_sequencer #(
         localparam int WEIGHT = select_field(COLUMNS, entry, 16, 4);
         localparam int FIRST = select_field(COLUMNS, entry, 20, 1);
         logic hit;
+        logic hit_after;
         assign hit = phase_next[PHASE] & age_valid_next[AGE];
+        assign hit_after = phase_after[PHASE] & age_valid_after[AGE];
         assign value_votes[entry] = LANES'(hit) << (COLUMN * VALUE_LIMIT + VALUE);
         assign weight_votes[entry] = WEIGHT_LANES'(hit) << (COLUMN * WEIGHT_LIMIT + WEIGHT);
         assign valid_votes[entry] = COLUMNS'(hit) << COLUMN;
         assign first_votes[entry] = COLUMNS'(hit & (FIRST != 0)) << COLUMN;
+        assign wake_votes[entry] = COLUMNS'(hit_after) << COLUMN;
     end
-
-    logic [COLUMNS-1:0][VALUE_LIMIT-1:0]  value_select_next;
-    logic [COLUMNS-1:0][WEIGHT_LIMIT-1:0] weight_select_next;
-    logic [COLUMNS-1:0]                   select_valid_next;
-    logic [COLUMNS-1:0]                   select_first_next;
 
     always_comb begin
         value_select_next = '0;
         weight_select_next = '0;
         select_valid_next = '0;
         select_first_next = '0;
+        wake_next = '0;
         for (int entry = 0; entry < SELECTS; entry++) begin
             value_select_next = value_select_next | value_votes[entry];
             weight_select_next = weight_select_next | weight_votes[entry];
             select_valid_next = select_valid_next | valid_votes[entry];
             select_first_next = select_first_next | first_votes[entry];
+            wake_next = wake_next | wake_votes[entry];
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            value_select <= '0;
-            weight_select <= '0;
-            select_valid <= '0;
-            select_first <= '0;
+            column_wake <= '0;
         end else begin
-            value_select <= value_select_next;
-            weight_select <= weight_select_next;
-            select_valid <= select_valid_next;
-            select_first <= select_first_next;
+            column_wake <= wake_next;
         end
     end
 

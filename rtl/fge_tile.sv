@@ -59,19 +59,21 @@ module fge_tile #(
     logic [COLUMNS-1:0][15:0]   rounded;
 
     logic         start_window;
+    logic         next_window;
     logic         head_squared;
     logic         next_valid;
     logic [11:0]  next_fraction;
     logic         square;
     logic         cube;
-    logic [1:0]   multiply_axis;
+    logic [1:0]   next_axis;
     logic         form;
     logic [1:0]   form_axis;
 
-    logic [COLUMNS-1:0][VALUE_LIMIT-1:0]  value_select;
-    logic [COLUMNS-1:0][WEIGHT_LIMIT-1:0] weight_select;
-    logic [COLUMNS-1:0] select_valid;
-    logic [COLUMNS-1:0] select_first;
+    logic [COLUMNS-1:0][VALUE_LIMIT-1:0]  value_select_next;
+    logic [COLUMNS-1:0][WEIGHT_LIMIT-1:0] weight_select_next;
+    logic [COLUMNS-1:0] select_valid_next;
+    logic [COLUMNS-1:0] select_first_next;
+    logic [COLUMNS-1:0] column_wake;
     logic [43:0]        store;
 
     logic               scale_capture;
@@ -134,32 +136,34 @@ module fge_tile #(
     fge_sequencer #(
         .COLUMNS (COLUMNS)
     ) sequencer (
-        .clk            (tile_clk),
-        .reset          (reset),
-        .head_valid     (head_valid),
-        .force_space    (force_space),
-        .start          (start),
-        .read_second    (read_second),
-        .capture_first  (capture_first),
-        .capture_second (capture_second),
-        .start_window   (start_window),
-        .head_squared   (head_squared),
-        .square         (square),
-        .cube           (cube),
-        .multiply_axis  (multiply_axis),
-        .form           (form),
-        .form_axis      (form_axis),
-        .value_select   (value_select),
-        .weight_select  (weight_select),
-        .select_valid   (select_valid),
-        .select_first   (select_first),
-        .store          (store),
-        .scale_capture  (scale_capture),
-        .scale_column   (scale_column),
-        .scale_field    (scale_field),
-        .scale_last     (scale_last),
-        .context_load   (context_load),
-        .active         (sequencer_active)
+        .clk                (tile_clk),
+        .reset              (reset),
+        .head_valid         (head_valid),
+        .force_space        (force_space),
+        .start              (start),
+        .read_second        (read_second),
+        .capture_first      (capture_first),
+        .capture_second     (capture_second),
+        .start_window       (start_window),
+        .next_window        (next_window),
+        .head_squared       (head_squared),
+        .square             (square),
+        .cube               (cube),
+        .next_axis          (next_axis),
+        .form               (form),
+        .form_axis          (form_axis),
+        .value_select_next  (value_select_next),
+        .weight_select_next (weight_select_next),
+        .select_valid_next  (select_valid_next),
+        .select_first_next  (select_first_next),
+        .column_wake        (column_wake),
+        .store              (store),
+        .scale_capture      (scale_capture),
+        .scale_column       (scale_column),
+        .scale_field        (scale_field),
+        .scale_last         (scale_last),
+        .context_load       (context_load),
+        .active             (sequencer_active)
     );
 
     // grid banks
@@ -210,11 +214,12 @@ module fge_tile #(
         .head_fraction (head_atom[45:10]),
         .head_parity   ({head_atom[6], head_atom[3], head_atom[0]}),
         .start_window  (start_window),
+        .next_window   (next_window),
         .start         (start),
         .head_squared  (head_squared),
         .square        (square),
         .cube          (cube),
-        .multiply_axis (multiply_axis),
+        .next_axis     (next_axis),
         .form          (form),
         .form_axis     (form_axis),
         .weights       (weights)
@@ -254,16 +259,17 @@ module fge_tile #(
             .VALUES  (VALUE_LIMIT),
             .WEIGHTS (WEIGHT_LIMIT)
         ) mac (
-            .clk               (tile_clk),
-            .reset             (reset),
-            .scan_en           (scan_en),
-            .value_candidates  (value_candidates),
-            .weight_candidates (weight_candidates),
-            .value_select      (value_select[column]),
-            .weight_select     (weight_select[column]),
-            .select_valid      (select_valid[column]),
-            .select_first      (select_first[column]),
-            .rounded           (rounded[column])
+            .clk                (tile_clk),
+            .reset              (reset),
+            .scan_en            (scan_en),
+            .value_candidates   (value_candidates),
+            .weight_candidates  (weight_candidates),
+            .value_select_next  (value_select_next[column]),
+            .weight_select_next (weight_select_next[column]),
+            .select_valid_next  (select_valid_next[column]),
+            .select_first_next  (select_first_next[column]),
+            .wake               (column_wake[column]),
+            .rounded            (rounded[column])
         );
     end
 
