@@ -267,6 +267,57 @@ The generator checks every rule above and stops when no schedule meets them.
 Its current tables take 34 cycles at 10 columns and 32 at 12. The latency
 table counts the full 35.
 
+Tile pipeline
+~~~~~~~~~~~~~
+
+Every multiplier of the tile forms radix-4 Booth rows and reduces them to a
+sum and a carry word in its first stage (``fge_carry_save_multiplier``), and
+adds the two in its second. No register stage therefore holds both an operand
+select and a carry chain, and no stage was added for it.
+
+================== ================ =============================================
+Unit               Stage            Content
+================== ================ =============================================
+column             operand          value and weight selected by the column's
+                                    own select registers
+column             rows             16 x 12 Booth rows in carry-save form
+column             product          sum of the carry-save pair, 28 bits
+column             accumulate       36-bit add and clear mux, one cycle
+column             (bypass)         saturation of the accumulator, no register
+basis multiplier   rows             operand select, 12 x 12 Booth rows in
+                                    carry-save form
+basis multiplier   sum              sum of the pair into the square or cube
+                                    register
+charge scaler      capture          rounded z result and its scale factor
+charge scaler      rows             16 x 16 Booth rows in carry-save form
+charge scaler      sum              sum of the pair, written into the force queue
+================== ================ =============================================
+
+A column starts its accumulator from the rounding bias of 512 rather than
+zero. The rounded result is then the field ``accumulator[25:10]`` with
+saturation from the bits above it, and the bypass to the other columns holds
+no incrementer. The bit-exact result is the one given in Interface (Tile
+arithmetic).
+
+The sequencer decodes the operand selects from its next phase, and each
+column registers its own on its gated clock. Synthesis would merge equal
+select registers of columns that run the same phases, and one register would
+then drive columns at both sides of the tile. The column gate is woken one
+cycle before the column's first select by a register that the sequencer
+decodes from the phase after next. No select falls within two cycles of its
+atom's start, so that decode does not depend on a start in the next cycle.
+
+Every operand of the basis multiplier comes from a register. The x cube is
+decoded one cycle ahead into a register of its own, rather than taken from
+``start_window``, which loads every atom register of the tile. The fraction
+of a y or z issue is loaded a cycle ahead, and the x fraction of the next
+atom is loaded by the port unit from the next state of the atom queue and
+the pin. A squared head is always in the queue, so that register also holds
+the x fraction of the x cube, and the Booth digits come from a two-way
+select. The fraction of each cube is kept for the formation of the weights.
+The tile queues hold their head in a register of its own, so their readers
+see no pointer mux.
+
 Latency
 ~~~~~~~
 
@@ -310,8 +361,8 @@ Top
        of each tile, the configuration barrier
    * - ``fge_atom_distributor``
      - coordinate transform (three 24 x 16 multipliers), local cell and
-       fractions, force scales, tile selection, atom credits, the two row
-       atom buses, out-of-range records
+       fractions, force scales, dispatch queue (3 entries), tile selection,
+       atom credits, the two row atom buses, out-of-range records
    * - ``fge_grid_broadcast``
      - grid writes to one tile or all eight, grid credits per tile, the
        pending-write count that holds atoms, ``grid_in_tready``
@@ -320,6 +371,22 @@ Top
        final merge of both rows and the out-of-range records, force credits
    * - ``fge_reset_pipe``
      - the two top reset stages
+
+The distributor's coordinate transform and brick match never stall. Their
+three register stages advance in every cycle, and the fourth register is a
+dispatch queue of three entries, from whose head the tile is selected. An
+atom that finds the queue empty is dispatched in the same cycle as it would
+be from a plain register, so the queue adds no latency. The distributor takes
+an atom from the decoder only while the atoms in its three stages and its
+queue number fewer than three, so the queue never overflows. That occupancy
+is a register, and the decision whether the head can leave reaches only the
+queue pointers, the occupancy, the tile credits, the out-of-range record and
+the row bus valids. The row bus data register follows the queue head in every
+cycle, because it is read only in the cycle after an issue. Each atom holds
+its entry for five cycles, so the distributor takes up to three atoms in five
+cycles, against the two in five that eight tiles at one atom in 20 cycles
+need. The queue keeps only the low bits of the node index, and the local cell
+of each tile is formed from them at the head, beside the tile selection.
 
 Tile ports and credits
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -34,7 +34,6 @@ module fge_basis (
     logic [11:0]      t_cubed;
     logic             issue_head;
     logic             head_cube;
-    logic [11:0]      head_x;
     logic             head_pending;
     logic             head_squared_next;
     logic [11:0]      multiplicand;
@@ -96,27 +95,25 @@ module fge_basis (
         t_multiply <= fraction[next_axis];
     end
 
-    assign head_x = head_fraction[11:0];
-
     always_comb begin
         if (head_cube) begin
             issue = CUBE;
             multiplicand = head_square_value;
-            multiplier_input = head_x;
         end else if (square) begin
             issue = SQUARE;
             multiplicand = t_multiply;
-            multiplier_input = t_multiply;
         end else if (cube) begin
             issue = CUBE;
             multiplicand = t_squared;
-            multiplier_input = t_multiply;
         end else begin
             issue = issue_head ? HEAD_SQUARE : NONE;
             multiplicand = next_fraction;
-            multiplier_input = next_fraction;
         end
     end
+
+    // A squared head is always in the queue, so next_fraction is its x fraction during the
+    // x cube. The Booth digits then come from a two-way select.
+    assign multiplier_input = ((square | cube) & ~head_cube) ? t_multiply : next_fraction;
 
     always_ff @(posedge clk) begin
         if (reset) begin

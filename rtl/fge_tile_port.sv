@@ -49,6 +49,8 @@ module fge_tile_port (
     logic [9:0]   grid_pin_node;
     logic [127:0] grid_pin_data;
     logic         force_credit_return;
+    logic         next_head_valid;
+    logic [133:0] next_head_atom;
 
     logic [3:0][151:0] force_queue;
     logic [1:0]        force_head;
@@ -89,30 +91,39 @@ module fge_tile_port (
     fge_tile_queue #(
         .WIDTH (134)
     ) atom_queue (
-        .clk        (clk),
-        .reset      (reset),
-        .push       (atom_pin_valid),
-        .push_data  (atom_pin_data),
-        .pop        (start),
-        .head_valid (head_valid),
-        .head       (head_atom)
+        .clk             (clk),
+        .reset           (reset),
+        .push            (atom_pin_valid),
+        .push_data       (atom_pin_data),
+        .pop             (start),
+        .head_valid      (head_valid),
+        .head            (head_atom),
+        .next_head_valid (next_head_valid),
+        .next_head       (next_head_atom)
     );
 
     fge_tile_queue #(
         .WIDTH (138)
     ) write_queue (
-        .clk        (clk),
-        .reset      (reset),
-        .push       (grid_pin_valid),
-        .push_data  ({grid_pin_node, grid_pin_data}),
-        .pop        (write_pop),
-        .head_valid (write_valid),
-        .head       ({write_node, write_data})
+        .clk             (clk),
+        .reset           (reset),
+        .push            (grid_pin_valid),
+        .push_data       ({grid_pin_node, grid_pin_data}),
+        .pop             (write_pop),
+        .head_valid      (write_valid),
+        .head            ({write_node, write_data}),
+        .next_head_valid (),
+        .next_head       ()
     );
 
-    // the atom that will be at the head next cycle, for the early x square
+    // The atom that will be at the head next cycle, for the early x square. Its fraction is
+    // registered from the next queue state and the pin, so the wide head_valid net stays out
+    // of the basis multiplier.
     assign next_valid = head_valid | atom_pin_valid;
-    assign next_fraction = head_valid ? head_atom[21:10] : atom_pin_data[21:10];
+
+    always_ff @(posedge clk) begin
+        next_fraction <= next_head_valid ? next_head_atom[21:10] : atom_data[21:10];
+    end
 
     // force queue; an atom reserves its entry when it starts
     for (genvar entry = 0; entry < 4; entry++) begin : gen_force_entry

@@ -9,7 +9,9 @@ module fge_tile_queue #(
     input  logic             pop,
 
     output logic             head_valid,
-    output logic [WIDTH-1:0] head
+    output logic [WIDTH-1:0] head,
+    output logic             next_head_valid,
+    output logic [WIDTH-1:0] next_head
 );
 
     logic             spare_valid;
@@ -22,10 +24,11 @@ module fge_tile_queue #(
     assign load_head = ~head_valid | pop;
     assign load_spare = push & head_valid & (spare_valid | ~pop);
 
+    assign next_head_valid = (head_valid & ~pop) | spare_valid | push;
+    assign next_head = load_head ? (spare_valid ? spare : push_data) : head;
+
     always_ff @(posedge clk) begin
-        if (load_head) begin
-            head <= spare_valid ? spare : push_data;
-        end
+        head <= next_head;
         if (load_spare) begin
             spare <= push_data;
         end
@@ -36,8 +39,8 @@ module fge_tile_queue #(
             head_valid <= 1'b0;
             spare_valid <= 1'b0;
         end else begin
-            head_valid <= (head_valid & ~pop) | spare_valid | push;
-            spare_valid <= (spare_valid & ~pop) | (push & head_valid & (spare_valid | ~pop));
+            head_valid <= next_head_valid;
+            spare_valid <= (spare_valid & ~pop) | load_spare;
         end
     end
 
