@@ -11,8 +11,8 @@ module fge_basis (
     input  logic              start,
     output logic              head_squared,
 
-    input  logic              square,
-    input  logic              cube,
+    input  logic              square_next,
+    input  logic              cube_next,
     input  logic [1:0]        next_axis,
     input  logic              form,
     input  logic [1:0]        form_axis,
@@ -36,6 +36,13 @@ module fge_basis (
     logic             head_cube;
     logic             head_pending;
     logic             head_squared_next;
+    logic             head_cube_next;
+    logic             square;
+    logic             cube;
+    logic             select_square;
+    logic             select_cube;
+    logic             select_fraction;
+    logic             select_next;
     logic [11:0]      multiplicand;
     logic [11:0]      multiplier_input;
     logic [1:0]       issue;
@@ -77,16 +84,30 @@ module fge_basis (
     // loads every atom register of the tile.
     assign issue_head = next_valid & ~head_squared & ~head_pending & ~square & ~cube;
     assign head_squared_next = (head_squared & ~start) | head_pending;
+    assign head_cube_next = next_window & head_squared_next;
 
+    // operand selects, one-hot and decoded a cycle ahead next to the multiplier
     always_ff @(posedge clk) begin
         if (reset) begin
             head_pending <= 1'b0;
             head_squared <= 1'b0;
             head_cube <= 1'b0;
+            square <= 1'b0;
+            cube <= 1'b0;
+            select_square <= 1'b0;
+            select_cube <= 1'b0;
+            select_fraction <= 1'b0;
+            select_next <= 1'b1;
         end else begin
             head_pending <= issue_head;
             head_squared <= head_squared_next;
-            head_cube <= next_window & head_squared_next;
+            head_cube <= head_cube_next;
+            square <= square_next;
+            cube <= cube_next;
+            select_square <= square_next & ~head_cube_next;
+            select_cube <= cube_next & ~square_next & ~head_cube_next;
+            select_fraction <= (square_next | cube_next) & ~head_cube_next;
+            select_next <= ~square_next & ~cube_next & ~head_cube_next;
         end
     end
 
@@ -96,24 +117,23 @@ module fge_basis (
     end
 
     always_comb begin
-        if (head_cube) begin
+        if (head_cube | select_cube) begin
             issue = CUBE;
-            multiplicand = head_square_value;
-        end else if (square) begin
+        end else if (select_square) begin
             issue = SQUARE;
-            multiplicand = t_multiply;
-        end else if (cube) begin
-            issue = CUBE;
-            multiplicand = t_squared;
         end else begin
             issue = issue_head ? HEAD_SQUARE : NONE;
-            multiplicand = next_fraction;
         end
     end
 
+    assign multiplicand = ({12{head_cube}} & head_square_value)
+                        | ({12{select_square}} & t_multiply)
+                        | ({12{select_cube}} & t_squared)
+                        | ({12{select_next}} & next_fraction);
+
     // A squared head is always in the queue, so next_fraction is its x fraction during the
     // x cube. The Booth digits then come from a two-way select.
-    assign multiplier_input = ((square | cube) & ~head_cube) ? t_multiply : next_fraction;
+    assign multiplier_input = select_fraction ? t_multiply : next_fraction;
 
     always_ff @(posedge clk) begin
         if (reset) begin

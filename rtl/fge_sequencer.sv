@@ -14,8 +14,8 @@ module fge_sequencer #(
     output logic start_window,
     output logic next_window,
     input  logic head_squared,
-    output logic square,
-    output logic cube,
+    output logic square_next,
+    output logic cube_next,
     output logic [1:0] next_axis,
     output logic form,
     output logic [1:0] form_axis,
@@ -112,14 +112,13 @@ module fge_sequencer #(
     assign z_cube_next = phase[phase_of(COLUMNS, Z_FORM - 3)] & age_valid[age_of(COLUMNS, Z_FORM - 3)];
     assign z_form_next = phase[phase_of(COLUMNS, Z_FORM - 1)] & age_valid[age_of(COLUMNS, Z_FORM - 1)];
 
+    assign square_next = y_square_next | z_square_next;
+    assign cube_next = y_cube_next | z_cube_next;
+
     always_ff @(posedge clk) begin
         if (reset) begin
-            square <= 1'b0;
-            cube <= 1'b0;
             form <= 1'b0;
         end else begin
-            square <= y_square_next | z_square_next;
-            cube <= y_cube_next | z_cube_next;
             form <= read_second | y_form_next | z_form_next;
         end
     end

@@ -63,8 +63,8 @@ module fge_tile #(
     logic         head_squared;
     logic         next_valid;
     logic [11:0]  next_fraction;
-    logic         square;
-    logic         cube;
+    logic         square_next;
+    logic         cube_next;
     logic [1:0]   next_axis;
     logic         form;
     logic [1:0]   form_axis;
@@ -147,8 +147,8 @@ module fge_tile #(
         .start_window       (start_window),
         .next_window        (next_window),
         .head_squared       (head_squared),
-        .square             (square),
-        .cube               (cube),
+        .square_next        (square_next),
+        .cube_next          (cube_next),
         .next_axis          (next_axis),
         .form               (form),
         .form_axis          (form_axis),
@@ -217,8 +217,8 @@ module fge_tile #(
         .next_window   (next_window),
         .start         (start),
         .head_squared  (head_squared),
-        .square        (square),
-        .cube          (cube),
+        .square_next   (square_next),
+        .cube_next     (cube_next),
         .next_axis     (next_axis),
         .form          (form),
         .form_axis     (form_axis),
