@@ -7,12 +7,13 @@ module fge_basis (
     input  logic [35:0]       head_fraction,
     input  logic [2:0]        head_parity,
     input  logic              start_window,
+    input  logic              next_window,
     input  logic              start,
     output logic              head_squared,
 
-    input  logic              square,
-    input  logic              cube,
-    input  logic [1:0]        multiply_axis,
+    input  logic              square_next,
+    input  logic              cube_next,
+    input  logic [1:0]        next_axis,
     input  logic              form,
     input  logic [1:0]        form_axis,
 
@@ -33,16 +34,25 @@ module fge_basis (
     logic [11:0]      t_cubed;
     logic             issue_head;
     logic             head_cube;
-    logic [11:0]      head_x;
     logic             head_pending;
+    logic             head_squared_next;
+    logic             head_cube_next;
+    logic             square;
+    logic             cube;
+    logic             select_square;
+    logic             select_cube;
+    logic             select_fraction;
+    logic             select_next;
     logic [11:0]      multiplicand;
     logic [11:0]      multiplier_input;
     logic [1:0]       issue;
     logic [1:0]       partial_kind;
-    logic [15:0]      partial_low;
-    logic [15:0]      partial_middle;
-    logic [15:0]      partial_high;
+    logic [23:0]      partial_sum_next;
+    logic [23:0]      partial_carry_next;
+    logic [23:0]      partial_sum;
+    logic [23:0]      partial_carry;
     logic [23:0]      product;
+    logic [11:0]      formed_fraction;
     logic             parity_selected;
 
     logic signed [17:0] t_wide;
@@ -70,43 +80,60 @@ module fge_basis (
     // The x square of the next atom is formed ahead in a free multiplier cycle, and the atom
     // may start only once it is held. Its x cube is then issued in every cycle that may start
     // it, whether or not it starts, to keep the start decision out of the multiplier path.
+    // That cycle is decoded a cycle ahead into a register of its own, because start_window
+    // loads every atom register of the tile.
     assign issue_head = next_valid & ~head_squared & ~head_pending & ~square & ~cube;
+    assign head_squared_next = (head_squared & ~start) | head_pending;
+    assign head_cube_next = next_window & head_squared_next;
 
+    // operand selects, one-hot and decoded a cycle ahead next to the multiplier
     always_ff @(posedge clk) begin
         if (reset) begin
             head_pending <= 1'b0;
             head_squared <= 1'b0;
+            head_cube <= 1'b0;
+            square <= 1'b0;
+            cube <= 1'b0;
+            select_square <= 1'b0;
+            select_cube <= 1'b0;
+            select_fraction <= 1'b0;
+            select_next <= 1'b1;
         end else begin
             head_pending <= issue_head;
-            head_squared <= (head_squared & ~start) | head_pending;
+            head_squared <= head_squared_next;
+            head_cube <= head_cube_next;
+            square <= square_next;
+            cube <= cube_next;
+            select_square <= square_next & ~head_cube_next;
+            select_cube <= cube_next & ~square_next & ~head_cube_next;
+            select_fraction <= (square_next | cube_next) & ~head_cube_next;
+            select_next <= ~square_next & ~cube_next & ~head_cube_next;
         end
     end
 
     // shared multiplier, two stages
-    assign t_multiply = fraction[multiply_axis];
-
-    assign head_cube = start_window & head_squared;
-    assign head_x = head_fraction[11:0];
+    always_ff @(posedge clk) begin
+        t_multiply <= fraction[next_axis];
+    end
 
     always_comb begin
-        if (head_cube) begin
+        if (head_cube | select_cube) begin
             issue = CUBE;
-            multiplicand = head_square_value;
-            multiplier_input = head_x;
-        end else if (square) begin
+        end else if (select_square) begin
             issue = SQUARE;
-            multiplicand = t_multiply;
-            multiplier_input = t_multiply;
-        end else if (cube) begin
-            issue = CUBE;
-            multiplicand = t_squared;
-            multiplier_input = t_multiply;
         end else begin
             issue = issue_head ? HEAD_SQUARE : NONE;
-            multiplicand = next_fraction;
-            multiplier_input = next_fraction;
         end
     end
+
+    assign multiplicand = ({12{head_cube}} & head_square_value)
+                        | ({12{select_square}} & t_multiply)
+                        | ({12{select_cube}} & t_squared)
+                        | ({12{select_next}} & next_fraction);
+
+    // A squared head is always in the queue, so next_fraction is its x fraction during the
+    // x cube. The Booth digits then come from a two-way select.
+    assign multiplier_input = select_fraction ? t_multiply : next_fraction;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -116,13 +143,30 @@ module fge_basis (
         end
     end
 
+    fge_carry_save_multiplier #(
+        .MULTIPLICAND (13),
+        .MULTIPLIER   (14),
+        .WIDTH        (24)
+    ) partial_products (
+        .multiplicand ({1'b0, multiplicand}),
+        .multiplier   ({2'b0, multiplier_input}),
+        .sum          (partial_sum_next),
+        .carry        (partial_carry_next)
+    );
+
     always_ff @(posedge clk) begin
-        partial_low <= multiplicand * multiplier_input[3:0];
-        partial_middle <= multiplicand * multiplier_input[7:4];
-        partial_high <= multiplicand * multiplier_input[11:8];
+        partial_sum <= partial_sum_next;
+        partial_carry <= partial_carry_next;
     end
 
-    assign product = {partial_high, 8'b0} + {4'b0, partial_middle, 4'b0} + 24'(partial_low);
+    assign product = partial_sum + partial_carry;
+
+    // the fraction of a cube is held for the formation two cycles later
+    always_ff @(posedge clk) begin
+        if (issue == CUBE) begin
+            formed_fraction <= multiplier_input;
+        end
+    end
 
     // the x cube also moves the x square to the formation register
     always_ff @(posedge clk) begin
@@ -143,7 +187,7 @@ module fge_basis (
     // complement of corner 1 (h00 = 1024 - h01, d00 = -d01 after rounding), so a flat field
     // gives exactly zero force. It is formed directly, with a bias of 1 in place of 2, which
     // gives the same rounded values and keeps a second carry chain out of this path.
-    assign t = fraction[form_axis];
+    assign t = formed_fraction;
     assign t_wide = $signed({6'b0, t});
     assign squared_wide = $signed({6'b0, t_squared});
     assign cubed_wide = $signed({6'b0, t_cubed});

@@ -8,15 +8,18 @@ module fge_mac_column #(
 
     input  logic [VALUES-1:0][15:0]   value_candidates,
     input  logic [WEIGHTS-1:0][11:0]  weight_candidates,
-    input  logic [VALUES-1:0]         value_select,
-    input  logic [WEIGHTS-1:0]        weight_select,
-    input  logic                      select_valid,
-    input  logic                      select_first,
+    input  logic [VALUES-1:0]         value_select_next,
+    input  logic [WEIGHTS-1:0]        weight_select_next,
+    input  logic                      select_valid_next,
+    input  logic                      select_first_next,
+    input  logic                      wake,
 
     output logic [15:0]               rounded
 );
 
     logic        column_clk;
+    logic        select_valid;
+    logic        select_first;
     logic        multiply_valid;
     logic        multiply_first;
     logic        sum_valid;
@@ -24,14 +27,18 @@ module fge_mac_column #(
     logic        accumulate_valid;
     logic        accumulate_first;
 
+    logic [VALUES-1:0]  value_select;
+    logic [WEIGHTS-1:0] weight_select;
+
     logic [15:0] value_operand;
     logic [11:0] weight_operand;
     logic [15:0] value_next;
     logic [11:0] weight_next;
 
-    logic signed [20:0] product_low;
-    logic signed [20:0] product_middle;
-    logic signed [19:0] product_high;
+    logic [27:0]        partial_sum_next;
+    logic [27:0]        partial_carry_next;
+    logic [27:0]        partial_sum;
+    logic [27:0]        partial_carry;
     logic signed [27:0] product;
     logic signed [35:0] accumulator;
     logic               positive_overflow;
@@ -41,12 +48,26 @@ module fge_mac_column #(
     // the gate opens for every cycle in which a term is in flight
     fge_clock_gate gate (
         .clk       (clk),
-        .enable    (select_valid | multiply_valid | sum_valid | accumulate_valid | reset),
+        .enable    (wake | select_valid | multiply_valid | sum_valid | accumulate_valid | reset),
         .scan_en   (scan_en),
         .gated_clk (column_clk)
     );
 
     // operand select
+    always_ff @(posedge column_clk) begin
+        if (reset) begin
+            value_select <= '0;
+            weight_select <= '0;
+            select_valid <= 1'b0;
+            select_first <= 1'b0;
+        end else begin
+            value_select <= value_select_next;
+            weight_select <= weight_select_next;
+            select_valid <= select_valid_next;
+            select_first <= select_first_next;
+        end
+    end
+
     always_comb begin
         value_next = '0;
         for (int index = 0; index < VALUES; index++) begin
@@ -85,32 +106,40 @@ module fge_mac_column #(
         accumulate_first <= sum_first;
     end
 
-    // multiplier, one partial product per four weight bits
+    // multiplier, Booth rows to carry-save form
+    fge_carry_save_multiplier #(
+        .MULTIPLICAND (16),
+        .MULTIPLIER   (12),
+        .WIDTH        (28)
+    ) partial_products (
+        .multiplicand (value_operand),
+        .multiplier   (weight_operand),
+        .sum          (partial_sum_next),
+        .carry        (partial_carry_next)
+    );
+
     always_ff @(posedge column_clk) begin
-        product_low <= $signed(value_operand) * $signed({1'b0, weight_operand[3:0]});
-        product_middle <= $signed(value_operand) * $signed({1'b0, weight_operand[7:4]});
-        product_high <= $signed(value_operand) * $signed(weight_operand[11:8]);
+        partial_sum <= partial_sum_next;
+        partial_carry <= partial_carry_next;
     end
 
     // multiplier, final sum
     always_ff @(posedge column_clk) begin
-        product <= $signed({product_high, 8'b0}) + $signed({{3{product_middle[20]}}, product_middle, 4'b0})
-                 + 28'(product_low);
+        product <= $signed(partial_sum + partial_carry);
     end
 
-    // accumulator
+    // The accumulator starts from the rounding bias of 512 in place of zero, so the rounded
+    // result is a plain bit field and the bypass to other columns carries no increment.
     always_ff @(posedge column_clk) begin
         if (accumulate_valid) begin
-            accumulator <= (accumulate_first ? 36'sd0 : accumulator) + 36'(product);
+            accumulator <= (accumulate_first ? 36'sd512 : accumulator) + 36'(product);
         end
     end
 
-    // Rounding and saturation, read through the bypass by other columns in the cycle after the
-    // last accumulate. Overflow is taken from the accumulator bits beside the 16-bit increment to
-    // keep this path short. A negative sum below -32768 * 1024 always rounds to -32768 or less.
-    assign positive_overflow = ~accumulator[35] & ((|accumulator[34:25]) | (&accumulator[24:9]));
+    // saturation, read through the bypass in the cycle after the last accumulate
+    assign positive_overflow = ~accumulator[35] & (|accumulator[34:25]);
     assign negative_overflow = accumulator[35] & ~(&accumulator[34:25]);
-    assign rounded_sum = accumulator[25:10] + {15'b0, accumulator[9]};
+    assign rounded_sum = accumulator[25:10];
 
     assign rounded = positive_overflow ? 16'h7fff
                    : negative_overflow ? 16'h8000
