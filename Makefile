@@ -29,9 +29,10 @@ define stage
 	fi
 endef
 
-.PHONY: tile tile-synth tile-floorplan tile-grid tile-global-place tile-place tile-image tile-views tile-check clean-tile
+.PHONY: tile tile-synth tile-floorplan tile-grid tile-global-place tile-place tile-cts tile-global-route \
+	tile-detail-route tile-final tile-gds tile-eco tile-image tile-views tile-check clean-tile
 
-tile: tile-place tile-image tile-views
+tile: tile-gds tile-image tile-views
 
 tile-synth:
 	$(call stage,synth,$(TILE_RTL) flow/synth.tcl flow/synth.abc flow/merge_liberty.py,\
@@ -53,30 +54,86 @@ tile-place: tile-global-place
 	$(call stage,place,$(TILE_OUT)/4_global_place.odb $(OPENROAD_COMMON) flow/place.tcl flow/tile_report.tcl flow/tile_checks.tcl,\
 		$(TILE_ENV) openroad -no_init -exit flow/place.tcl)
 
+tile-cts: tile-place
+	$(call stage,cts,$(TILE_OUT)/5_place.odb $(OPENROAD_COMMON) flow/cts.tcl flow/clock_arrival.tcl flow/stage_report.tcl,\
+		$(TILE_ENV) openroad -no_init -exit flow/cts.tcl)
+
+tile-global-route: tile-cts
+	$(call stage,global_route,$(TILE_OUT)/6_cts.odb $(OPENROAD_COMMON) flow/global_route.tcl flow/stage_report.tcl,\
+		$(TILE_ENV) openroad -no_init -exit flow/global_route.tcl)
+
+tile-detail-route: tile-global-route
+	$(call stage,detail_route,$(TILE_OUT)/7_global_route.odb $(OPENROAD_COMMON) flow/detail_route.tcl,\
+		$(TILE_ENV) openroad -no_init -exit flow/detail_route.tcl)
+
+tile-final: tile-detail-route
+	$(call stage,final,$(TILE_OUT)/8_route.odb $(OPENROAD_COMMON) flow/final.tcl flow/stage_report.tcl,\
+		$(TILE_ENV) openroad -no_init -exit flow/final.tcl)
+
 TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+TILE_GDS_LIBRARIES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 
-tile-image: tile-place
-	$(call stage,image,$(TILE_OUT)/5_place.def flow/image.py,\
-		$(PYTHON_EXE) flow/image.py --def $(TILE_OUT)/5_place.def --output $(TILE_OUT)/fge_tile_place.png $(TILE_LEFS))
+# The platform ships no layout of fakeram_256x64, so its LEF pins stand in.
+# $(1) stage database name
+define stream
+	$(call stage,gds_$(1),$(TILE_OUT)/$(1).def flow/gds.py,\
+		$(PYTHON_EXE) flow/gds.py --def $(TILE_OUT)/$(1).def --output $(TILE_OUT)/$(1).gds \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TILE_LEFS)) \
+		$(addprefix --gds ,$(TILE_GDS_LIBRARIES)) --allow-empty 'fakeram_256x64')
+endef
 
-# Abstract and timing views of the placed tile for the top, one corner a
-# session. The views follow the latest tile stage until the tile is routed.
-VIEW_INPUTS := $(TILE_OUT)/5_place.odb flow/views.tcl constraints/fge_tile.views.sdc
-VIEW_ENV = $(TILE_ENV) VIEW_STAGE=5_place
+tile-gds: tile-final
+	$(call stream,9_final)
 
-tile-views: tile-place
+# Repair of the last timing misses on the routed tile, from the parasitics
+# of the last sign-off run. It is run by hand after that run.
+TILE_SIGNOFF_OUT ?= build/signoff/fge_tile
+tile-eco: tile-gds
+	$(call stage,eco,$(TILE_OUT)/9_final.odb $(wildcard $(TILE_SIGNOFF_OUT)/parasitics/*.spef) \
+		$(OPENROAD_COMMON) flow/eco.tcl flow/stage_report.tcl,\
+		$(TILE_ENV) SIGNOFF_OUT=$(TILE_SIGNOFF_OUT) openroad -no_init -exit flow/eco.tcl)
+	$(call stream,10_eco)
+
+tile-image: tile-gds
+	$(call stage,image,$(TILE_OUT)/9_final.def flow/image.py,\
+		$(PYTHON_EXE) flow/image.py --def $(TILE_OUT)/9_final.def --output $(TILE_OUT)/fge_tile_route.png $(TILE_LEFS))
+
+# Hand-off views of the routed tile: abstract, Liberty at each corner (one
+# corner a session), netlist, SPEF, SDC and GDS.
+TILE_VIEW_STAGE ?= 9_final
+VIEW_INPUTS := $(TILE_OUT)/$(TILE_VIEW_STAGE).odb flow/views.tcl constraints/fge_tile.views.sdc
+VIEW_ENV = $(TILE_ENV) VIEW_STAGE=$(TILE_VIEW_STAGE)
+
+.PHONY: views
+views: tile-views
+
+tile-views: tile-gds
 	$(call stage,views_ss,$(VIEW_INPUTS) flow/abstract_obstructions.py flow/tile_grid.tcl,\
 		$(VIEW_ENV) CORNER=SS openroad -no_init -exit flow/views.tcl)
 	$(call stage,views_tt,$(VIEW_INPUTS),$(VIEW_ENV) CORNER=TT openroad -no_init -exit flow/views.tcl)
 	$(call stage,views_ff,$(VIEW_INPUTS),$(VIEW_ENV) CORNER=FF openroad -no_init -exit flow/views.tcl)
+	cp $(TILE_OUT)/$(TILE_VIEW_STAGE).gds $(TILE_OUT)/fge_tile.gds
+
+# reserved M6 tracks of the top in the routed tile, and the same check on
+# a copy with one supply wire moved onto a reserved track
+.PHONY: m6-check m6-check-rejects
+m6-check: tile-final
+	$(PYTHON) flow/m6_reservation.py $(TILE_OUT)/9_final.def
+
+m6-check-rejects: tile-final
+	awk '!done && /\+ ROUTED M5 0 \+ SHAPE STRIPE/ {print; print "      NEW M6 32 + SHAPE STRIPE ( 1000 208 ) ( 9000 208 )"; done = 1; next} {print}' \
+		$(TILE_OUT)/9_final.def > $(TILE_OUT)/spoiled_m6.def
+	! $(PYTHON) flow/m6_reservation.py $(TILE_OUT)/spoiled_m6.def > $(TILE_OUT)/logs/spoiled_m6.log 2>&1
+	grep -q "M6 RESERVATION MISS: SPECIALNETS .* y=0.208" $(TILE_OUT)/logs/spoiled_m6.log
+	@echo "m6 check rejects a supply wire on a reserved track"
 
 # the checks alone, on the placed database
 tile-check: tile-place
 	$(TILE_ENV) openroad -no_init -exit flow/check.tcl 2>&1 | tee $(TILE_OUT)/logs/check.log
 
 clean-tile:
-	rm -rf $(TILE_OUT)/*.stamp $(TILE_OUT)/*.odb $(TILE_OUT)/*.def $(TILE_OUT)/*.png $(TILE_OUT)/synth.v $(TILE_OUT)/logs $(TILE_OUT)/reports
+	rm -rf $(TILE_OUT)/*.stamp $(TILE_OUT)/*.odb $(TILE_OUT)/*.def $(TILE_OUT)/*.gds $(TILE_OUT)/*.png $(TILE_OUT)/synth.v $(TILE_OUT)/logs $(TILE_OUT)/reports
 
 include flow/cluster.mk
 

@@ -1,0 +1,164 @@
+source flow/common.tcl
+load_stage 5_place.odb
+source flow/clock_arrival.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reports $out/reports
+file mkdir $reports
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set_max_fanout 24 [current_design]
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on
+# M5 and M6, so its estimate takes M5.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins off the tree
+set sram_pins {}
+set sram_root ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isClocked]} continue
+        set net_name [[$iterm getNet] getName]
+        if {$sram_root ne "" && $net_name ne $sram_root} {
+            fail "SRAM clocks on $sram_root and $net_name"
+        }
+        set sram_root $net_name
+        lappend sram_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "[llength $sram_pins] SRAM clock pins taken off $sram_root"
+
+# tree through the tile and column clock gates
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -repair_clock_nets
+report_cts -out_file $reports/cts_tree.rpt
+
+# The SRAM clock runs from a tap ahead of the flop leaves through one
+# buffer at the centre and one beside each SRAM column. It is built with
+# its input on the root first, to measure its own delay.
+proc add_clock_buffer {name input output x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+proc add_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set sides {west {} east {}}
+foreach iterm $sram_pins {
+    set box [$iterm getBBox]
+    set side [expr {[$box xMin] < $centre_x ? "west" : "east"}]
+    dict lappend sides $side $iterm
+}
+
+set sram_clock [add_clock_net sram_clock]
+set offset [expr {3 * $dbu}]
+set heights {}
+dict for {side iterms} $sides {
+    if {![llength $iterms]} continue
+    set net [add_clock_net sram_clock_$side]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        $iterm connect $net
+    }
+    set x [expr {[mean $xs] + ($side eq "west" ? $offset : -$offset)}]
+    add_clock_buffer sram_clock_$side $sram_clock $net $x [mean $ys]
+    lappend heights {*}$ys
+}
+set centre [add_clock_buffer sram_clock_centre [$block findNet $sram_root] $sram_clock $centre_x [mean $heights]]
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# The SRAM inputs need 50 ps of hold against about 28 ps of flop clock to
+# output at FF, so the SRAM clock pins run that much ahead of the mean flop
+# leaf there. The tap is the net of the ungated tree nearest that time.
+set scene ff
+set early 50.0
+set sram_clocks [get_pins -of_objects [get_cells * -filter "ref_name==fakeram_256x64"] -filter "is_clock==1"]
+set leaf_mean [mean [leaf_arrivals $scene]]
+set own_delay [expr {[mean [lmap pin $sram_clocks {pin_arrival $pin $scene}]] - [pin_arrival [get_pins sram_clock_centre/A] $scene]}]
+set target [expr {$leaf_mean - $early - $own_delay}]
+
+set candidates {}
+set queue [list [$block findNet $sram_root]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction==output"]
+    set time [expr {$driver eq "" ? 0.0 : [pin_arrival $driver $scene]}]
+    lappend candidates [list [expr {abs($time - $target)}] [$net getName] $time]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ![string match sram_clock* [$output getName]]} {
+            lappend queue $output
+        }
+    }
+}
+lassign [lindex [lsort -real -index 0 $candidates] 0] miss tap tap_time
+[$centre findITerm A] disconnect
+[$centre findITerm A] connect [$block findNet $tap]
+puts [format "SRAM clock tap %s at %.1f ps (%s), target %.1f ps, own delay %.1f ps, flop leaf mean %.1f ps" \
+    $tap $tap_time $scene $target $own_delay $leaf_mean]
+
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets follow the tree from here, so the SDC is read again with
+# the tree marked as built.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+
+# repair at both corners
+repair_design
+repair_timing -setup -max_passes 5
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+save_stage 6_cts.odb
+
+# tree figures
+estimate_parasitics -placement
+set summary [open $reports/cts_clock.rpt w]
+foreach scene {ss ff} {
+    set leaves [leaf_arrivals $scene]
+    set srams [lmap pin $sram_clocks {pin_arrival $pin $scene}]
+    puts $summary [format "%s flop leaves  %d  insertion min %.1f mean %.1f max %.1f ps, spread %.1f ps" $scene \
+        [llength $leaves] [tcl::mathfunc::min {*}$leaves] [mean $leaves] [tcl::mathfunc::max {*}$leaves] \
+        [expr {[tcl::mathfunc::max {*}$leaves] - [tcl::mathfunc::min {*}$leaves]}]]
+    puts $summary [format "%s SRAM clocks  %d  min %.1f mean %.1f max %.1f ps, %.1f ps ahead of the flop mean" $scene \
+        [llength $srams] [tcl::mathfunc::min {*}$srams] [mean $srams] [tcl::mathfunc::max {*}$srams] \
+        [expr {[mean $leaves] - [mean $srams]}]]
+}
+close $summary
+puts [read [open $reports/cts_clock.rpt]]
+report_clock_skew -setup -scenes ss > $reports/cts_skew.rpt
+report_clock_skew -hold -scenes ff >> $reports/cts_skew.rpt
+report_clock_latency -scenes ss > $reports/cts_latency.rpt
+report_clock_latency -scenes ff >> $reports/cts_latency.rpt
+
+set stage_name cts
+source flow/stage_report.tcl
