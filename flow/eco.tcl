@@ -1,0 +1,82 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage 9_final.odb
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set_max_fanout 24 [current_design]
+
+# parasitics of the last sign-off run
+set signoff $::env(SIGNOFF_OUT)/parasitics
+foreach {corner tag} {ss SS ff FF} {
+    set spef [lindex [glob -nocomplain $signoff/$tag*.spef $signoff/[string tolower $tag]*.spef] 0]
+    if {$spef eq ""} {
+        fail "no $tag parasitics in $signoff"
+    }
+    read_spef -corner $corner $spef
+}
+set stage_name eco_before
+source flow/stage_report.tcl
+
+# Pins and places of every net before the repair, to find the nets whose
+# wires must go.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]
+    }
+    return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before [$net getName] [net_pins $net]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Cells in place stay locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+repair_timing -setup -max_passes 5
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+puts "eco: $changed nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $out/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+save_stage 10_eco.odb
+write_def $out/10_eco.def
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set stage_name eco
+source flow/stage_report.tcl
