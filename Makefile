@@ -79,6 +79,7 @@ clean-tile:
 	rm -rf $(TILE_OUT)/*.stamp $(TILE_OUT)/*.odb $(TILE_OUT)/*.def $(TILE_OUT)/*.png $(TILE_OUT)/synth.v $(TILE_OUT)/logs $(TILE_OUT)/reports
 
 include flow/cluster.mk
+include scripts/checks.mk
 
 # model and cases
 .PHONY: cases model-check

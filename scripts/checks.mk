@@ -1,0 +1,165 @@
+# The project's own checks, beside signoff. Each reads the latest stage that
+# exists, or the sign-off layout and parasitics once a full signoff run has
+# written them, and fails when an input is missing.
+
+CHECKS_OUT := build/checks
+CHECK_MODELS := $(CHECKS_OUT)/asap7_cells.v
+SIGNOFF_TILE ?= build/signoff/fge_tile
+SIGNOFF_CLUSTER ?= build/signoff/fge_cluster
+
+# latest databases; the cluster's stages in flow order
+CLUSTER_STAGES ?= floorplan pdn place cts route final
+TILE_DB ?= $(lastword $(sort $(wildcard $(TILE_OUT)/[0-9]_*.odb)))
+CLUSTER_DB ?= $(lastword $(wildcard $(foreach stage,$(CLUSTER_STAGES),$(CLUSTER_OUT)/$(stage).odb)))
+TILE_ABSTRACT ?= $(TILE_OUT)/fge_tile.lef
+TILE_TIMING_SS ?= $(TILE_OUT)/fge_tile_ss.lib
+
+# Netlists and parasitics: sign-off's once they exist, else written from the
+# latest database with parasitics estimated from placement.
+define level_view
+$(1)_FINAL := $$(wildcard $$(SIGNOFF_$(1))/layout/final.v)
+$(1)_NETLIST ?= $$(if $$($(1)_FINAL),$$($(1)_FINAL),$$(CHECKS_OUT)/export/$(2).v)
+$(1)_SPEF_SS ?= $$(if $$($(1)_FINAL),$$(firstword $$(wildcard $$(SIGNOFF_$(1))/parasitics/*[Ss][Ss]*.spef $$(SIGNOFF_$(1))/parasitics/*slow*.spef)),$$(CHECKS_OUT)/export/$(2).spef)
+$(1)_SPEF_FF ?= $$(if $$($(1)_FINAL),$$(firstword $$(wildcard $$(SIGNOFF_$(1))/parasitics/*[Ff][Ff]*.spef $$(SIGNOFF_$(1))/parasitics/*fast*.spef)),$$(CHECKS_OUT)/export/$(2).spef)
+endef
+$(eval $(call level_view,TILE,fge_tile))
+$(eval $(call level_view,CLUSTER,fge_cluster))
+FLAT_ESTIMATED := $(if $(and $(TILE_FINAL),$(CLUSTER_FINAL)),0,1)
+
+.PHONY: checks checks-rejects check-models scan-flush scan-flush-tile scan-flush-cluster \
+	reset-x reset-x-tile reset-x-cluster flat-timing level-figures level-figures-tile \
+	level-figures-cluster clock-figures clock-figures-tile clock-figures-cluster \
+	m6-reservation m6-reservation-tile m6-reservation-cluster cluster-floorplan-check
+
+# Every check in turn, each to its own log, then one line each.
+CHECK_TARGETS := scan-flush-tile scan-flush-cluster reset-x-tile reset-x-cluster flat-timing \
+	level-figures-tile level-figures-cluster clock-figures-tile clock-figures-cluster \
+	m6-reservation-tile m6-reservation-cluster cluster-floorplan-check
+checks:
+	@mkdir -p $(CHECKS_OUT)/logs
+	@failed=0; for target in $(CHECK_TARGETS); do \
+		if $(MAKE) --no-print-directory $$target > $(CHECKS_OUT)/logs/$$target.log 2>&1; then \
+			echo "PASS $$target"; \
+		else \
+			echo "FAIL $$target: $$(grep -m1 'CHECK FAILED' $(CHECKS_OUT)/logs/$$target.log || tail -1 $(CHECKS_OUT)/logs/$$target.log)"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "checks: $$failed of $(words $(CHECK_TARGETS)) failed, logs in $(CHECKS_OUT)/logs"; \
+	[ $$failed -eq 0 ]
+
+$(CHECK_MODELS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --platform $(PLATFORM_DIR) \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --memory fakeram_256x64.v --output $@
+
+check-models: $(CHECK_MODELS)
+
+# netlist and placement estimate of a database
+$(CHECKS_OUT)/export/fge_tile.v: $(TILE_DB) scripts/export_level.tcl
+	@test -n "$(TILE_DB)" || { echo "CHECK FAILED: no tile database in $(TILE_OUT)"; exit 1; }
+	@mkdir -p $(CHECKS_OUT)/export
+	DATABASE=$(TILE_DB) NETLIST=$@ SPEF=$(@:.v=.spef) \
+		openroad -no_init -exit scripts/export_level.tcl > $(CHECKS_OUT)/export/fge_tile.log 2>&1 \
+		|| { tail -5 $(CHECKS_OUT)/export/fge_tile.log; exit 1; }
+	@echo "fge_tile netlist from $(TILE_DB)"
+
+$(CHECKS_OUT)/export/fge_cluster.v: $(CLUSTER_DB) scripts/export_level.tcl
+	@test -n "$(CLUSTER_DB)" || { echo "CHECK FAILED: no cluster database in $(CLUSTER_OUT)"; exit 1; }
+	@mkdir -p $(CHECKS_OUT)/export
+	DATABASE=$(CLUSTER_DB) NETLIST=$@ SPEF=$(@:.v=.spef) TILE_LIB=$(TILE_TIMING_SS) \
+		openroad -no_init -exit scripts/export_level.tcl > $(CHECKS_OUT)/export/fge_cluster.log 2>&1 \
+		|| { tail -5 $(CHECKS_OUT)/export/fge_cluster.log; exit 1; }
+	@echo "fge_cluster netlist from $(CLUSTER_DB)"
+
+# scan flush, tile alone and the cluster with its tiles
+scan-flush: scan-flush-tile scan-flush-cluster
+
+scan-flush-tile: $(CHECK_MODELS) $(TILE_NETLIST)
+	$(PYTHON) scripts/scan_flush.py --top fge_tile --netlist $(TILE_NETLIST) --models $(CHECK_MODELS) \
+		--chains 4 --work $(CHECKS_OUT)/scan_flush/tile
+
+scan-flush-cluster: $(CHECK_MODELS) $(TILE_NETLIST) $(CLUSTER_NETLIST)
+	$(PYTHON) scripts/scan_flush.py --top fge_cluster --netlist $(CLUSTER_NETLIST) --netlist $(TILE_NETLIST) \
+		--models $(CHECK_MODELS) --chains 16 --top-segment --work $(CHECKS_OUT)/scan_flush/cluster
+
+# four-state reset, RTL and synthesized netlist of each level
+RESET_EDGES := 3
+reset-x: reset-x-tile reset-x-cluster
+
+reset-x-tile: $(CHECK_MODELS)
+	$(PYTHON) scripts/reset_x.py --top fge_tile $(addprefix --source ,$(TILE_RTL)) --models $(CHECK_MODELS) \
+		--reset-edges $(RESET_EDGES) --work $(CHECKS_OUT)/reset_x/tile_rtl
+	$(PYTHON) scripts/reset_x.py --top fge_tile --source $(TILE_OUT)/synth.v --models $(CHECK_MODELS) \
+		--reset-edges $(RESET_EDGES) --work $(CHECKS_OUT)/reset_x/tile_synth
+
+reset-x-cluster: $(CHECK_MODELS)
+	$(PYTHON) scripts/reset_x.py --top fge_cluster $(addprefix --source ,$(CLUSTER_RTL) $(TILE_RTL)) \
+		--models $(CHECK_MODELS) --reset-edges $(RESET_EDGES) --work $(CHECKS_OUT)/reset_x/cluster_rtl
+	$(PYTHON) scripts/reset_x.py --top fge_cluster --source $(CLUSTER_OUT)/synth.v --source $(TILE_OUT)/synth.v \
+		--models $(CHECK_MODELS) --reset-edges $(RESET_EDGES) --work $(CHECKS_OUT)/reset_x/cluster_synth
+
+# flat timing of the cluster, one session for each mode and corner
+FLAT_RUNS := func:SS func:FF shift:SS shift:FF
+flat-timing: $(TILE_NETLIST) $(CLUSTER_NETLIST)
+	@mkdir -p $(CHECKS_OUT)/flat_timing
+	@$(if $(filter 1,$(FLAT_ESTIMATED)),echo "note: placed netlists with parasitics estimated from placement and ideal clocks";) \
+	failed=0; for run in $(FLAT_RUNS); do \
+		mode=$${run%:*}; corner=$${run#*:}; \
+		spef_tile=$$([ $$corner = SS ] && echo $(TILE_SPEF_SS) || echo $(TILE_SPEF_FF)); \
+		spef_cluster=$$([ $$corner = SS ] && echo $(CLUSTER_SPEF_SS) || echo $(CLUSTER_SPEF_FF)); \
+		log=$(CHECKS_OUT)/flat_timing/$${mode}_$$corner.log; \
+		MODE=$$mode CORNER=$$corner SDC=constraints/fge_cluster.$$mode.sdc \
+		TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$$spef_tile CLUSTER_NETLIST=$(CLUSTER_NETLIST) \
+		CLUSTER_SPEF=$$spef_cluster CLOCKS=$(if $(filter 1,$(FLAT_ESTIMATED)),ideal,propagated) \
+		ESTIMATED=$(FLAT_ESTIMATED) REPORT_DIR=$(CHECKS_OUT)/flat_timing \
+		sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+		grep -E "^flat timing|CHECK FAILED" $$log || { echo "CHECK FAILED: $$mode $$corner gave no figures, log $$log"; failed=$$((failed + 1)); }; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# utilization and SLVT share; clock skew and insertion delay once a tree exists
+TILE_UTILIZATION := 48 56
+CLUSTER_UTILIZATION := 0 70
+SLVT_MAX := 25
+SKEW_MAX_PS := 44
+INSERTION_MAX_PS := 400
+FIGURE_ENV = SLVT_MAX=$(SLVT_MAX) SKEW_MAX_PS=$(SKEW_MAX_PS) INSERTION_MAX_PS=$(INSERTION_MAX_PS)
+
+level-figures: level-figures-tile level-figures-cluster
+
+level-figures-tile:
+	LEVEL=tile DATABASE=$(TILE_DB) FIGURES="utilization slvt" $(FIGURE_ENV) \
+		UTILIZATION_MIN=$(word 1,$(TILE_UTILIZATION)) UTILIZATION_MAX=$(word 2,$(TILE_UTILIZATION)) \
+		openroad -no_init -no_splash -exit scripts/check_level_figures.tcl
+
+level-figures-cluster:
+	LEVEL=cluster DATABASE=$(CLUSTER_DB) FIGURES="utilization slvt" $(FIGURE_ENV) \
+		UTILIZATION_MIN=$(word 1,$(CLUSTER_UTILIZATION)) UTILIZATION_MAX=$(word 2,$(CLUSTER_UTILIZATION)) \
+		openroad -no_init -no_splash -exit scripts/check_level_figures.tcl
+
+clock-figures: clock-figures-tile clock-figures-cluster
+
+clock-figures-tile:
+	LEVEL=tile DATABASE=$(TILE_DB) FIGURES=clock $(FIGURE_ENV) SDC=constraints/fge_tile.func.sdc \
+		SPEF=$(if $(TILE_FINAL),$(TILE_SPEF_SS)) \
+		openroad -no_init -no_splash -exit scripts/check_level_figures.tcl
+
+clock-figures-cluster:
+	LEVEL=cluster DATABASE=$(CLUSTER_DB) FIGURES=clock $(FIGURE_ENV) SDC=constraints/fge_cluster.func.sdc \
+		TILE_LIB=$(TILE_TIMING_SS) SPEF=$(if $(CLUSTER_FINAL),$(CLUSTER_SPEF_SS)) \
+		openroad -no_init -no_splash -exit scripts/check_level_figures.tcl
+
+# M6 tracks that the top reserves over the tiles
+m6-reservation: m6-reservation-tile m6-reservation-cluster
+
+m6-reservation-tile:
+	LEVEL=tile TILE_DB=$(TILE_DB) TILE_LEF=$(TILE_ABSTRACT) \
+		openroad -no_init -no_splash -exit scripts/check_m6_reservation.tcl
+
+m6-reservation-cluster:
+	LEVEL=cluster CLUSTER_DB=$(CLUSTER_DB) \
+		openroad -no_init -no_splash -exit scripts/check_m6_reservation.tcl
+
+# rows, mirroring, channels and track alignment of the tiles at the top
+cluster-floorplan-check:
+	CLUSTER_DB=$(CLUSTER_DB) openroad -no_init -no_splash -exit scripts/check_cluster_floorplan.tcl

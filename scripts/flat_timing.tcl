@@ -1,0 +1,116 @@
+# usage: sta -no_init -exit scripts/flat_timing.tcl
+# MODE, CORNER (SS or FF), SDC, TILE_NETLIST, TILE_SPEF, CLUSTER_NETLIST,
+# CLUSTER_SPEF, CLOCKS (propagated or ideal), REPORT_DIR, ESTIMATED (1 for
+# placement estimates)
+
+proc check_failed {message} {
+    puts "CHECK FAILED: $message"
+    exit 1
+}
+
+foreach name {MODE CORNER SDC TILE_NETLIST TILE_SPEF CLUSTER_NETLIST CLUSTER_SPEF CLOCKS REPORT_DIR} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        check_failed "$name is not set"
+    }
+}
+foreach name {SDC TILE_NETLIST TILE_SPEF CLUSTER_NETLIST CLUSTER_SPEF} {
+    if {![file exists $::env($name)]} {
+        check_failed "no file $::env($name) for $name"
+    }
+}
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+sta::set_thread_count 4
+
+# one corner a session; RVT only for the port drivers that the SDC names
+set libraries [glob $lib_dir/asap7sc7p5t_*_{LVT,SLVT}_${corner}_nldm_*.lib* $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*]
+foreach lib $libraries {
+    if {![string match *FAKE* $lib]} {
+        read_liberty $lib
+    }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(CLUSTER_NETLIST)
+link_design fge_cluster
+
+read_sdc $::env(SDC)
+if {$::env(CLOCKS) eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
+
+# parasitics of the top, then of each tile copy under its instance
+read_spef $::env(CLUSTER_SPEF)
+set tiles [get_cells -filter "ref_name == fge_tile" *]
+if {[llength $tiles] != 8} {
+    check_failed "[llength $tiles] instances of fge_tile, expected 8"
+}
+foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+}
+
+# every net with a driver and a load annotated; unused input bits have none
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+    check_failed "cannot read the parasitic annotation report: [string range $annotation 0 200]"
+}
+set unannotated {}
+set unloaded 0
+foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> driver]} continue
+    set port [get_ports -quiet $driver]
+    if {$port ne ""} {
+        set net [get_nets -quiet $driver]
+    } else {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
+    }
+    set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+    if {$port ne "" && [llength $loads] == 0} {
+        incr unloaded
+    } else {
+        lappend unannotated $driver
+    }
+}
+if {[llength $unannotated] + $unloaded != $count} {
+    check_failed "read [expr {[llength $unannotated] + $unloaded}] of $count unannotated drivers"
+}
+if {[llength $unannotated]} {
+    check_failed "[llength $unannotated] drivers without parasitics, first [lrange $unannotated 0 9]"
+}
+
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $reports/setup_${mode}_$corner.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $reports/hold_${mode}_$corner.rpt
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
+set endpoint_lines [llength [regexp -all -inline -line {^\s+\S+\s*$} $unconstrained]]
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+if {![string is double -strict $setup] || ![string is double -strict $hold]} {
+    check_failed "no slack found (setup '$setup', hold '$hold')"
+}
+set source [expr {[info exists ::env(ESTIMATED)] && $::env(ESTIMATED) eq "1" ? "placement estimates, ideal clocks" : "extracted parasitics, $::env(CLOCKS) clocks"}]
+puts [format "flat timing %-5s %s: setup %8.1f ps (total %10.1f), hold %8.1f ps (total %8.1f), %s, %d unconstrained endpoints" \
+    $mode $corner $setup $setup_total $hold $hold_total $source $endpoint_lines]
+
+set failures {}
+if {$setup < 0} {
+    lappend failures [format "setup slack %.1f ps in %s at %s" $setup $mode $corner]
+}
+if {$hold < 0} {
+    lappend failures [format "hold slack %.1f ps in %s at %s" $hold $mode $corner]
+}
+if {[llength $failures]} {
+    foreach failure $failures {
+        puts "CHECK FAILED: $failure"
+    }
+    exit 1
+}
