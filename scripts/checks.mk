@@ -163,3 +163,64 @@ m6-reservation-cluster:
 # rows, mirroring, channels and track alignment of the tiles at the top
 cluster-floorplan-check:
 	CLUSTER_DB=$(CLUSTER_DB) openroad -no_init -no_splash -exit scripts/check_cluster_floorplan.tcl
+
+# Each check on a spoiled input, which it must reject with the given message.
+REJECTS := $(CHECKS_OUT)/rejects
+OPENROAD_RUN := openroad -no_init -no_splash -exit
+define expect_rejection
+	! $(2) > $(REJECTS)/$(1).log 2>&1
+	grep -q "$(strip $(3))" $(REJECTS)/$(1).log
+	@echo "$(1): rejected, $$(grep -m1 'CHECK FAILED' $(REJECTS)/$(1).log)"
+endef
+
+.PHONY: scan-flush-rejects reset-x-rejects flat-timing-rejects level-figures-rejects \
+	m6-reservation-rejects cluster-floorplan-rejects
+checks-rejects: reset-x-rejects flat-timing-rejects level-figures-rejects m6-reservation-rejects \
+	cluster-floorplan-rejects scan-flush-rejects
+
+scan-flush-rejects: $(CHECK_MODELS) $(TILE_NETLIST)
+	@mkdir -p $(REJECTS)
+	$(PYTHON) scripts/spoil_netlist.py --netlist $(TILE_NETLIST) --top fge_tile --models $(CHECK_MODELS) \
+		--scan-enable-low 100 --output $(REJECTS)/scan_enable_low.v
+	$(call expect_rejection,scan_flush,$(PYTHON) scripts/scan_flush.py --top fge_tile \
+		--netlist $(REJECTS)/scan_enable_low.v --models $(CHECK_MODELS) --chains 4 --work $(REJECTS)/scan_flush,\
+		CHECK FAILED: chain . .*never arrives\|CHECK FAILED: chain . .*edges from scan_in)
+
+reset-x-rejects: $(CHECK_MODELS)
+	@mkdir -p $(REJECTS)
+	$(PYTHON) scripts/spoil_netlist.py --netlist $(TILE_OUT)/synth.v --top fge_tile --models $(CHECK_MODELS) \
+		--unknown-driver busy --output $(REJECTS)/busy_unknown.v
+	$(call expect_rejection,reset_x,$(PYTHON) scripts/reset_x.py --top fge_tile --source $(REJECTS)/busy_unknown.v \
+		--models $(CHECK_MODELS) --reset-edges $(RESET_EDGES) --work $(REJECTS)/reset_x,\
+		CHECK FAILED: 1 of 4 control outputs unknown)
+
+flat-timing-rejects: $(TILE_NETLIST) $(CLUSTER_NETLIST)
+	@mkdir -p $(REJECTS)
+	$(call expect_rejection,flat_timing,MODE=func CORNER=SS SDC=constraints/fge_cluster.func.sdc \
+		TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(REJECTS)/missing.spef CLUSTER_NETLIST=$(CLUSTER_NETLIST) \
+		CLUSTER_SPEF=$(CLUSTER_SPEF_SS) CLOCKS=ideal REPORT_DIR=$(REJECTS) sta -no_init -no_splash -exit scripts/flat_timing.tcl,\
+		CHECK FAILED: no file .*missing.spef)
+
+level-figures-rejects:
+	@mkdir -p $(REJECTS)
+	DATABASE=$(TILE_DB) SPOIL=slvt SPOILED_DB=$(REJECTS)/slvt.odb $(OPENROAD_RUN) scripts/spoil_databases.tcl \
+		> $(REJECTS)/spoil_slvt.log 2>&1
+	$(call expect_rejection,slvt,LEVEL=tile DATABASE=$(REJECTS)/slvt.odb FIGURES=slvt $(FIGURE_ENV) \
+		$(OPENROAD_RUN) scripts/check_level_figures.tcl,CHECK FAILED: SLVT share)
+	$(call expect_rejection,clock,LEVEL=tile DATABASE=$(TILE_OUT)/4_global_place.odb FIGURES=clock $(FIGURE_ENV) \
+		SDC=constraints/fge_tile.func.sdc $(OPENROAD_RUN) scripts/check_level_figures.tcl,CHECK FAILED: .*no clock tree)
+
+m6-reservation-rejects:
+	@mkdir -p $(REJECTS)
+	DATABASE=$(TILE_DB) SPOIL=m6_wire SPOILED_DB=$(REJECTS)/m6_wire.odb $(OPENROAD_RUN) scripts/spoil_databases.tcl \
+		> $(REJECTS)/spoil_m6.log 2>&1
+	$(call expect_rejection,m6_reservation,LEVEL=tile TILE_DB=$(REJECTS)/m6_wire.odb TILE_LEF=$(TILE_ABSTRACT) \
+		$(OPENROAD_RUN) scripts/check_m6_reservation.tcl,CHECK FAILED: net .* on reserved track 3)
+
+cluster-floorplan-rejects:
+	@mkdir -p $(REJECTS)
+	DATABASE=$(CLUSTER_DB) SPOIL=tile_rows SPOILED_DB=$(REJECTS)/tile_rows.odb $(OPENROAD_RUN) scripts/spoil_databases.tcl \
+		> $(REJECTS)/spoil_rows.log 2>&1
+	$(call expect_rejection,cluster_floorplan,CLUSTER_DB=$(REJECTS)/tile_rows.odb \
+		$(OPENROAD_RUN) scripts/check_cluster_floorplan.tcl,CHECK FAILED: .*in the north row is R0)
+	grep -q "CHECK FAILED: channel of 13.368 um" $(REJECTS)/cluster_floorplan.log

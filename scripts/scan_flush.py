@@ -141,6 +141,14 @@ def main():
     if max(lengths) > (1 + args.balance) * min(lengths):
         failures.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than {args.balance:.0%}")
 
+    # A flush of a netlist whose chains are wrong would take long and show
+    # nothing new, so it is not run.
+    if failures:
+        for failure in failures:
+            print(f"CHECK FAILED: {failure}")
+        print("scan flush not simulated, because the chains are not as specified")
+        sys.exit(1)
+
     # pattern and bench
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)

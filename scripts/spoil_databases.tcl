@@ -12,8 +12,11 @@ if {$spoil eq "tile_rows"} {
         if {[[$inst getMaster] getName] ne "fge_tile"} continue
         regexp {\[(\d+)\\?\]} [$inst getName] -> index
         if {$index == 5} {
+            set box [$inst getBBox]
+            set low [list [$box xMin] [$box yMin]]
             $inst setPlacementStatus PLACED
             $inst setOrient R0
+            $inst setLocation {*}$low
         }
         if {$index == 2} {
             $inst setPlacementStatus PLACED
