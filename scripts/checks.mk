@@ -117,7 +117,11 @@ flat-timing: $(TILE_NETLIST) $(CLUSTER_NETLIST)
 	done; \
 	[ $$failed -eq 0 ]
 
-# utilization and SLVT share; clock skew and insertion delay once a tree exists
+# Utilization and SLVT share, and clock skew and insertion delay once a tree
+# exists. The tile band is the floorplan check's around the 52% target. The
+# specification gives no figure for the others yet, so these are the
+# project's: the spine at most 70% full to leave room for the tree and hold
+# repair, skew at most 5% of the 888.9 ps period, insertion at most 400 ps.
 TILE_UTILIZATION := 48 56
 CLUSTER_UTILIZATION := 0 70
 SLVT_MAX := 25
@@ -184,7 +188,7 @@ scan-flush-rejects: $(CHECK_MODELS) $(TILE_NETLIST)
 		--scan-enable-low 100 --output $(REJECTS)/scan_enable_low.v
 	$(call expect_rejection,scan_flush,$(PYTHON) scripts/scan_flush.py --top fge_tile \
 		--netlist $(REJECTS)/scan_enable_low.v --models $(CHECK_MODELS) --chains 4 --work $(REJECTS)/scan_flush,\
-		CHECK FAILED: chain . .*never arrives\|CHECK FAILED: chain . .*edges from scan_in)
+		CHECK FAILED: chain [0-9]*: .*never arrives\|CHECK FAILED: chain [0-9]*: .*edges from scan_in)
 
 reset-x-rejects: $(CHECK_MODELS)
 	@mkdir -p $(REJECTS)

@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation in Icarus.
+"""Four-state reset simulation in Icarus, idle after a reset of minimum length.
 
-Every register, latch and memory starts unknown. rst_n is sampled low at
-the specification's minimum number of edges and then held high with no
-traffic, while data inputs stay unknown. Every handshake and status output
-must be 0 or 1 from the last reset edge on.
+Data inputs stay unknown throughout, so that only the reset can make the
+handshake and status outputs known.
 """
 
 import argparse

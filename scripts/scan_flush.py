@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-"""Shift a random pattern through every scan chain of a netlist in Icarus.
+"""Scan flush of a netlist in Icarus, against the chains traced in it.
 
-Each chain is traced in the netlist from scan_out back to scan_in, which
-gives its length and whether it inverts (SDFH has only QN). The simulation
-must then show every bit of the pattern at scan_out exactly that many edges
-after it entered, with that polarity.
+SDFH has only QN, so the trace counts the inversions along each chain as
+well as its flops.
 """
 
 import argparse

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Write a spoiled copy of a netlist, for the tests that the checks reject it.
-
---unknown-driver PORT: every input of the cell that drives PORT (through
-buffers) becomes unknown, so PORT stays unknown after reset.
---scan-enable-low N: the scan enable of the Nth scan flop is tied low, so
-its chain captures functional data in the middle of a shift.
-"""
+"""Spoiled copy of a netlist, for the tests that the checks reject it."""
 
 import argparse
 import pathlib
@@ -31,8 +25,10 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--models", required=True)
     parser.add_argument("--output", required=True)
-    parser.add_argument("--unknown-driver")
-    parser.add_argument("--scan-enable-low", type=int)
+    parser.add_argument("--unknown-driver", metavar="PORT",
+                        help="make every input of the cell behind PORT unknown")
+    parser.add_argument("--scan-enable-low", type=int, metavar="N",
+                        help="tie the scan enable of the Nth scan flop low")
     args = parser.parse_args()
 
     text = pathlib.Path(args.netlist).read_text()
