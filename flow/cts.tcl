@@ -38,11 +38,13 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -repair_clock_nets
 report_cts -out_file $reports/cts_tree.rpt
 
-# The SRAM clock runs from a tap ahead of the flop leaves through one
-# buffer at the centre and one beside each SRAM column. It is built with
-# its input on the root first, to measure its own delay.
-proc add_clock_buffer {name input output x y} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+# The SRAM clock runs from a tap ahead of the flop leaves through a buffer
+# at the centre, one on each SRAM column and one beside each SRAM clock
+# pin. A single buffer for the four pins of a column gave them 150 to
+# 215 ps of slew at SS. The tree is built with its input on the root
+# first, to measure its own delay.
+proc add_clock_buffer {name master input output x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
@@ -65,24 +67,32 @@ foreach iterm $sram_pins {
 }
 
 set sram_clock [add_clock_net sram_clock]
-set offset [expr {3 * $dbu}]
+set offset [expr {2 * $dbu}]
 set heights {}
 dict for {side iterms} $sides {
     if {![llength $iterms]} continue
-    set net [add_clock_net sram_clock_$side]
+    set column [add_clock_net sram_clock_$side]
+    set direction [expr {$side eq "west" ? 1 : -1}]
     set xs {}
     set ys {}
+    set index 0
     foreach iterm $iterms {
         set box [$iterm getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set net [add_clock_net sram_clock_$side$index]
         $iterm connect $net
+        add_clock_buffer sram_clock_$side$index BUFx8_ASAP7_75t_L $column $net [expr {$x + $direction * $offset}] $y
+        lappend xs $x
+        lappend ys $y
+        incr index
     }
-    set x [expr {[mean $xs] + ($side eq "west" ? $offset : -$offset)}]
-    add_clock_buffer sram_clock_$side $sram_clock $net $x [mean $ys]
+    add_clock_buffer sram_clock_$side BUFx12_ASAP7_75t_L $sram_clock $column \
+        [expr {[mean $xs] + 3 * $direction * $offset}] [mean $ys]
     lappend heights {*}$ys
 }
-set centre [add_clock_buffer sram_clock_centre [$block findNet $sram_root] $sram_clock $centre_x [mean $heights]]
+set centre [add_clock_buffer sram_clock_centre BUFx12_ASAP7_75t_L [$block findNet $sram_root] $sram_clock \
+    $centre_x [mean $heights]]
 
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]

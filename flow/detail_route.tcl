@@ -7,7 +7,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $out/reports
 file mkdir $reports
 
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+set_routing_layers -signal M2-M6 -clock M4-M6
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 save_stage 8_route.odb
 

@@ -37,6 +37,7 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+set_routing_layers -signal M2-M6 -clock M4-M6
 global_route -start_incremental
 
 # Cells in place stay locked, so that only new and resized cells move.
@@ -68,7 +69,7 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $out/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose

@@ -21,8 +21,9 @@ read_liberty $lib_dir/fakeram_256x64.lib
 
 read_db $out/$stage.odb
 read_sdc constraints/fge_tile.views.sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 set name [string tolower $corner]
 write_timing_model -library_name fge_tile_$name $out/fge_tile_$name.lib
@@ -30,4 +31,9 @@ write_timing_model -library_name fge_tile_$name $out/fge_tile_$name.lib
 if {$corner eq "SS"} {
     write_abstract_lef $out/fge_tile.lef
     exec python3 flow/abstract_obstructions.py $out/fge_tile.lef
+    write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $out/fge_tile.v
+    write_spef $out/fge_tile.spef
+    foreach mode {func shift} {
+        file copy -force constraints/fge_tile.$mode.sdc $out/fge_tile.$mode.sdc
+    }
 }

@@ -1,11 +1,21 @@
 include = "signoff/fge_tile.limits.toml"
 design = "designs/fge_tile.json"
+# 65,000 cells and eight SRAMs, so every tool gets twice its usual time
+patience = 2
 
 [files]
 synth = "build/fge_tile/synth.v"
+odb = "build/fge_tile/9_final.odb"
+gds = "build/fge_tile/9_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# Each SRAM counts 4 mW at the workload (full read rate). The fakeram
+# Liberty gives MEASURED mW for one SRAM at the workload's read rate
+# (power/instances.tsv of a sign-off power run), so 4 - MEASURED is added.
+[power]
+macro_mw.fakeram_256x64 = 3.85
 
 [[mode]]
 name = "func"
