@@ -12,10 +12,12 @@ gds = "build/fge_tile/9_final.gds"
 name = "fakeram_256x64"
 
 # Each SRAM counts 4 mW at the workload (full read rate). The fakeram
-# Liberty gives MEASURED mW for one SRAM at the workload's read rate
-# (power/instances.tsv of a sign-off power run), so 4 - MEASURED is added.
+# Liberty alone gives one SRAM about 0.13 mW there: 0.129 mW of leakage,
+# 1.345 fJ on each clock edge at 1.125 GHz (3 uW) and 0.013 fJ a pin
+# toggle. The rest, 3.87 mW, is added to each instance. The Liberty share
+# is to be read again from power/instances.tsv of a sign-off power run.
 [power]
-macro_mw.fakeram_256x64 = 3.85
+macro_mw.fakeram_256x64 = 3.87
 
 [[mode]]
 name = "func"
