@@ -14,6 +14,7 @@ tile, scan_en multicycle   placement    -324.2       -11,645    -12.6      not r
 tile, RTL of 18:17         placement    -315.6       -22,459    -7.9       not run  -     150.3 x 176.7 um, 64,387 cells, 52.5%
 tile, aspect 1.6           placement    -343.0       -19,908    -13.1      not run  -     128.7 x 206.2 um, 64,390 cells, 52.5%
 tile, two-stage basis      placement    -347.1       -18,553    -13.8      not run  -     128.7 x 206.6 um, 64,756 cells, 52.5%
+tile, Booth carry-save     placement    -19.7        -28.5      -12.6      not run  -     121.0 x 193.6 um, 49,003 cells, 52.4%
 cluster, stand-in abstract placement    -176.6       -71,949    +10.9 (SS) not run  -     596.2 x 376.7 um, 44,989 top cells, spine 46.5%
 cluster, tile views        placement    -658.6       -156,093   +12.6 (SS) not run  -     546.0 x 431.5 um, 47,353 top cells, spine 55.8%
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
@@ -23,6 +24,8 @@ Records:
 * Tile placement: the scan enable tree (scan_en timed at the core clock).
 * Tile placement: outline and cell count (the tile at 2.5 times its planned
   cells, and the aspect kept at 1.6).
+* Tile placement: register paths in the RTL (carry-save multipliers and
+  registered selects, setup from -347 ps to -20 ps).
 
 The first cluster row rests on an abstract of an earlier placed tile, 141.3
 um wide, written outside the flow, and paths into and out of the tiles were
