@@ -8,6 +8,7 @@
     "rtl/fge_tile_port.sv",
     "rtl/fge_bank_addr.sv",
     "rtl/fge_node_regs.sv",
+    "rtl/fge_booth_digits.sv",
     "rtl/fge_carry_save_multiplier.sv",
     "rtl/fge_basis.sv",
     "rtl/fge_mac_column.sv",

@@ -226,7 +226,7 @@ each bit carries a mux) and of fast adders. The tile holds 5,810 flops. The
 planned tile size is therefore corrected to about 50,000 cells, with the same
 52% utilization, which gives the outline of 121.0 by 193.6 um (see Tile
 outline). The top's
-own synthesis gives 44,525 cells against the 15,000 planned, mostly spine
+own synthesis gives 43,758 cells against the 15,000 planned, mostly spine
 registers at every tile pin (about 3,400 flops), two collector entries per
 tile and the six multipliers of the distributor. Both counts lie under the
 ceiling of the synthesized netlist (1.5 times the locked figure), and
@@ -273,14 +273,16 @@ Tile pipeline
 
 Every multiplier of the tile forms radix-4 Booth rows and reduces them to a
 sum and a carry word in its first stage (``fge_carry_save_multiplier``), and
-adds the two in its second. No register stage therefore holds both an operand
+adds the two in its second. The columns and the charge scaler register the
+multiplier operand as its Booth digits (``fge_booth_digits``), so the encoder
+sits in the select stage. No register stage therefore holds both an operand
 select and a carry chain, and no stage was added for it.
 
 ================== ================ =============================================
 Unit               Stage            Content
 ================== ================ =============================================
-column             operand          value and weight selected by the column's
-                                    own select registers
+column             operand          value and the digits of the weight, selected
+                                    by the column's own select registers
 column             rows             16 x 12 Booth rows in carry-save form
 column             product          sum of the carry-save pair, 28 bits
 column             accumulate       36-bit add and clear mux, one cycle
@@ -289,7 +291,8 @@ basis multiplier   rows             operand select, 12 x 12 Booth rows in
                                     carry-save form
 basis multiplier   sum              sum of the pair into the square or cube
                                     register
-charge scaler      capture          rounded z result and its scale factor
+charge scaler      capture          rounded z result and the digits of its scale
+                                    factor
 charge scaler      rows             16 x 16 Booth rows in carry-save form
 charge scaler      sum              sum of the pair, written into the force queue
 ================== ================ =============================================

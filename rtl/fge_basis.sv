@@ -45,6 +45,7 @@ module fge_basis (
     logic             select_next;
     logic [11:0]      multiplicand;
     logic [11:0]      multiplier_input;
+    logic [6:0][2:0]  multiplier_digits;
     logic [1:0]       issue;
     logic [1:0]       partial_kind;
     logic [23:0]      partial_sum_next;
@@ -143,13 +144,20 @@ module fge_basis (
         end
     end
 
+    fge_booth_digits #(
+        .MULTIPLIER (14)
+    ) multiplier_encoder (
+        .multiplier ({2'b0, multiplier_input}),
+        .digits     (multiplier_digits)
+    );
+
     fge_carry_save_multiplier #(
         .MULTIPLICAND (13),
-        .MULTIPLIER   (14),
+        .DIGITS       (7),
         .WIDTH        (24)
     ) partial_products (
         .multiplicand ({1'b0, multiplicand}),
-        .multiplier   ({2'b0, multiplier_input}),
+        .digits       (multiplier_digits),
         .sum          (partial_sum_next),
         .carry        (partial_carry_next)
     );

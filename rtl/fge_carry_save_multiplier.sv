@@ -1,17 +1,16 @@
 module fge_carry_save_multiplier #(
     parameter int MULTIPLICAND = 16,
-    parameter int MULTIPLIER   = 12,
+    parameter int DIGITS       = 6,
     parameter int WIDTH        = 28
 ) (
-    input  logic [MULTIPLICAND-1:0] multiplicand,
-    input  logic [MULTIPLIER-1:0]   multiplier,
-    output logic [WIDTH-1:0]        sum,
-    output logic [WIDTH-1:0]        carry
+    input  logic [MULTIPLICAND-1:0]  multiplicand,
+    input  logic [DIGITS-1:0][2:0]   digits,
+    output logic [WIDTH-1:0]         sum,
+    output logic [WIDTH-1:0]         carry
 );
 
-    // Both operands are signed and MULTIPLIER is even. The product is
-    // sum + carry modulo 2**WIDTH, so an unsigned operand needs a zero on top.
-    localparam int DIGITS = MULTIPLIER / 2;
+    // The multiplicand is signed, and the digits come from fge_booth_digits. The product is
+    // sum + carry modulo 2**WIDTH, so an unsigned multiplicand needs a zero on top.
     localparam int ROWS = DIGITS + 1;
 
     // rows left after a number of full-adder levels
@@ -38,27 +37,24 @@ module fge_carry_save_multiplier #(
 
     localparam int LEVELS = levels_needed(ROWS);
 
-    logic [MULTIPLIER:0]        recoded;
     logic [WIDTH-1:0]           single;
     logic [WIDTH-1:0]           double;
     logic [ROWS-1:0][WIDTH-1:0] rows;
     logic [WIDTH-1:0]           negations;
 
-    assign recoded = {multiplier, 1'b0};
     assign single = {{(WIDTH - MULTIPLICAND){multiplicand[MULTIPLICAND-1]}}, multiplicand};
     assign double = {single[WIDTH-2:0], 1'b0};
 
-    // radix-4 Booth digits
+    // Booth rows, digit bits {negative, two, one}
     for (genvar digit = 0; digit < DIGITS; digit++) begin : gen_digit
         logic             negative;
         logic             one;
         logic             two;
         logic [WIDTH-1:0] magnitude;
 
-        assign negative = recoded[2 * digit + 2];
-        assign one = recoded[2 * digit + 1] ^ recoded[2 * digit];
-        assign two = (recoded[2 * digit + 2] & ~recoded[2 * digit + 1] & ~recoded[2 * digit])
-                   | (~recoded[2 * digit + 2] & recoded[2 * digit + 1] & recoded[2 * digit]);
+        assign negative = digits[digit][2];
+        assign two = digits[digit][1];
+        assign one = digits[digit][0];
         assign magnitude = ({WIDTH{one}} & single) | ({WIDTH{two}} & double);
         assign rows[digit] = (magnitude ^ {WIDTH{negative}}) << (2 * digit);
         assign negations[2 * digit] = negative;

@@ -30,7 +30,8 @@ module fge_charge_scale #(
     logic [STAGES-1:0][23:0]      ids;
     logic [15:0]                  value_next;
     logic [15:0]                  value_operand;
-    logic [15:0]                  scale_operand;
+    logic [7:0][2:0]              scale_digits;
+    logic [7:0][2:0]              scale_digits_next;
     logic [31:0]                  partial_sum_next;
     logic [31:0]                  partial_carry_next;
     logic [31:0]                  partial_sum;
@@ -64,21 +65,28 @@ module fge_charge_scale #(
         end
     end
 
+    fge_booth_digits #(
+        .MULTIPLIER (16)
+    ) scale_encoder (
+        .multiplier (scales[STAGES-1][capture_field]),
+        .digits     (scale_digits_next)
+    );
+
     always_ff @(posedge clk) begin
         if (capture) begin
             value_operand <= value_next;
-            scale_operand <= scales[STAGES-1][capture_field];
+            scale_digits <= scale_digits_next;
         end
     end
 
     // multiplier, Booth rows to carry-save form
     fge_carry_save_multiplier #(
         .MULTIPLICAND (16),
-        .MULTIPLIER   (16),
+        .DIGITS       (8),
         .WIDTH        (32)
     ) partial_products (
         .multiplicand (value_operand),
-        .multiplier   (scale_operand),
+        .digits       (scale_digits),
         .sum          (partial_sum_next),
         .carry        (partial_carry_next)
     );

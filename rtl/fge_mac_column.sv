@@ -31,7 +31,8 @@ module fge_mac_column #(
     logic [WEIGHTS-1:0] weight_select;
 
     logic [15:0] value_operand;
-    logic [11:0] weight_operand;
+    logic [5:0][2:0] weight_digits;
+    logic [5:0][2:0] weight_digits_next;
     logic [15:0] value_next;
     logic [11:0] weight_next;
 
@@ -82,9 +83,17 @@ module fge_mac_column #(
         end
     end
 
+    // the weight is held as its Booth digits, so the encoder sits ahead of the operand register
+    fge_booth_digits #(
+        .MULTIPLIER (12)
+    ) weight_encoder (
+        .multiplier (weight_next),
+        .digits     (weight_digits_next)
+    );
+
     always_ff @(posedge column_clk) begin
         value_operand <= value_next;
-        weight_operand <= weight_next;
+        weight_digits <= weight_digits_next;
     end
 
     // control pipeline
@@ -109,11 +118,11 @@ module fge_mac_column #(
     // multiplier, Booth rows to carry-save form
     fge_carry_save_multiplier #(
         .MULTIPLICAND (16),
-        .MULTIPLIER   (12),
+        .DIGITS       (6),
         .WIDTH        (28)
     ) partial_products (
         .multiplicand (value_operand),
-        .multiplier   (weight_operand),
+        .digits       (weight_digits),
         .sum          (partial_sum_next),
         .carry        (partial_carry_next)
     );
