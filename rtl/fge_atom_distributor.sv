@@ -213,11 +213,13 @@ module fge_atom_distributor (
     logic            pop;
     logic [9:0]      picked_cell;
     logic [133:0]    record;
+    logic [7:0]      credits_home_next;
 
     for (genvar tile = 0; tile < 8; tile++) begin : credits
         logic [1:0] credit_next;
 
         assign credit_next = credit[tile] + {1'b0, ready_q[tile]} - {1'b0, issue & pick[tile]};
+        assign credits_home_next[tile] = credit_next == 2'd2;
         assign eligible[tile] = head_hit[tile] & has_credit[tile] & ~write_pending[tile];
         assign tile_cell[tile][2:0] = head_node[2:0] - brick_base[tile][2:0];
         assign tile_cell[tile][5:3] = head_node[5:3] - brick_base[tile][14:12];
@@ -273,7 +275,15 @@ module fge_atom_distributor (
         end
     end
 
-    assign idle = (occupancy == 2'd0) & (credit == {8{2'd2}});
+    // idle is registered from the next state, so the configuration barrier and the grid
+    // ready see a register
+    always_ff @(posedge clk) begin
+        if (!rst_stage2_n) begin
+            idle <= 1'b1;
+        end else begin
+            idle <= (occupancy_next == 2'd0) & (&credits_home_next);
+        end
+    end
 
     // out-of-range records
     always_ff @(posedge clk) begin
