@@ -220,11 +220,11 @@ The first synthesis of the full tile decided the value. A plain mapping
 (``synth -flatten`` and ``abc -D 850``, LVT) gave 33,730 cells at 10 columns
 and 37,111 at 12, so ``COLUMNS`` is 10. The flow's synthesis, with the
 tile's own carry-save Booth multipliers and prefix adders for speed, gives
-49,702 cells (11,569 um\ :sup:`2` with the SRAMs) at 10. The estimate above
+44,814 cells (11,000 um\ :sup:`2` with the SRAMs) at 10. The estimate above
 missed the cost of registers with a load enable (ASAP7 has no enable flop, so
-each bit carries a mux) and of fast adders. The tile holds 5,810 flops. The
-planned tile size is therefore corrected to about 50,000 cells, with the same
-52% utilization, which gives the outline of 121.0 by 193.6 um (see Tile
+each bit carries a mux) and of fast adders. The tile holds 5,878 flops. The
+planned tile size is therefore corrected to about 45,000 cells, with the same
+52% utilization, which gives the outline of 117.9 by 189.3 um (see Tile
 outline). The top's
 own synthesis gives 43,758 cells against the 15,000 planned, mostly spine
 registers at every tile pin (about 3,400 flops), two collector entries per
@@ -590,10 +590,10 @@ cell, 26,000 cells take about 4,450 um\ :sup:`2` (an estimate). The sum of
 10,068 um\ :sup:`2` at 52% needs 19,360 um\ :sup:`2`, which at 1.6:1 is
 110 by 176 um.
 
-With the measured 50,000 cells (6,550 um\ :sup:`2` placed) and the SRAMs,
-the core needs 23,350 um\ :sup:`2` at 52%, and at 1.6:1 the outline is
-121.0 by 193.6 um. The flow derives the height from the area and the aspect,
-so the band above the SRAM stacks grows to about 25 um. The figures in the
+With the measured 45,000 cells (6,000 um\ :sup:`2` placed) and the SRAMs,
+the core needs 22,260 um\ :sup:`2` at 52%, and at 1.6:1 the outline is
+117.9 by 189.3 um. The flow derives the height from the area and the aspect,
+so the band above the SRAM stacks grows to about 21 um. The figures in the
 table below are the original plan at 26,000 cells.
 
 The outline is then fitted to the track grids. The width is a multiple of

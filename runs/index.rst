@@ -14,9 +14,10 @@ tile, scan_en multicycle   placement    -324.2       -11,645    -12.6      not r
 tile, RTL of 18:17         placement    -315.6       -22,459    -7.9       not run  -     150.3 x 176.7 um, 64,387 cells, 52.5%
 tile, aspect 1.6           placement    -343.0       -19,908    -13.1      not run  -     128.7 x 206.2 um, 64,390 cells, 52.5%
 tile, two-stage basis      placement    -347.1       -18,553    -13.8      not run  -     128.7 x 206.6 um, 64,756 cells, 52.5%
-tile, Booth carry-save     placement    -19.7        -28.5      -12.6      not run  -     121.0 x 193.6 um, 49,003 cells, 52.4%
+tile, Booth carry-save     placement    -13.6        -164.8     -11.3      not run  -     117.9 x 189.3 um, 44,288 cells, 52.5%
 cluster, stand-in abstract placement    -176.6       -71,949    +10.9 (SS) not run  -     596.2 x 376.7 um, 44,989 top cells, spine 46.5%
 cluster, tile views        placement    -658.6       -156,093   +12.6 (SS) not run  -     546.0 x 431.5 um, 47,353 top cells, spine 55.8%
+cluster, stall-free        placement    -197.8       -55,592    +10.6 (SS) not run  -     514.9 x 418.2 um, 44,323 top cells, spine 40.4%
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -25,7 +26,9 @@ Records:
 * Tile placement: outline and cell count (the tile at 2.5 times its planned
   cells, and the aspect kept at 1.6).
 * Tile placement: register paths in the RTL (carry-save multipliers and
-  registered selects, setup from -347 ps to -20 ps).
+  registered selects, setup from -347 ps to -14 ps).
+* Cluster placement: the stall-free distributor (setup from -659 ps to
+  -198 ps without timing repair).
 
 The first cluster row rests on an abstract of an earlier placed tile, 141.3
 um wide, written outside the flow, and paths into and out of the tiles were

@@ -21,7 +21,7 @@ radix-4 Booth rows and reduces them to a sum and a carry word in its first
 stage, and adds the two in its second (``fge_carry_save_multiplier``). No
 stage and no cycle was added. The synthesized tile fell from 65,152 to about
 44,000 cells, so the outline, which the floorplan derives from the cell
-area, fell from 128.7 x 206.6 um to about 120 x 193 um.
+area, fell from 128.7 x 206.6 um to about 118 x 189 um.
 
 The later runs then removed the selects in front of the multipliers, one
 group each:
@@ -38,6 +38,8 @@ group each:
 * The port registers the next atom's x fraction from the next queue state
   and the pin, and the basis decodes one-hot operand selects next to the
   multiplier.
+* The columns and the charge scaler register their multiplier operand as
+  Booth digits, so the encoder moves into the operand select stage.
 
 ================================ ============ ============ ========== =============
 RTL                              WNS (ps)     TNS (ps)     Cells      Worst unit
@@ -49,6 +51,8 @@ selects
 two-way Booth select             -98.9        -1,701.3     46,352     port -> basis
 registered next x fraction       -46.8        -268.4       46,588     sequencer -> basis
 one-hot basis selects            -19.7        -28.5        49,003     gen_column[6]
+Booth digits in operand          -13.6        -164.8       44,288     basis
+registers
 ================================ ============ ============ ========== =============
 
 The cells are those placed. The two-way select alone made things worse,
@@ -56,19 +60,23 @@ because it left the queue's head_valid (48 loads) as the select of the x
 fraction. Runs of one RTL differ by some tens of ps from placement, so the
 small steps are not all significant.
 
-The last run meets the placement target of -44 ps with 24 ps to spare, and
-misses by 20 ps on three endpoints: the Booth rows of column 6 behind its
-weight register and those of the charge scaler::
+The run before the last missed by 20 ps on three endpoints, in the Booth
+rows of column 6 behind its weight register and of the charge scaler. With
+the Booth digits registered, no column or charge scaler path fails. The last
+run meets the placement target of -44 ps with 30 ps to spare, and misses on
+about 30 endpoints by up to 14 ps::
 
-    Startpoint: gen_column[6].mac.weight_operand[7]$_DFF_P_
-    Endpoint: gen_column[6].mac.partial_sum[15]$_DFF_P_
-                             -19.7   slack (VIOLATED)
-    Startpoint: charge_scale.scale_operand[13]$_DFFE_PP_
-    Endpoint: charge_scale.partial_sum[19]$_DFF_P_
-                              -6.3   slack (VIOLATED)
+    Startpoint: basis.select_fraction$_SDFF_PN0_
+    Endpoint: basis.partial_carry[15]$_DFF_P_
+                             -13.6   slack (VIOLATED)
+    Startpoint: port.atom_queue.head_valid$_SDFF_PN0_
+    Endpoint: port.write_queue.spare[93]$_DFFE_PP_
+                              -9.6   slack (VIOLATED)
 
-Registering the Booth digits of the weight and of the scale factor in the
-operand stage would move the encoder out of these paths. It was not done.
-Placed hold at FF is -12.6 ps before hold repair, as in the earlier runs.
-Every change kept the cycle behaviour, and the bench passed after each one
-(20.0 cycles per atom, latency 54 cycles).
+The first is the two-way Booth select of the shared basis multiplier, which
+still encodes its digits in the multiply stage. The second is the load
+enable of the grid write queue's spare entry, which waits for the atom
+queue (a write never meets the read of a start cycle). Placed hold at FF is
+-11.3 ps before hold repair, as in the earlier runs. Every change kept the
+cycle behaviour, and the bench passed after each one (20.0 cycles per atom,
+latency 54 cycles).

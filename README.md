@@ -31,14 +31,14 @@ column (the runs are in runs/index.rst, the bench runs in tb/).
 | Cycles per atom per tile, sustained | at most 20 | 20.0 | bench run workload, `signoff --only bench` |
 | Atom input to force output, idle | at most 56 cycles | 54 | bench run latency |
 | Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 29/30, 19/20 and 27/30, 18/20 | `signoff --only mutants` |
-| Tile cells | 26,000 planned, locked 52,000 | 64,756 placed (65,152 synthesized) | run "tile, two-stage basis" |
-| Top cells | 15,000 planned, locked 30,000 | 44,525 synthesized | cluster synthesis |
-| Tile outline | about 1.6:1, 52% | 128.7 x 206.6 um, 1.60:1, 52.5% | floorplan check |
+| Tile cells | 26,000 planned, locked 52,000 | 44,288 placed (44,814 synthesized) | run "tile, Booth carry-save" |
+| Top cells | 15,000 planned, locked 30,000 | 43,758 synthesized | cluster synthesis |
+| Tile outline | about 1.6:1, 52% | 117.9 x 189.3 um, 1.61:1, 52.5% | run "tile, Booth carry-save" |
 | Tile pins | all on the north edge | 442 on M3 and M5 | floorplan check |
 | Scan chains per tile | 4, within 10% | 1,404 to 1,405 flops | floorplan check |
 | M6 reservation | every third track over the tile | 1,075 of 1,075 tracks blocked (placed) | floorplan check |
-| Tile setup at SS, placed | slack at least -44 ps (placement target) | -347 ps | run "tile, two-stage basis" |
-| Tile hold at FF, placed estimate | met | -13.8 ps | same run |
+| Tile setup at SS, placed | slack at least -44 ps (placement target) | -13.6 ps | run "tile, Booth carry-save" |
+| Tile hold at FF, placed estimate | met | -11.3 ps | same run |
 | SLVT share | at most 25% | 0% | same run |
 | Cluster channels | at most 12 um | 10.4 um | cluster floorplan |
 | Setup and hold, both modes, SS and FF, extracted | met | not run | |
@@ -77,11 +77,13 @@ keeps a hash of its inputs and runs again only when they change.
 
 ## Open
 
-- Tile timing at placement misses by 347 ps at SS (target -44 ps). The
-  misses are register-to-register paths in the basis unit's shared
-  multiplier (25 levels), the columns' multiply stages and the charge
-  scaler, and need RTL pipelining (runs/tile-place-scan-enable.rst).
-- The tile is 2.5 times and the top 3 times its planned cell count
+- Tile timing at placement meets its target of -44 ps with -13.6 ps at SS.
+  About 30 endpoints still miss by up to 14 ps, in the basis unit's shared
+  multiplier and the grid write queue's load enable
+  (runs/tile-place-rtl-paths.rst). The scan chain and M6 figures above are
+  from the run "tile, two-stage basis" and were not measured again on the
+  smaller tile.
+- The tile is 1.7 times and the top 3 times its planned cell count
   (runs/tile-place-outline.rst). Both are under the synthesized-netlist
   ceiling of 1.5 times the locked figure.
 - The cluster placement in runs/ rests on an abstract of an earlier tile
