@@ -218,14 +218,15 @@ only if the other parts come out well below this estimate.
 
 The first synthesis of the full tile decided the value. A plain mapping
 (``synth -flatten`` and ``abc -D 850``, LVT) gave 33,730 cells at 10 columns
-and 37,111 at 12, so ``COLUMNS`` is 10. The flow's synthesis, with Booth
-multipliers and prefix adders for speed, gives 65,152 cells (13,207
-um\ :sup:`2` with the SRAMs) at 10. The estimate above missed the cost of
-registers with a load enable (ASAP7 has no enable flop, so each bit carries a
-mux) and of fast adders. The tile holds 5,619 flops. The planned tile size is
-therefore corrected to about 65,000 cells, with the same 52% utilization,
-which gives the outline of 128.7 by 206.6 um (see Tile outline). The top's
-own synthesis gives 44,525 cells against the 15,000 planned, mostly spine
+and 37,111 at 12, so ``COLUMNS`` is 10. The flow's synthesis, with the
+tile's own carry-save Booth multipliers and prefix adders for speed, gives
+44,814 cells (11,000 um\ :sup:`2` with the SRAMs) at 10. The estimate above
+missed the cost of registers with a load enable (ASAP7 has no enable flop, so
+each bit carries a mux) and of fast adders. The tile holds 5,878 flops. The
+planned tile size is therefore corrected to about 45,000 cells, with the same
+52% utilization, which gives the outline of 117.9 by 189.3 um (see Tile
+outline). The top's
+own synthesis gives 43,758 cells against the 15,000 planned, mostly spine
 registers at every tile pin (about 3,400 flops), two collector entries per
 tile and the six multipliers of the distributor. Both counts lie under the
 ceiling of the synthesized netlist (1.5 times the locked figure), and
@@ -272,14 +273,16 @@ Tile pipeline
 
 Every multiplier of the tile forms radix-4 Booth rows and reduces them to a
 sum and a carry word in its first stage (``fge_carry_save_multiplier``), and
-adds the two in its second. No register stage therefore holds both an operand
+adds the two in its second. The columns and the charge scaler register the
+multiplier operand as its Booth digits (``fge_booth_digits``), so the encoder
+sits in the select stage. No register stage therefore holds both an operand
 select and a carry chain, and no stage was added for it.
 
 ================== ================ =============================================
 Unit               Stage            Content
 ================== ================ =============================================
-column             operand          value and weight selected by the column's
-                                    own select registers
+column             operand          value and the digits of the weight, selected
+                                    by the column's own select registers
 column             rows             16 x 12 Booth rows in carry-save form
 column             product          sum of the carry-save pair, 28 bits
 column             accumulate       36-bit add and clear mux, one cycle
@@ -288,7 +291,8 @@ basis multiplier   rows             operand select, 12 x 12 Booth rows in
                                     carry-save form
 basis multiplier   sum              sum of the pair into the square or cube
                                     register
-charge scaler      capture          rounded z result and its scale factor
+charge scaler      capture          rounded z result and the digits of its scale
+                                    factor
 charge scaler      rows             16 x 16 Booth rows in carry-save form
 charge scaler      sum              sum of the pair, written into the force queue
 ================== ================ =============================================
@@ -586,10 +590,10 @@ cell, 26,000 cells take about 4,450 um\ :sup:`2` (an estimate). The sum of
 10,068 um\ :sup:`2` at 52% needs 19,360 um\ :sup:`2`, which at 1.6:1 is
 110 by 176 um.
 
-With the measured 65,000 cells (8,200 um\ :sup:`2` placed) and the SRAMs,
-the core needs 26,500 um\ :sup:`2` at 52%, and at 1.6:1 the outline is
-128.7 by 206.6 um. The flow derives the height from the area and the aspect,
-so the band above the SRAM stacks grows to about 38 um. The figures in the
+With the measured 45,000 cells (6,000 um\ :sup:`2` placed) and the SRAMs,
+the core needs 22,260 um\ :sup:`2` at 52%, and at 1.6:1 the outline is
+117.9 by 189.3 um. The flow derives the height from the area and the aspect,
+so the band above the SRAM stacks grows to about 21 um. The figures in the
 table below are the original plan at 26,000 cells.
 
 The outline is then fitted to the track grids. The width is a multiple of
