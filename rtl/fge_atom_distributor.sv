@@ -46,9 +46,9 @@ module fge_atom_distributor (
     logic [2:0][15:0] force_scale3;
     logic [7:0]       hit;
 
-    // The transform pipeline never stalls. An atom enters only while the atoms already in the
-    // pipeline and the dispatch queue leave an entry free for it, so the stall of the tile
-    // selection reaches only the queue pointers, the occupancy and the row bus valids.
+    // The transform pipeline never stalls. An atom enters only while the pipeline and the
+    // dispatch queue hold fewer than DEPTH atoms, which keeps the tile-selection stall out of
+    // the pipeline's enables.
     assign accept = head_valid & room;
     assign head_taken = room;
 
@@ -172,9 +172,9 @@ module fge_atom_distributor (
         assign hit[tile] = ~below3 & inside_x & inside_y & inside_z;
     end
 
-    // Dispatch queue. It takes the place of the fourth pipeline register, so an atom that finds
-    // it empty is dispatched in the same cycle as before. Only the low bits of the node index
-    // are kept, because the local cell of the tile that is picked follows from them.
+    // dispatch queue, in place of the fourth pipeline register
+    // Only the low bits of the node index are kept, because the picked tile's local cell
+    // follows from them.
     logic [DEPTH-1:0][141:0] entries;
     logic [1:0]              write_pointer;
     logic [1:0]              read_pointer;
@@ -275,8 +275,7 @@ module fge_atom_distributor (
         end
     end
 
-    // idle is registered from the next state, so the configuration barrier and the grid
-    // ready see a register
+    // idle, registered from the next state
     always_ff @(posedge clk) begin
         if (!rst_stage2_n) begin
             idle <= 1'b1;
@@ -319,7 +318,7 @@ module fge_atom_distributor (
             end
         end
 
-        // west_data is read only in the cycle after an issue, so it follows the queue head
+        // west_data loads in every cycle, because it is read only in the cycle after an issue
         always_ff @(posedge clk) begin
             west_data <= record;
             if (|west_valid[3:2]) begin

@@ -31,7 +31,7 @@ column (the runs are in runs/index.rst, the bench runs in tb/).
 | Cycles per atom per tile, sustained | at most 20 | 20.0 | bench run workload, `signoff --only bench` |
 | Cycles per atom per tile, tiles on one brick | at most 20 | 20.0 (eight tiles), 20.0 (three tiles) | bench run workload |
 | Atom input to force output, idle | at most 56 cycles | 54 | bench run latency |
-| Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 29/30, 17/20 and 27/30, 18/20 (before the Booth-digit RTL) | `signoff --only mutants` |
+| Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 28/30, 18/20 and 25/30 (missed), 17/20 | `signoff --only mutants` |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels (before the Booth-digit RTL) | `signoff --only coverage` |
 | Tile cells | 26,000 planned, locked 52,000 | 44,288 placed (44,814 synthesized) | run "tile, Booth carry-save" |
 | Top cells | 15,000 planned, locked 30,000 | 43,758 synthesized | cluster synthesis |
