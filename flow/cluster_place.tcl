@@ -14,11 +14,127 @@ constrain_pins
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
 global_placement -timing_driven -density 0.6 -bin_grid_count 128
 
+# Spine port registers. Every tile pin has its own register in the spine,
+# found through buffers and inverters from an input pin, and up to two
+# levels of logic from an output pin (the capture mux of the collector).
+# Each is moved against its pin, and detailed placement legalizes it there.
+proc single_stage {inst} {
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc registers_before {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    if {[is_register $driver]} {
+      return [list $driver]
+    }
+    if {![single_stage $driver]} {
+      return {}
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return {}
+}
+
+proc registers_after {net levels} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[is_register $inst]} {
+      lappend found $inst
+      continue
+    }
+    set next_levels [expr {[single_stage $inst] ? $levels : $levels - 1}]
+    if {$next_levels < 0} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[registers_after [$output getNet] $next_levels]
+      }
+    }
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pins_of_register {}
+foreach tile [sorted_tiles] {
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set registers [registers_before $net]
+    } else {
+      set registers [registers_after $net 2]
+    }
+    foreach register [lsort -unique $registers] {
+      dict lappend pins_of_register $register $iterm
+    }
+  }
+}
+
+# Registers that serve pins of more than one tile, such as the reset
+# stage, are left where the placer put them.
+set port_registers {}
+dict for {register iterms} $pins_of_register {
+  set tiles [lsort -unique [lmap iterm $iterms {$iterm getInst}]]
+  if {[llength $tiles] != 1} {
+    continue
+  }
+  set tile [lindex $tiles 0]
+  set box [$tile getBBox]
+  set x 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+  }
+  set x [expr {$x / [llength $iterms] - [[$register getMaster] getWidth] / 2}]
+  if {[$tile getOrient] eq "R0"} {
+    set y [expr {[$box yMax] + $dbu + $row_height}]
+  } else {
+    set y [expr {[$box yMin] - $dbu - 2 * $row_height}]
+  }
+  $register setLocation [expr {round($x)}] $y
+  $register setPlacementStatus PLACED
+  dict set port_registers $register [lindex $iterms 0]
+}
+
 # slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
 
 # legal placement
+detailed_placement
+check_placement -verbose
+
+# setup repair at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 20 -max_passes 50
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -34,8 +150,6 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $build/place_hold.rpt
 
 # figures
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set tiles [sorted_tiles]
 set spine_low [[[lindex $tiles 0] getBBox] yMax]
 set spine_high [[[lindex $tiles 4] getBBox] yMin]
@@ -69,6 +183,15 @@ foreach row [$block getRows] {
 
 set report [open $build/place_report.txt w]
 puts $report "top cells $cells, area [format %.1f $cell_area] um2 (taps and tiles left out)"
+set distances {}
+dict for {register iterm} $port_registers {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set box [$register getBBox]
+  lappend distances [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / double($dbu)}]
+}
+puts $report "port registers [dict size $port_registers], distance to their tile pin\
+  mean [format %.1f [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}]] um,\
+  largest [format %.1f [tcl::mathfunc::max {*}$distances]] um"
 puts $report "spine utilization [format %.1f [expr {100.0 * $spine_cell_area / $spine_row_area}]]%,\
   all rows [format %.1f [expr {100.0 * $cell_area / $row_area}]]%"
 puts $report "setup worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\

@@ -5,19 +5,33 @@ set build $::env(CLUSTER_BUILD)
 set lib_dir $platform/lib/NLDM
 source $::env(TILE_GRID)
 
-# Slow corner, LVT. The RVT buffers have no LEF and serve only as the
-# port drivers that the SDC names.
-foreach lib [list \
-  asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
-  asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
-  asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
-  asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-  asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-  asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz] {
-  read_liberty $lib_dir/$lib
+# LVT cells. The RVT buffers have no LEF and serve only as the port drivers
+# that the SDC names. Stages from the clock tree on set cluster_corners to
+# both corners before sourcing this file, the others take the slow one.
+if {![info exists cluster_corners]} {
+  set cluster_corners ss
 }
-if {$::env(TILE_LIB) ne ""} {
-  read_liberty $::env(TILE_LIB)
+if {[llength $cluster_corners] > 1} {
+  define_corners {*}$cluster_corners
+}
+foreach corner $cluster_corners {
+  set tag [string toupper $corner]
+  set corner_option [expr {[llength $cluster_corners] > 1 ? [list -corner $corner] : {}}]
+  foreach lib [list \
+    asap7sc7p5t_AO_LVT_${tag}_nldm_211120.lib.gz \
+    asap7sc7p5t_INVBUF_LVT_${tag}_nldm_220122.lib.gz \
+    asap7sc7p5t_OA_LVT_${tag}_nldm_211120.lib.gz \
+    asap7sc7p5t_SIMPLE_LVT_${tag}_nldm_211120.lib.gz \
+    asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib \
+    asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz] {
+    read_liberty {*}$corner_option $lib_dir/$lib
+  }
+  set tile_lib [expr {$corner eq "ss" ? $::env(TILE_LIB) : $::env(TILE_LIB_[string toupper $corner])}]
+  if {$tile_lib ne ""} {
+    read_liberty {*}$corner_option $tile_lib
+  } elseif {$::env(TILE_LIB) ne ""} {
+    utl::error FLW 7 "no $tag Liberty view of fge_tile"
+  }
 }
 
 proc use_cells {} {
