@@ -15,12 +15,15 @@ CLUSTER_RTL ?= $(shell $(PYTHON) -c 'import json; tile = json.load(open("designs
 CLUSTER_TILE_RTL ?= rtl/fge_tile.sv
 CLUSTER_TILE_LEF ?= build/fge_tile/fge_tile.lef
 CLUSTER_TILE_LIB ?= $(wildcard build/fge_tile/fge_tile_ss.lib)
+CLUSTER_TILE_LIB_FF ?= $(wildcard build/fge_tile/fge_tile_ff.lib)
+CLUSTER_TILE_GDS ?= build/fge_tile/fge_tile.gds
 CLUSTER_TILE_GRID ?= flow/tile_grid.tcl
 
 CLUSTER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CLUSTER_BUILD=$(CLUSTER_OUT) CLUSTER_SDC=$(CLUSTER_SDC) \
 	CLUSTER_RTL="$(CLUSTER_RTL)" TILE_RTL=$(CLUSTER_TILE_RTL) TILE_LEF=$(CLUSTER_TILE_LEF) \
-	TILE_LIB=$(CLUSTER_TILE_LIB) TILE_GRID=$(CLUSTER_TILE_GRID) PYTHON=$(PYTHON)
+	TILE_LIB=$(CLUSTER_TILE_LIB) TILE_LIB_FF=$(CLUSTER_TILE_LIB_FF) TILE_GRID=$(CLUSTER_TILE_GRID) PYTHON=$(PYTHON)
 CLUSTER_COMMON := flow/cluster_setup.tcl $(CLUSTER_TILE_GRID) $(CLUSTER_SDC) $(CLUSTER_TILE_LIB)
+CLUSTER_BOTH_CORNERS := $(CLUSTER_COMMON) $(CLUSTER_TILE_LIB_FF)
 
 # A stage runs again only when the content of its inputs changes. Its stamp
 # holds the hash of those inputs (names and contents) from its last good run.
@@ -39,9 +42,10 @@ define cluster_stage
 	fi
 endef
 
-.PHONY: cluster cluster-synth cluster-floorplan cluster-pdn cluster-sources cluster-place cluster-image clean-cluster
+.PHONY: cluster cluster-synth cluster-floorplan cluster-pdn cluster-sources cluster-place cluster-image \
+	cluster-cts cluster-global-route cluster-route cluster-final cluster-gds cluster-route-image clean-cluster
 
-cluster: cluster-place cluster-image cluster-sources
+cluster: cluster-gds cluster-image cluster-route-image cluster-sources
 
 cluster-synth:
 	$(call cluster_stage,synth,design.json designs/fge_tile.json $(CLUSTER_RTL) $(CLUSTER_TILE_RTL) \
@@ -75,6 +79,44 @@ cluster-image: cluster-place
 	$(call cluster_stage,image,$(CLUSTER_OUT)/place.odb flow/cluster_image.tcl,\
 		$(CLUSTER_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/cluster_image.tcl)
 
+cluster-cts: cluster-place
+	$(call cluster_stage,cts,$(CLUSTER_OUT)/place.odb $(CLUSTER_BOTH_CORNERS) flow/cluster_cts.tcl,\
+		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_cts.tcl)
+	@cat $(CLUSTER_OUT)/cts_report.txt
+
+cluster-global-route: cluster-cts
+	$(call cluster_stage,global_route,$(CLUSTER_OUT)/cts.odb $(CLUSTER_BOTH_CORNERS) flow/cluster_global_route.tcl,\
+		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_global_route.tcl)
+	@cat $(CLUSTER_OUT)/global_route_report.txt
+
+cluster-route: cluster-global-route
+	$(call cluster_stage,route,$(CLUSTER_OUT)/global_route.odb $(CLUSTER_BOTH_CORNERS) flow/cluster_route.tcl,\
+		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_route.tcl)
+	@cat $(CLUSTER_OUT)/route_report.txt
+
+cluster-final: cluster-route
+	$(call cluster_stage,final,$(CLUSTER_OUT)/route.odb $(CLUSTER_BOTH_CORNERS) flow/cluster_final.tcl,\
+		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_final.tcl)
+	@cat $(CLUSTER_OUT)/final_report.txt
+
+# GDS of the top, the tile's own GDS merged. fakeram_256x64 ships with a
+# LEF and no layout, so it stays an empty cell inside the tile.
+CLUSTER_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(CLUSTER_TILE_LEF)
+CLUSTER_GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(CLUSTER_TILE_GDS)
+
+cluster-gds: cluster-final
+	$(call cluster_stage,gds,$(CLUSTER_OUT)/final.def flow/stream_gds.py $(CLUSTER_GDS_FILES),\
+		$(PYTHON_EXE) flow/stream_gds.py --def $(CLUSTER_OUT)/final.def --top fge_cluster \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CLUSTER_LEFS)) \
+		$(addprefix --gds ,$(CLUSTER_GDS_FILES)) --allow-empty 'fakeram_.*' --output $(CLUSTER_OUT)/final.gds)
+
+cluster-route-image: cluster-final
+	$(call cluster_stage,route_image,$(CLUSTER_OUT)/final.def flow/image.py,\
+		$(PYTHON_EXE) flow/image.py --def $(CLUSTER_OUT)/final.def --output $(CLUSTER_OUT)/fge_cluster_route.png \
+		$(CLUSTER_LEFS))
+
 clean-cluster:
 	rm -rf $(CLUSTER_OUT)/*.stamp $(CLUSTER_OUT)/*.odb $(CLUSTER_OUT)/*.def $(CLUSTER_OUT)/synth.v \
-		$(CLUSTER_OUT)/logs $(CLUSTER_OUT)/*.rpt $(CLUSTER_OUT)/*.txt $(CLUSTER_OUT)/place.png
+		$(CLUSTER_OUT)/logs $(CLUSTER_OUT)/*.rpt $(CLUSTER_OUT)/*.txt $(CLUSTER_OUT)/*.png $(CLUSTER_OUT)/*.gds \
+		$(CLUSTER_OUT)/*.spef $(CLUSTER_OUT)/final.v

@@ -76,7 +76,7 @@ def main():
         width, height = sizes[cell]
         if orient in ("W", "E", "FW", "FE"):
             width, height = height, width
-        kind = "macros" if cell.startswith("fakeram") else "cells"
+        kind = "macros" if cell.startswith(("fakeram", "fge_tile")) else "cells"
         tile.shapes(layers[kind]).insert(db.DBox(x, y, x + width, y + height))
     for index in layout.layer_indexes():
         name = layout.get_info(index).name

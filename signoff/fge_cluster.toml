@@ -1,11 +1,20 @@
-include = "signoff/fge_cluster.limits.toml"
+include = ["signoff/fge_cluster.limits.toml", "flow/cluster_power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/fge_cluster/synth.v"
+odb = "build/fge_cluster/final.odb"
+gds = "build/fge_cluster/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# the tile's own views, built by the tile flow before the top
+[[macro]]
+name = "fge_tile"
+lef = "build/fge_tile/fge_tile.lef"
+gds = "build/fge_tile/fge_tile.gds"
+lib = { slow = "build/fge_tile/fge_tile_ss.lib", typical = "build/fge_tile/fge_tile_tt.lib", fast = "build/fge_tile/fge_tile_ff.lib" }
 
 [[mode]]
 name = "func"
@@ -20,6 +29,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
-
-[[macro]]
-name = "fge_tile"

@@ -1,0 +1,123 @@
+set cluster_corners {ss ff}
+source flow/cluster_setup.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_constraints
+
+# fill every row, taps kept
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  utl::error FLW 60 "design has unrouted nets"
+}
+
+# Every tile M6 strip under an M8 strap of its net must carry V6 cuts of
+# the stacks, or that via row gets no current from the top.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cuts {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [[$box getTechVia] getName] eq "VIA67"} {
+        lassign [$box getViaXY] x y
+        dict lappend cuts $net,$y $x
+      }
+    }
+  }
+}
+set strips 0
+set landed 0
+foreach inst [sorted_tiles] {
+  set box [$inst getBBox]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    set net [$mterm getName]
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M6"} {
+          continue
+        }
+        if {[$inst getOrient] eq "MX"} {
+          set low [expr {[$box yMax] - [$shape yMax]}]
+          set high [expr {[$box yMax] - [$shape yMin]}]
+        } else {
+          set low [expr {[$box yMin] + [$shape yMin]}]
+          set high [expr {[$box yMin] + [$shape yMax]}]
+        }
+        set left [expr {[$box xMin] + [$shape xMin]}]
+        set right [expr {[$box xMin] + [$shape xMax]}]
+        set count 0
+        set key $net,[expr {($low + $high) / 2}]
+        if {[dict exists $cuts $key]} {
+          foreach x [dict get $cuts $key] {
+            if {$x >= $left && $x <= $right} {
+              incr count
+            }
+          }
+        }
+        incr strips
+        if {$count == 0} {
+          utl::error FLW 61 "$net strip of [$inst getName] at y [microns [expr {($low + $high) / 2}]] um has no V6 cut"
+        }
+        incr landed $count
+      }
+    }
+  }
+}
+
+# M8 and M9 carry no resistance in the platform, which stops the grid
+# analysis (PSM-0021), so they take the values of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+foreach net {VDD VSS} {
+  utl::teeStringBegin
+  check_power_grid -net $net
+  set log [utl::teeStringEnd]
+  if {[regexp -line {^\[WARNING PSM-.*$} $log line]} {
+    utl::error FLW 62 "grid of $net: $line"
+  }
+}
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# timing on extracted parasitics, both corners
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef -corner ss $build/final.spef
+read_spef -corner ff $build/final.spef
+check_constrained
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 -corner ss > $build/final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 -corner ff > $build/final_hold.rpt
+report_clock_skew -digits 1 > $build/final_skew.rpt
+
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set report [open $build/final_report.txt w]
+puts $report "top cells $cells, area [format %.1f $cell_area] um2 (taps, fill and tiles left out)"
+puts $report "setup worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
+  total negative slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps, extracted"
+puts $report "hold worst slack [sta::format_time [sta::worst_slack_cmd min] 1] ps, extracted"
+puts $report "tile landing: $strips M6 strips, every one with V6 cuts, $landed cuts in all"
+close $report
+puts [exec cat $build/final_report.txt]

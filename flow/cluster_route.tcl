@@ -1,0 +1,28 @@
+set cluster_corners {ss ff}
+source flow/cluster_setup.tcl
+read_db $build/global_route.odb
+set ::clock_tree_built 1
+read_constraints
+source $platform/setRC.tcl
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+if {![grt::have_routes]} {
+  utl::error FLW 50 "global_route.odb holds no global routes"
+}
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+set violations 0
+set drc_report [open $build/route_drc.rpt]
+foreach line [split [read $drc_report] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $drc_report
+
+set report [open $build/route_report.txt w]
+puts $report "detailed route: $violations violations left"
+close $report
+puts [exec cat $build/route_report.txt]
+
+write_db $build/route.odb
