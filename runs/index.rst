@@ -16,6 +16,9 @@ tile, aspect 1.6           placement    -343.0       -19,908    -13.1      not r
 tile, two-stage basis      placement    -347.1       -18,553    -13.8      not run  -     128.7 x 206.6 um, 64,756 cells, 52.5%
 cluster, stand-in abstract placement    -176.6       -71,949    +10.9 (SS) not run  -     596.2 x 376.7 um, 44,989 top cells, spine 46.5%
 cluster, tile views        placement    -658.6       -156,093   +12.6 (SS) not run  -     546.0 x 431.5 um, 47,353 top cells, spine 55.8%
+cluster, port registers    placement    -135.8       -8,453     +11.8 (SS) not run  -     546.0 x 431.5 um, 48,745 top cells, spine 61.2%
+cluster, tile branch       clock tree   -233.6       -37,686    -2.3 (FF)  not run  -     546.0 x 431.5 um, tile views from the tile's tree
+cluster, global route      global route not reached  -          -          see text -     546.0 x 431.5 um, same database
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -23,6 +26,8 @@ Records:
 * Tile placement: the scan enable tree (scan_en timed at the core clock).
 * Tile placement: outline and cell count (the tile at 2.5 times its planned
   cells, and the aspect kept at 1.6).
+* Cluster clock tree: the tile branch (cluster-clock-tree.rst).
+* Cluster global route: overflow in the spine (cluster-route.rst).
 
 The first cluster row rests on an abstract of an earlier placed tile, 141.3
 um wide, written outside the flow, and paths into and out of the tiles were
@@ -33,6 +38,13 @@ transform pipeline's enabled registers: the distributor's stall reaches
 every register of the pipeline through a buffer tree with 300 ps slews. The
 cluster placement runs ``repair_design`` only, no timing repair, and the
 stall needs to be pipelined or the pipeline made stall-free in the RTL.
+
+The row "cluster, port registers" moves the 3,754 spine registers that face
+a tile pin against that pin before legalization (a mean 7.1 um away, at
+most 25.2 um) and adds ``repair_timing`` at placement, which takes the
+stall paths from -658.6 ps to -135.8 ps. The clock tree and global route
+rows use timing views written from the tile's clock-tree database, as the
+routed tile did not exist yet, so their figures are estimates.
 
 Pictures: the placed tile of the run "tile, aspect 1.6"
 (``fge_tile_place.png``: SRAMs blue, cells grey, M5 straps red, M6 via rows

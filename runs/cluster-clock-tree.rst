@@ -1,0 +1,94 @@
+Cluster clock tree: the tile branch
+==================================
+
+The top's tree must clock the spine's registers together with the tile
+registers beside them, which sit behind the tile's own tree. The tile's
+timing view gives that insertion as ``max_clock_tree_path`` on its ``clk``
+pin, and its clock-to-output and setup arcs include it when the view is
+written with propagated clocks. These runs used views written from the
+tile's clock-tree database (``6_cts.odb`` of the tile flow), because the
+routed tile did not exist yet. The placement under them was made on the
+views of the placed tile.
+
+First run: the tree builder's own macro tree
+--------------------------------------------
+
+With the tiles on the clock net, ``clock_tree_synthesis`` splits them onto a
+macro tree and balances it against the register tree from the views'
+insertion (403 ps at SS, 281 ps at FF, the mean of rise and fall)::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 8 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 7909 sinks.
+    [INFO CTS-0036]  inserted 7 delay buffers
+
+The macro tree stopped after one level, with one buffer beside tile 1
+driving tiles 0, 1, 4 and 5 and one beside tile 2 driving the rest. The
+outer tiles' pins are 128 um from their buffer and the inner ones 11 um, so
+their clock arrived 156 ps later (one leaf wire alone took 187 ps at SS).
+Against the registers' mean arrival the tiles were -30 ps (inner) and
++123 ps (outer) at SS, and +22 and +176 ps at FF. Hold repair then needed
+9,583 buffers for 2,099 endpoints on the outer tiles' pins, and detailed
+placement could not place them (DPL-0036). Clustering the macros one to a
+group (``-macro_clustering_size 1``) built the same tree.
+
+Fix: a tile branch drawn by the flow
+------------------------------------
+
+The tile ``clk`` pins are taken off the clock net while the tree builder
+builds the register tree, then hung on an H of BUFx12f cells: a root in the
+middle of the spine, one buffer between each pair of tile columns and one
+per column between the two rows. Every pin then has the same path, and the
+eight arrivals lie within 1.3 ps of each other at SS.
+
+The branch and the register tree are then balanced at SS by BUFx12 stages
+at the root of whichever is early, placed beside its load and added one at
+a time until the offset is within half a stage. A fixed stage count from
+the first offset overshot, because the stages were placed at the branch
+root and drove a long wire to the register tree (+141 ps became -163 ps).
+
+Result
+------
+
+From ``build/fge_cluster/cts_report.txt``::
+
+    tile registers +141.2 ps against the spine's at SS, -6.3 ps after 6 stages
+    ss: registers' mean clock arrival 793.0 ps, tile insertion 403.2 ps, tile registers
+        against the mean (tiles 0 to 7) -6.6 -7.6 -7.2 -7.5 -6.9 -7.9 -7.5 -7.8 ps
+    ff: registers' mean clock arrival 500.3 ps, tile insertion 280.6 ps, tile registers
+        against the mean (tiles 0 to 7) +43.5 +42.6 +43.0 +42.6 +43.2 +42.3 +42.7 +42.4 ps
+
+==================================== ================= =================
+Figure                               macro tree        tile branch
+==================================== ================= =================
+tile registers against mean, SS      -30 to +123 ps    -7.9 to -6.6 ps
+tile registers against mean, FF      +22 to +176 ps    +42.3 to +43.5 ps
+endpoints with hold misses at FF     2,099             1,368
+hold buffers                         9,583 (not legal) 3,428
+hold worst slack after repair, FF    -2.0 ps           -2.3 ps
+==================================== ================= =================
+
+The tiles stand 43 ps late at FF because their insertion scales less from
+SS to FF (0.70) than the spine's tree (0.63). That costs hold at the tile
+inputs and is what the FF hold repair saw. The registers' own tree is deep
+(12 BUFx12 levels and 6 balance stages, 793 ps at SS), because it spans the
+spine and the channels over the whole die width.
+
+The hold buffers crowd the spine next to the input ports, and the
+legalizer's default reach (500 sites, 100 rows) left 102 cells unplaced
+(DPL-0036). The stage now legalizes with a reach of 2,000 by 400 um.
+
+Setup after the tree is -233.6 ps (TNS -37,686 ps) at SS on placement
+parasitics. The worst paths are in the distributor's transform pipeline
+(``axes[2].grid_sum2`` to ``node3``), and the scan ports. Setup repair after
+the tree was tried and dropped, because after 15 minutes it had spent its
+passes on ``tiles[7].tile/scan_in[0]`` and ``scan_out[*]``, which no resizing
+of the top can mend. The tile's scan outputs reach the east edge
+unregistered through about 450 um of wire (tile 4 to ``scan_out[8]``:
+about -290 ps against the 440 ps output budget in ``func``), and the scan inputs
+reach the tiles the same way. The planned top scan segments would put a
+register at each end.
+
+Not checked: the tile views came from the tile's clock-tree database with
+placement parasitics, so every figure here is an estimate until the routed
+tile's views exist. The views must be written with propagated clocks, or
+their arcs leave out the insertion that this branch is balanced against.
