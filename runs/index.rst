@@ -18,6 +18,9 @@ tile, Booth carry-save     placement    -13.6        -164.8     -11.3      not r
 cluster, stand-in abstract placement    -176.6       -71,949    +10.9 (SS) not run  -     596.2 x 376.7 um, 44,989 top cells, spine 46.5%
 cluster, tile views        placement    -658.6       -156,093   +12.6 (SS) not run  -     546.0 x 431.5 um, 47,353 top cells, spine 55.8%
 cluster, stall-free        placement    -197.8       -55,592    +10.6 (SS) not run  -     514.9 x 418.2 um, 44,323 top cells, spine 40.4%
+cluster, port registers    placement    -135.8       -8,453     +11.8 (SS) not run  -     546.0 x 431.5 um, 48,745 top cells, spine 61.2%
+cluster, tile branch       clock tree   -233.6       -37,686    -2.3 (FF)  not run  -     546.0 x 431.5 um, tile views from the tile's tree
+cluster, global route      global route not reached  -          -          see text -     546.0 x 431.5 um, same database
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -29,6 +32,8 @@ Records:
   registered selects, setup from -347 ps to -14 ps).
 * Cluster placement: the stall-free distributor (setup from -659 ps to
   -198 ps without timing repair).
+* Cluster clock tree: the tile branch (cluster-clock-tree.rst).
+* Cluster global route: overflow in the spine (cluster-route.rst).
 
 The first cluster row rests on an abstract of an earlier placed tile, 141.3
 um wide, written outside the flow, and paths into and out of the tiles were
@@ -39,6 +44,13 @@ transform pipeline's enabled registers: the distributor's stall reaches
 every register of the pipeline through a buffer tree with 300 ps slews. The
 cluster placement runs ``repair_design`` only, no timing repair, and the
 stall needs to be pipelined or the pipeline made stall-free in the RTL.
+
+The row "cluster, port registers" moves the 3,754 spine registers that face
+a tile pin against that pin before legalization (a mean 7.1 um away, at
+most 25.2 um) and adds ``repair_timing`` at placement, which takes the
+stall paths from -658.6 ps to -135.8 ps. The clock tree and global route
+rows use timing views written from the tile's clock-tree database, as the
+routed tile did not exist yet, so their figures are estimates.
 
 Pictures: the placed tile of the run "tile, aspect 1.6"
 (``fge_tile_place.png``: SRAMs blue, cells grey, M5 straps red, M6 via rows
