@@ -505,6 +505,14 @@ def config():
         if change < 2:
             assert changed(before, earlier[-1:]), f"config round {round_number} does not change the last atom"
         atoms(8)
+
+    # A packet right behind a lone atom waits for that atom's contraction, whichever tile it is in,
+    # even when it changes nothing.
+    for tile in list(range(model.TILES)) * 2:
+        case.drain()
+        atoms(1, [tile])
+        case.set_origin(case.cluster.origin)
+        atoms(1)
     case.save()
 
 

@@ -10,6 +10,8 @@ module fge_cluster_tb;
     localparam longint EDGE_LIMIT = 400000;
     localparam int ERROR_LIMIT = 20;
     localparam int TAIL_EDGES = 200;
+    localparam int INSIDE_HOLD_EDGES = 7;
+    localparam int CONTRACTION_END_EDGES = 20;
 
     localparam logic [3:0] EVENT_END = 4'd0;
     localparam logic [3:0] EVENT_ATOM = 4'd1;
@@ -285,6 +287,10 @@ module fge_cluster_tb;
     longint reset_edge = 0;
     longint grid_hold_until = -1;
     longint grid_hold_from = 0;
+    longint inside_accept_edge = -1;
+    longint barrier_from = 0;
+    longint barrier_atom_edge = 0;
+    longint barrier_until = -1;
     bit grid_waited = 1'b0;
     bit record_held = 1'b0;
     int idle_edges = 0;
@@ -366,12 +372,23 @@ module fge_cluster_tb;
                                     atom_in_tready, grid_in_tready, reset_edge));
             end
 
-            // An atom is waiting for its nodes at least while it passes the input, spine and tile pin
-            // registers, so grid_in_tready stays low for four cycles after one inside a brick, two otherwise.
+            // An atom inside a brick waits for its nodes at least while it passes the input register, the
+            // three transform stages, one row hop and the tile atom queue (two cycles to the bank address
+            // register), so grid_in_tready is low up to edge a + 7 after its transfer at edge a, and up to
+            // edge a + 1 after an atom outside every brick.
             if (edge_count - 1 <= grid_hold_until) begin
                 assert (!grid_in_tready)
                 else fail($sformatf("grid_in_tready high %0d edges after the atom transfer at edge %0d",
                                     edge_count - 1 - grid_hold_from, grid_hold_from));
+            end
+
+            // An earlier atom inside a brick cannot finish its contraction within 20 edges of its transfer:
+            // the 7 edges above, the bank read and three dependent dot products of four terms each. A
+            // configuration packet keeps atom_in_tready low until then.
+            if (edge_count - 1 > barrier_from && edge_count - 1 <= barrier_until && atom_in_tready) begin
+                fail($sformatf("atom_in_tready high %0d edges after the configuration packet at edge %0d, while the atom of edge %0d is still in its contraction",
+                               edge_count - 1 - barrier_from, barrier_from, barrier_atom_edge));
+                barrier_until = -1;
             end
 
             // atom_in_tready is a register and cannot see grid_in_tvalid rise, so the rule holds from the second cycle
@@ -390,7 +407,13 @@ module fge_cluster_tb;
         if (atom_fire) begin
             atom_taken = 1'b1;
             atom_transfers++;
-            if (atom_offer_ordinal >= 0) begin
+            if (atom_offer_ordinal < 0) begin
+                if (rst_n && atom_in_tdata[127:124] inside {4'd1, 4'd2, 4'd3} && inside_accept_edge >= 0) begin
+                    barrier_from = edge_count;
+                    barrier_atom_edge = inside_accept_edge;
+                    barrier_until = inside_accept_edge + CONTRACTION_END_EDGES;
+                end
+            end else begin
                 if (!rst_n) begin
                     atom_state[atom_offer_ordinal] = ATOM_DROPPED;
                     dropped++;
@@ -398,8 +421,14 @@ module fge_cluster_tb;
                     atom_state[atom_offer_ordinal] = ATOM_IN_FLIGHT;
                     accept_edge[atom_offer_ordinal] = edge_count;
                     in_flight++;
-                    grid_hold_from = edge_count;
-                    grid_hold_until = edge_count + (expected[atom_offer_ordinal][159] ? 1 : 3);
+                    if (!expected[atom_offer_ordinal][159]) begin
+                        grid_hold_from = edge_count;
+                        grid_hold_until = edge_count + INSIDE_HOLD_EDGES;
+                        inside_accept_edge = edge_count;
+                    end else if (edge_count + 1 > grid_hold_until) begin
+                        grid_hold_from = edge_count;
+                        grid_hold_until = edge_count + 1;
+                    end
                 end
             end
         end
@@ -413,6 +442,9 @@ module fge_cluster_tb;
             if (phase != -1)
                 reset_edge = edge_count;
             drop_in_flight();
+            grid_hold_until = -1;
+            barrier_until = -1;
+            inside_accept_edge = -1;
             phase = -1;
             armed = 1'b1;
         end else if (phase == -1) begin
