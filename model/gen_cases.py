@@ -284,6 +284,17 @@ def latency():
     for tile in range(model.TILES):
         case.atom_at(tile, cells[tile], case.random_fractions(), case.random_charge())
         case.drain()
+
+    # every tile again from other idle states, the later rounds with a write to another tile in between
+    for round_number in range(5):
+        for tile in range(model.TILES):
+            if round_number >= 3:
+                other = (tile + 1 + case.random.randrange(model.TILES - 1)) % model.TILES
+                corner = (cells[other][0], cells[other][1], cells[other][2])
+                case.write(other, corner, case.random_node())
+                case.drain()
+            case.atom_at(tile, cells[tile], case.random_fractions(), case.random_charge())
+            case.drain()
     case.save()
 
 
