@@ -31,8 +31,8 @@ column (the runs are in runs/index.rst, the bench runs in tb/).
 | Cycles per atom per tile, sustained | at most 20 | 20.0 | bench run workload, `signoff --only bench` |
 | Cycles per atom per tile, tiles on one brick | at most 20 | 20.0 (eight tiles), 20.0 (three tiles) | bench run workload |
 | Atom input to force output, idle | at most 56 cycles | 54 | bench run latency |
-| Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 29/30, 17/20 and 27/30, 18/20 (before the Booth-digit RTL) | `signoff --only mutants` |
-| RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels (before the Booth-digit RTL) | `signoff --only coverage` |
+| Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 28/30, 18/20 and 27/30, 18/20 | `signoff --only mutants` |
+| RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff --only coverage` |
 | Tile cells | 26,000 planned, locked 52,000 | 44,288 placed (44,814 synthesized) | run "tile, Booth carry-save" |
 | Top cells | 15,000 planned, locked 30,000 | 43,758 synthesized | cluster synthesis |
 | Tile outline | about 1.6:1, 52% | 117.9 x 189.3 um, 1.61:1, 52.5% | run "tile, Booth carry-save" |
@@ -93,34 +93,39 @@ keeps a hash of its inputs and runs again only when they change.
   written outside the flow; the flow now writes its own views
   (`make tile-views`).
 - Mutants pass their bars, and nine survive at the two levels (numbers as
-  in `mutants/mutants.csv`). None of them changes a record, a ready or a
-  valid under any input that the specification allows, so no bench check
-  can catch them:
-  - Tile clock-gate wake (cluster 6, 90 and 98, tile 20). The mutants hold
-    the tile gate open in more cycles, or drop the `reset` term of
-    `wake | reset`, so that the gate opens one edge after the tile's reset
-    stage rises. At the minimum reset of 3 edges the gated logic then sees
-    2 reset edges instead of 3, and every gated register clears in one.
-    Extra open cycles load nothing that an output reads. They show only in
-    power, which is not visible at the ports.
-  - Column accumulator (tile 101 and 103). The extra accumulates, in reset
+  in `mutants/mutants.csv` of each level's run). None of them changes a
+  record, a ready or a valid under any input that the specification
+  allows, so no bench check can catch them:
+  - Tile clock-gate wake (cluster 8, 91 and 99). The mutants hold the tile
+    gate open in every cycle, or drop or invert the `reset` term of
+    `wake | reset`, so that in reset the gate follows the wake register
+    alone and opens one edge after the tile's reset stage rises. At the
+    minimum reset of 3 edges the gated logic then sees 2 reset edges
+    instead of 3, and every gated register clears in one. Extra open
+    cycles load nothing that an output reads. They show only in power,
+    which is not visible at the ports.
+  - Bank term of the tile's activity flag (tile 26). Without the bank
+    enables and the write phase, the gate is still held open through every
+    bank cycle by the atom queue head, the write queue head, the
+    sequencer's own activity and `write_done`.
+  - Column accumulator (tile 106 and 108). The extra accumulates, in reset
     or between dot products, add products of zero operands or land in an
     accumulator that the next dot product's first term clears before any
     read.
-  - Bit 2 of `y_results[6]` (ydv_z1_k0) in tile 5 (cluster 14). The
+  - Bit 2 of `y_results[6]` (ydv_z1_k0) in tile 5 (cluster 16). The
     inversion also feeds the register's own hold path, so the bit toggles
     on every edge while held. Its only reader, the gx dot product, takes it
     at a fixed distance from the store at which the bit is back at its
     stored value. An inversion seen only by the reader fails every run.
-  - Pending compare of the grid broadcast (cluster 15). Bit 0 of tile 6's
+  - Pending compare of the grid broadcast (cluster 17). Bit 0 of tile 6's
     write credit count is stuck at 0 in `credit != 2`. The count only holds
     0, 1 or 2, for which the compare gives the same answer.
-  - Entry write of the tile's grid write queue (tile 108). The queue writes
-    its free entry in every cycle, which differs only when both entries are
-    full in a cycle without a push. The top sends a tile at most one write
-    every two cycles, a write takes two SRAM cycles and never waits,
-    because no atom is queued in a tile while a write is pending there. The
-    queue therefore never holds two writes. The tile's interface allows two
+  - Spare entry of the tile's grid write queue (tile 10). A node index bit
+    of the spare entry is inverted, and the spare is read only when the
+    queue holds two writes. The top sends a tile at most one write every
+    two cycles, a write takes two SRAM cycles and never waits, because no
+    atom is queued in a tile while a write is pending there. The queue
+    therefore never holds two writes. The tile's interface allows two
     writes back to back and writes that yield to atom reads, which only a
     bench on the tile's own ports could reach. The tile is tested in place.
 - Clock trees, routing, fill, GDS, the hand-off views (LEF, Liberty,
