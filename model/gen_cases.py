@@ -284,6 +284,17 @@ def latency():
     for tile in range(model.TILES):
         case.atom_at(tile, cells[tile], case.random_fractions(), case.random_charge())
         case.drain()
+
+    # every tile again from other idle states, the later rounds with a write to another tile in between
+    for round_number in range(5):
+        for tile in range(model.TILES):
+            if round_number >= 3:
+                other = (tile + 1 + case.random.randrange(model.TILES - 1)) % model.TILES
+                corner = (cells[other][0], cells[other][1], cells[other][2])
+                case.write(other, corner, case.random_node())
+                case.drain()
+            case.atom_at(tile, cells[tile], case.random_fractions(), case.random_charge())
+            case.drain()
     case.save()
 
 
@@ -505,6 +516,14 @@ def config():
         if change < 2:
             assert changed(before, earlier[-1:]), f"config round {round_number} does not change the last atom"
         atoms(8)
+
+    # A packet right behind a lone atom waits for that atom's contraction, whichever tile it is in,
+    # even when it changes nothing.
+    for tile in list(range(model.TILES)) * 2:
+        case.drain()
+        atoms(1, [tile])
+        case.set_origin(case.cluster.origin)
+        atoms(1)
     case.save()
 
 
