@@ -50,11 +50,16 @@ foreach inst [$block getInsts] {
 set row_height 0.27
 set core_bottom $row_height
 set stack_bottom [expr {0.048 * ceil($core_bottom / 0.048)}]
+# Stacked SRAMs stand four M4 tracks apart. Abutted, the lowest pin of the
+# upper one (rd_out[0]) lies one track above the lower one's top edge, and
+# the router leaves an M4 spacing fault at each joint.
+set stack_gap 0.192
+set stack_height [expr {4 * $sram_height + 3 * $stack_gap}]
 # The outline keeps the specification's aspect, so the band above the stacks
 # grows with the logic beyond its 8 um minimum.
 set core_area [expr {($cell_area + $macro_area) / $tile_grid(utilization)}]
-set band [expr {max($tile_grid(band), sqrt($tile_grid(aspect) * $core_area) - 4 * $sram_height)}]
-set rows [expr {int(ceil((4 * $sram_height + $stack_bottom - $core_bottom + $band) / $row_height))}]
+set band [expr {max($tile_grid(band), sqrt($tile_grid(aspect) * $core_area) - $stack_height)}]
+set rows [expr {int(ceil(($stack_height + $stack_bottom - $core_bottom + $band) / $row_height))}]
 set core_top [expr {$core_bottom + $rows * $row_height}]
 set core_height [expr {$core_top - $core_bottom}]
 set core_width [expr {($cell_area + $macro_area) / $tile_grid(utilization) / $core_height}]
@@ -92,7 +97,7 @@ foreach inst $srams {
         fail "SRAM $name gives bank $bank twice or out of range"
     }
     dict set placed $bank $name
-    set y [expr {$stack_bottom + ($bank >> 1) * $sram_height}]
+    set y [expr {$stack_bottom + ($bank >> 1) * ($sram_height + $stack_gap)}]
     if {$bank & 1} {
         place_macro -macro_name $name -location [list [expr {$core_width - $sram_width}] $y] -orientation R0
     } else {
