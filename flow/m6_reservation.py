@@ -68,7 +68,13 @@ def main():
                 via = None
                 previous = None
                 position = 1
+                patches = []
                 while position < len(tokens):
+                    if tokens[position] == "RECT" and previous:
+                        low, high = int(tokens[position + 3]), int(tokens[position + 5])
+                        patches.append((previous[0], previous[1] + low, previous[1] + high))
+                        position += 7
+                        continue
                     if tokens[position] == "(":
                         x, y = tokens[position + 1], tokens[position + 2]
                         x = int(x) if x != "*" else previous[0]
@@ -86,6 +92,11 @@ def main():
                     track = reserved_near(min(y1, y2), max(y1, y2)) if y1 != y2 else reserved_near(y1, y1)
                     if track is not None and (y1 != y2 or abs(y1 - track) < band):
                         misses.append(f"{section} {net}: M6 wire ({x1} {y1}) ({x2} {y2}) on reserved track y={track / units:.3f}")
+                for x, y_low, y_high in patches if layer == "M6" else []:
+                    checked += 1
+                    track = reserved_near(y_low, y_high)
+                    if track is not None and y_low < track + band and track - band < y_high:
+                        misses.append(f"{section} {net}: M6 patch at x={x} y={y_low}..{y_high} on reserved track y={track / units:.3f}")
                 if via and points:
                     checked += 1
                     x, y = points[-1]

@@ -14,6 +14,10 @@ tile, scan_en multicycle   placement    -324.2       -11,645    -12.6      not r
 tile, RTL of 18:17         placement    -315.6       -22,459    -7.9       not run  -     150.3 x 176.7 um, 64,387 cells, 52.5%
 tile, aspect 1.6           placement    -343.0       -19,908    -13.1      not run  -     128.7 x 206.2 um, 64,390 cells, 52.5%
 tile, two-stage basis      placement    -347.1       -18,553    -13.8      not run  -     128.7 x 206.6 um, 64,756 cells, 52.5%
+tile, clock tree           clock tree   -174.1       -10,341    +7.3       -        -     128.7 x 206.6 um, 68,256 cells, 54.1%
+tile, global route 0.5     global route -217.6       -20,471    +4.7       0        -     same
+tile, global route 0.65    global route -220.3       -21,116    +3.8       0        -     same
+tile, detailed route       route, RC    -61.8        -351       -34.4      0        6     same, filled
 cluster, stand-in abstract placement    -176.6       -71,949    +10.9 (SS) not run  -     596.2 x 376.7 um, 44,989 top cells, spine 46.5%
 cluster, tile views        placement    -658.6       -156,093   +12.6 (SS) not run  -     546.0 x 431.5 um, 47,353 top cells, spine 55.8%
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
@@ -23,6 +27,8 @@ Records:
 * Tile placement: the scan enable tree (scan_en timed at the core clock).
 * Tile placement: outline and cell count (the tile at 2.5 times its planned
   cells, and the aspect kept at 1.6).
+* Tile clock tree and routing (SRAM clock tap, layer adjustments, the SRAM
+  joint spacing markers).
 
 The first cluster row rests on an abstract of an earlier placed tile, 141.3
 um wide, written outside the flow, and paths into and out of the tiles were
@@ -33,6 +39,10 @@ transform pipeline's enabled registers: the distributor's stall reaches
 every register of the pipeline through a buffer tree with 300 ps slews. The
 cluster placement runs ``repair_design`` only, no timing repair, and the
 stall needs to be pipelined or the pipeline made stall-free in the RTL.
+
+The routed rows time the tree as estimated on M5 wire RC up to global
+routing, and the last row on extracted parasitics. The routed tile is
+``fge_tile_route.png`` (SRAMs blue, cells grey, M5 red, M6 green).
 
 Pictures: the placed tile of the run "tile, aspect 1.6"
 (``fge_tile_place.png``: SRAMs blue, cells grey, M5 straps red, M6 via rows
