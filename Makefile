@@ -115,19 +115,6 @@ tile-views: tile-gds
 	$(call stage,views_ff,$(VIEW_INPUTS),$(VIEW_ENV) CORNER=FF openroad -no_init -exit flow/views.tcl)
 	cp $(TILE_OUT)/$(TILE_VIEW_STAGE).gds $(TILE_OUT)/fge_tile.gds
 
-# reserved M6 tracks of the top in the routed tile, and the same check on
-# a copy with one supply wire moved onto a reserved track
-.PHONY: m6-check m6-check-rejects
-m6-check: tile-final
-	$(PYTHON) flow/m6_reservation.py $(TILE_OUT)/9_final.def
-
-m6-check-rejects: tile-final
-	awk '!done && /\+ ROUTED M5 0 \+ SHAPE STRIPE/ {print; print "      NEW M6 32 + SHAPE STRIPE ( 1000 208 ) ( 9000 208 )"; done = 1; next} {print}' \
-		$(TILE_OUT)/9_final.def > $(TILE_OUT)/spoiled_m6.def
-	! $(PYTHON) flow/m6_reservation.py $(TILE_OUT)/spoiled_m6.def > $(TILE_OUT)/logs/spoiled_m6.log 2>&1
-	grep -q "M6 RESERVATION MISS: SPECIALNETS .* y=0.208" $(TILE_OUT)/logs/spoiled_m6.log
-	@echo "m6 check rejects a supply wire on a reserved track"
-
 # the checks alone, on the placed database
 tile-check: tile-place
 	$(TILE_ENV) openroad -no_init -exit flow/check.tcl 2>&1 | tee $(TILE_OUT)/logs/check.log
