@@ -71,7 +71,8 @@ cluster-sources: cluster-pdn
 	@cat $(CLUSTER_OUT)/logs/sources.log
 
 cluster-place: cluster-pdn
-	$(call cluster_stage,place,$(CLUSTER_OUT)/pdn.odb $(CLUSTER_COMMON) flow/cluster_place.tcl,\
+	$(call cluster_stage,place,$(CLUSTER_OUT)/pdn.odb $(CLUSTER_COMMON) flow/cluster_place.tcl \
+		flow/cluster_scan.tcl flow/scan_swap.tcl,\
 		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_place.tcl)
 	@cat $(CLUSTER_OUT)/place_report.txt
 

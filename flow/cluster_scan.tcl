@@ -1,0 +1,149 @@
+# The tile's swap serves the top as well, and reports through fail.
+proc fail {message} {
+  utl::error FLW 60 $message
+}
+
+proc swap_scan_flops {} {
+  set block [ord::get_db_block]
+  source flow/scan_swap.tcl
+}
+
+# Vertical stripes 2 um wide, walked towards the stripe nearest x_target and
+# alternately north and south, so that the segment ends next to its tile pin.
+proc stripe_order {flops x_target} {
+  set stripe [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set west 0
+  set east 0
+  foreach flop $flops {
+    set x [lindex [$flop getLocation] 0]
+    if {$x < $x_target} {
+      incr west
+    } else {
+      incr east
+    }
+  }
+  set eastward [expr {$west >= $east}]
+
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set index [expr {$x / $stripe}]
+    set key [expr {$eastward ? $index : -$index}]
+    set along [expr {$index % 2 ? -$y : $y}]
+    lappend keyed [list $key $along $flop]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# whether net is port, or reaches it through buffers
+proc buffered_from {net port} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc sort_by_location {flops axis} {
+  set keyed [lmap flop $flops {list [lindex [$flop getLocation] $axis] $flop}]
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}
+
+# Sixteen chains. Chain c runs from scan_in[c] through its top segment into
+# tile c/2 at scan_in[0] (c even) or scan_in[2] (c odd), and on through two
+# chains of that tile to scan_out[c]. The tiles are alike, so top segments
+# of equal length balance the chains. Every segment sits in the spine next
+# to its tile, in the quarter of the spine's flops under the tile's column
+# and the half of them on its side.
+proc stitch_cluster_chains {} {
+  set block [ord::get_db_block]
+  set tiles [sorted_tiles]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  set total [llength $flops]
+  if {$total < 16} {
+    utl::error FLW 61 "only $total scan flops in the top"
+  }
+  set flops [sort_by_location $flops 0]
+
+  for {set column 0} {$column < 4} {incr column} {
+    set group [sort_by_location [lrange $flops [expr {$column * $total / 4}] [expr {($column + 1) * $total / 4 - 1}]] 1]
+    set half [expr {[llength $group] / 2}]
+    set sides [list [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]]
+
+    foreach row {0 1} {
+      set tile_index [expr {$column + 4 * $row}]
+      set tile [lindex $tiles $tile_index]
+      set side [sort_by_location [lindex $sides $row] 0]
+      set split [expr {[llength $side] / 2}]
+      set parts [list [lrange $side 0 [expr {$split - 1}]] [lrange $side $split end]]
+
+      # the chain whose tile pin lies further west takes the west part
+      set pins {}
+      foreach pin_index {0 2} {
+        set pin [$tile findITerm "scan_in\[$pin_index\]"]
+        if {$pin eq "NULL"} {
+          utl::error FLW 62 "[$tile getName] has no pin scan_in\[$pin_index\]"
+        }
+        lappend pins $pin
+      }
+      set pin_x [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+      set west_first [expr {[lindex $pin_x 0] <= [lindex $pin_x 1]}]
+
+      foreach offset {0 1} {
+        set chain [expr {2 * $tile_index + $offset}]
+        set pin [lindex $pins $offset]
+        set part [lindex $parts [expr {$west_first ? $offset : 1 - $offset}]]
+        set order [stripe_order $part [lindex $pin_x $offset]]
+
+        # The net from scan_in[c], buffered by placement where it is long,
+        # now feeds the segment in place of the tile.
+        set feed [$pin getNet]
+        if {$feed eq "NULL" || ![buffered_from $feed "scan_in\[$chain\]"]} {
+          utl::error FLW 63 "[$tile getName] [[$pin getMTerm] getName] is not fed from scan_in\[$chain\]"
+        }
+        $pin disconnect
+        [[lindex $order 0] findITerm SI] connect $feed
+
+        for {set index 1} {$index < [llength $order]} {incr index} {
+          set previous [[lindex $order [expr {$index - 1}]] findITerm QN]
+          if {[$previous getNet] eq "NULL"} {
+            $previous connect [odb::dbNet_create $block scan_link_${chain}_$index]
+          }
+          [[lindex $order $index] findITerm SI] connect [$previous getNet]
+        }
+
+        set tail [[lindex $order end] findITerm QN]
+        if {[$tail getNet] eq "NULL"} {
+          $tail connect [odb::dbNet_create $block scan_tail_$chain]
+        }
+        $pin connect [$tail getNet]
+        puts "scan chain $chain: [llength $order] flops in the top, then [$tile getName] [[$pin getMTerm] getName]"
+      }
+    }
+  }
+
+  foreach flop $flops {
+    if {[[$flop findITerm SI] getNet] eq "NULL"} {
+      utl::error FLW 64 "[$flop getName] is in no chain"
+    }
+  }
+}
