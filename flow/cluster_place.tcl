@@ -1,5 +1,7 @@
 source flow/cluster_setup.tcl
+source flow/cluster_scan.tcl
 read_db $build/pdn.odb
+swap_scan_flops
 read_constraints
 source $platform/setRC.tcl
 use_cells
@@ -124,18 +126,23 @@ dict for {register iterms} $pins_of_register {
   dict set port_registers $register [lindex $iterms 0]
 }
 
+stitch_cluster_chains
+
 # slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
 
-# legal placement
-detailed_placement
+# With the scan flops in, the default window of 500 sites by 100 rows (27 um
+# each way) left two cells without a site (DPL-0036). The window in microns
+# covers the die, and the largest move was then 62.6 um.
+set legal_window {1000 1000}
+detailed_placement -max_displacement $legal_window
 check_placement -verbose
 
 # setup repair at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 20 -max_passes 50
-detailed_placement
+detailed_placement -max_displacement $legal_window
 optimize_mirroring
 check_placement -verbose
 check_tiles
