@@ -507,6 +507,19 @@ cuts to equal length. The planned lengths are about 1,300 flops per tile
 chain, 400 per top segment and 3,000 per cluster chain, which shifts in about
 30 us at 100 MHz (estimates).
 
+At the top the flops are swapped on the database with the power grid, ahead
+of global placement, and the chains are stitched once the port registers
+stand against their tile pins. The spine's flops are split by x into four
+groups of equal count, one under each column of tiles, and each group by y
+into a south half for the tile below and a north half for the mirrored tile
+above. Each half is cut by x into the two segments of its tile, the western
+one for the chain whose tile pin lies further west. A segment is walked in
+vertical stripes 2 um wide towards its tile pin, so that its last flop stands
+next to the pin. The net from ``scan_in[i]``, with any buffers that placement
+has put on it, feeds the first flop of the segment, and the last flop drives
+the tile's ``scan_in`` pin. Every cluster chain ends in a tile chain, so no
+chain ends on the first stage of the reset pipeline.
+
 Floorplan
 ---------
 

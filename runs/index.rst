@@ -19,6 +19,7 @@ cluster, tile views        placement    -658.6       -156,093   +12.6 (SS) not r
 cluster, port registers    placement    -135.8       -8,453     +11.8 (SS) not run  -     546.0 x 431.5 um, 48,745 top cells, spine 61.2%
 cluster, tile branch       clock tree   -233.6       -37,686    -2.3 (FF)  not run  -     546.0 x 431.5 um, tile views from the tile's tree
 cluster, global route      global route not reached  -          -          see text -     546.0 x 431.5 um, same database
+cluster, scan stitched     placement    -348.1       -118,377   -10.0 (SS) not run  -     546.0 x 431.5 um, 51,319 top cells, spine 68.3%
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -28,6 +29,7 @@ Records:
   cells, and the aspect kept at 1.6).
 * Cluster clock tree: the tile branch (cluster-clock-tree.rst).
 * Cluster global route: overflow in the spine (cluster-route.rst).
+* Cluster placement: scan flops and chains at the top (cluster-place-scan.rst).
 
 The first cluster row rests on an abstract of an earlier placed tile, 141.3
 um wide, written outside the flow, and paths into and out of the tiles were

@@ -36,6 +36,7 @@ column (the runs are in runs/index.rst, the bench runs in tb/).
 | Tile outline | about 1.6:1, 52% | 128.7 x 206.6 um, 1.60:1, 52.5% | floorplan check |
 | Tile pins | all on the north edge | 442 on M3 and M5 | floorplan check |
 | Scan chains per tile | 4, within 10% | 1,404 to 1,405 flops | floorplan check |
+| Scan chains per cluster | 16, within 10%, each a top segment and two tile chains | 3,303 to 3,305 flops, top segments 494 to 495 | scan flush trace, run "cluster, scan stitched" |
 | M6 reservation | every third track over the tile | 1,075 of 1,075 tracks blocked (placed) | floorplan check |
 | Tile setup at SS, placed | slack at least -44 ps (placement target) | -347 ps | run "tile, two-stage basis" |
 | Tile hold at FF, placed estimate | met | -13.8 ps | same run |
