@@ -8,8 +8,9 @@ proc swap_scan_flops {} {
   source flow/scan_swap.tcl
 }
 
-# Vertical stripes 2 um wide, walked towards the stripe nearest x_target and
-# alternately north and south, so that the segment ends next to its tile pin.
+# Vertical stripes 2 um wide, alternately north and south, walked towards
+# x_target from the side that holds more of the flops, so that the segment
+# ends next to its tile pin.
 proc stripe_order {flops x_target} {
   set stripe [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set west 0
@@ -35,7 +36,7 @@ proc stripe_order {flops x_target} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-# whether net is port, or reaches it through buffers
+# whether net comes from port, directly or through buffers
 proc buffered_from {net port} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
