@@ -58,4 +58,7 @@ The log of this run ends in a Tcl error on the line that echoes the report,
 because the stage script was edited while the run was reading it. The report
 and the database were written, but make kept no stamp, so the stage runs
 again on the next ``make cluster-place``. The scan flush simulation of the
-whole cluster in Icarus was not completed.
+whole cluster in Icarus (3,405 shift cycles) was stopped after 30 minutes at
+cycle 1,927, so only the trace of the chains stands. The early sign-off run
+on this database gave ``SIGNOFF PARTIAL`` with lock, placement, exceptions,
+constrained and sdc passing.
