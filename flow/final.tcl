@@ -11,6 +11,16 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 
+# Verilog gives the nets and cells of a module one namespace, so a cell
+# that shares a net's name (the SRAM clock buffers) is renamed before the
+# netlist is written.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+        $inst rename ${name}_cell
+    }
+}
+
 save_stage 9_final.odb
 write_def $out/9_final.def
 write_verilog $out/9_final.v
