@@ -48,6 +48,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+repair_design
 repair_timing -setup -max_passes 5
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
