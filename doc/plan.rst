@@ -34,6 +34,27 @@ twice each level's own estimate, because synthesis settings alone can move the
 count by half. The planned size is tracked against 26,000 and 15,000 cells in
 each synthesis record, and the outline joins the limits at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the tile with Booth-digit weights and carry-save
+multipliers and the top with the stall-free distributor. Later RTL changes
+need a reason from a report, a review or a failing test. The figures at
+freeze are:
+
+========= ================== ================ ==================== ===================
+Level     Synthesized cells  Synthesized area Placed cells         Placed cell area
+========= ================== ================ ==================== ===================
+tile      44,814             11,018 um2 [#]_  44,288               6,003 um2
+top       43,758             5,807 um2        not placed at freeze not placed at freeze
+========= ================== ================ ==================== ===================
+
+.. [#] With the eight SRAMs (5,618 um2).
+
+The tile outline at freeze is 117.936 by 189.344 um (core 22,258 um2). The
+top was not placed on the frozen tile's views before the freeze, so its
+outline follows from the floorplan script and the tile's outline.
+
 Function
 --------
 
@@ -199,8 +220,7 @@ the interval stays at 20 cycles and the extra column adds cells and no
 throughput.
 
 ``COLUMNS`` is set after the first synthesis to 10 or 12, whichever brings
-the tile nearer 26,000 cells. That synthesis has not been run. The planned
-value is 10, with this estimate:
+the tile nearer 26,000 cells. The planned value is 10, with this estimate:
 
 ============================================== ===============
 Part                                           Cells (planned)

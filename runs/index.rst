@@ -19,6 +19,10 @@ tile, basis RTL, tree      clock tree   -174.1       -10,341    +7.3       -    
 tile, basis RTL, GR 0.5    global route -217.6       -20,471    +4.7       0        -     same
 tile, basis RTL, GR 0.65   global route -220.3       -21,116    +3.8       0        -     same
 tile, basis RTL, routed    route, RC    -61.8        -351       -34.4      0        6     same, filled
+tile, Booth RTL, tree      clock tree   +1.5         0          +7.8       -        -     117.9 x 189.3 um, 47,756 cells, 54.2%
+tile, Booth RTL, GR        global route -40.5        -1,731     +4.8       0        -     same
+tile, abutted SRAMs        route, RC    +142.4       0          -20.9      0        6     same, SRAMs of a stack abutted
+tile, routed               route, RC    +135.8       0          -21.2      0        0     same, SRAMs 0.192 um apart, filled
 cluster, stand-in abstract placement    -176.6       -71,949    +10.9 (SS) not run  -     596.2 x 376.7 um, 44,989 top cells, spine 46.5%
 cluster, tile views        placement    -658.6       -156,093   +12.6 (SS) not run  -     546.0 x 431.5 um, 47,353 top cells, spine 55.8%
 cluster, stall-free        placement    -197.8       -55,592    +10.6 (SS) not run  -     514.9 x 418.2 um, 44,323 top cells, spine 40.4%
@@ -37,6 +41,9 @@ Records:
   registered selects, setup from -347 ps to -14 ps).
 * Cluster placement: the stall-free distributor (setup from -659 ps to
   -198 ps without timing repair).
+* Tile to GDS on the frozen RTL: the gap between stacked SRAMs
+  (tile-route-booth.rst), and the sign-off of the routed tile
+  (fge_tile-signoff.txt).
 * Cluster clock tree: the tile branch (cluster-clock-tree.rst).
 * Cluster global route: overflow in the spine (cluster-route.rst).
 * Tile clock tree and routing (SRAM clock tap, layer adjustments, the SRAM
@@ -59,11 +66,11 @@ most 25.2 um) and adds ``repair_timing`` at placement, which takes the
 stall paths from -658.6 ps to -135.8 ps. The clock tree and global route
 rows use timing views written from the tile's clock-tree database, as the
 routed tile did not exist yet, so their figures are estimates.
-The routed rows time the tree as estimated on M5 wire RC up to global
-routing, and the last row on extracted parasitics. The routed tile is
-``fge_tile_route.png`` (SRAMs blue, cells grey, M5 red, M6 green).
+The "basis RTL" rows are the two-stage basis tile of 128.7 x 206.6 um,
+timed on M5 wire RC up to global routing and then on extracted parasitics.
 
 Pictures: the placed tile of the run "tile, aspect 1.6"
 (``fge_tile_place.png``: SRAMs blue, cells grey, M5 straps red, M6 via rows
-green) and the cluster placement density of the run "cluster, tile views"
-(``fge_cluster_place.png``).
+green), the routed tile of the run "tile, routed" (``fge_tile_route.png``,
+same colours) and the cluster placement density of the run "cluster, tile
+views" (``fge_cluster_place.png``).
