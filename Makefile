@@ -174,3 +174,16 @@ ci:
 place-all:
 	$(MAKE) tile
 	$(MAKE) cluster
+
+# Every level to GDS, the sign-off of each level and the project's own
+# checks. It takes hours and runs outside CI; every step runs even when an
+# earlier sign-off fails, and the target fails if any of them did.
+.PHONY: signoff
+signoff:
+	$(MAKE) tile
+	$(MAKE) cluster
+	@status=0; \
+	signoff run signoff/fge_tile.toml -j 8 --out build/signoff/fge_tile || status=1; \
+	signoff run signoff/fge_cluster.toml -j 8 --out build/signoff/fge_cluster || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
