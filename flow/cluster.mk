@@ -85,7 +85,8 @@ cluster-cts: cluster-place
 	@cat $(CLUSTER_OUT)/cts_report.txt
 
 cluster-global-route: cluster-cts
-	$(call cluster_stage,global_route,$(CLUSTER_OUT)/cts.odb $(CLUSTER_BOTH_CORNERS) flow/cluster_global_route.tcl,\
+	$(call cluster_stage,global_route,$(CLUSTER_OUT)/cts.odb $(CLUSTER_BOTH_CORNERS) $(CLUSTER_TILE_LEF) \
+		flow/cluster_global_route.tcl,\
 		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_global_route.tcl)
 	@cat $(CLUSTER_OUT)/global_route_report.txt
 

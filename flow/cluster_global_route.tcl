@@ -7,13 +7,72 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 use_cells
 
-# Signals on M2 to M7. Over the tiles only M7 and the M6 tracks that the
-# tile abstract leaves open are free, so the row buses cross the tiles on
-# the reserved M6 tracks.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# M2 carries the cells' pins and rails, so it keeps most of the platform's
+# margin. The spine's row buses need M4 and M6 whole.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.1
+set_global_routing_layer_adjustment M4 0
+set_global_routing_layer_adjustment M5 0.1
+set_global_routing_layer_adjustment M6 0
+set_global_routing_layer_adjustment M7 0.1
+
+# The global router widens every obstruction of a block by the layer's
+# largest spacing, which closes the M6 tracks that the tile leaves to the
+# top, and it then counted no M7 over the tiles either. The tiles therefore
+# take a copy of their master without M6 obstructions for this stage, and M6
+# over them keeps the third of its tracks that the top owns. The detailed
+# router sees the real abstract again.
+set route_master_name fge_tile_global_route
+set handle [open $::env(TILE_LEF)]
+set lef_lines [split [read $handle] \n]
+close $handle
+set lines {}
+set in_obstructions 0
+set layer ""
+foreach line $lef_lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obstructions 1
+  }
+  regexp {^\s*LAYER\s+(\S+)} $line -> layer
+  if {$in_obstructions && $layer eq "M6" && [regexp {^\s*(LAYER|RECT)\M} $line]} {
+    continue
+  }
+  lappend lines [regsub {\mfge_tile\M} $line $route_master_name]
+}
+set handle [open $build/$route_master_name.lef w]
+puts $handle [join $lines \n]
+close $handle
+read_lef $build/$route_master_name.lef
+
+# the copy's Liberty views, so that the swap keeps the tile's timing
+foreach corner $cluster_corners {
+  set handle [open [expr {$corner eq "ss" ? $::env(TILE_LIB) : $::env(TILE_LIB_[string toupper $corner])}]]
+  set text [read $handle]
+  close $handle
+  regsub {^library \(fge_tile_} $text "library (${route_master_name}_" text
+  regsub {cell \("fge_tile"\)} $text "cell (\"$route_master_name\")" text
+  set handle [open $build/${route_master_name}_$corner.lib w]
+  puts $handle $text
+  close $handle
+  read_liberty -corner $corner $build/${route_master_name}_$corner.lib
+}
+
+set db [ord::get_db]
+set tile_master [$db findMaster fge_tile]
+set route_master [$db findMaster $route_master_name]
+set tiles [sorted_tiles]
+set m6_owned [expr {1.0 / $tile_grid(reserved_every)}]
+foreach inst $tiles {
+  set box [$inst getBBox]
+  set_global_routing_region_adjustment [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] \
+    -layer M6 -adjustment [format %.2f [expr {1.0 - $m6_owned}]]
+  $inst swapMaster $route_master
+}
+
 file delete -force $build/route_congestion.rpt $build/route_congestion_repair.rpt
-global_route -congestion_iterations 100 -congestion_report_file $build/route_congestion.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file $build/route_congestion.rpt -verbose
 
 # Slew and hold on global route parasitics. Setup was repaired after the
 # tree, and what is left there needs the RTL.
@@ -26,6 +85,12 @@ global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
 check_placement -verbose
+
+# the tiles' own master again
+foreach inst $tiles {
+  $inst swapMaster $tile_master
+}
+odb::dbLib_destroy [$route_master getLib]
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
