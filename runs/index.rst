@@ -15,12 +15,17 @@ tile, RTL of 18:17         placement    -315.6       -22,459    -7.9       not r
 tile, aspect 1.6           placement    -343.0       -19,908    -13.1      not run  -     128.7 x 206.2 um, 64,390 cells, 52.5%
 tile, two-stage basis      placement    -347.1       -18,553    -13.8      not run  -     128.7 x 206.6 um, 64,756 cells, 52.5%
 tile, Booth carry-save     placement    -13.6        -164.8     -11.3      not run  -     117.9 x 189.3 um, 44,288 cells, 52.5%
+tile, basis RTL, tree      clock tree   -174.1       -10,341    +7.3       -        -     128.7 x 206.6 um, 68,256 cells, 54.1%
+tile, basis RTL, GR 0.5    global route -217.6       -20,471    +4.7       0        -     same
+tile, basis RTL, GR 0.65   global route -220.3       -21,116    +3.8       0        -     same
+tile, basis RTL, routed    route, RC    -61.8        -351       -34.4      0        6     same, filled
 cluster, stand-in abstract placement    -176.6       -71,949    +10.9 (SS) not run  -     596.2 x 376.7 um, 44,989 top cells, spine 46.5%
 cluster, tile views        placement    -658.6       -156,093   +12.6 (SS) not run  -     546.0 x 431.5 um, 47,353 top cells, spine 55.8%
 cluster, stall-free        placement    -197.8       -55,592    +10.6 (SS) not run  -     514.9 x 418.2 um, 44,323 top cells, spine 40.4%
 cluster, port registers    placement    -135.8       -8,453     +11.8 (SS) not run  -     546.0 x 431.5 um, 48,745 top cells, spine 61.2%
 cluster, tile branch       clock tree   -233.6       -37,686    -2.3 (FF)  not run  -     546.0 x 431.5 um, tile views from the tile's tree
 cluster, global route      global route not reached  -          -          see text -     546.0 x 431.5 um, same database
+cluster, scan stitched     placement    -348.1       -118,377   -10.0 (SS) not run  -     546.0 x 431.5 um, 51,319 top cells, spine 68.3%
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -34,6 +39,9 @@ Records:
   -198 ps without timing repair).
 * Cluster clock tree: the tile branch (cluster-clock-tree.rst).
 * Cluster global route: overflow in the spine (cluster-route.rst).
+* Tile clock tree and routing (SRAM clock tap, layer adjustments, the SRAM
+  joint spacing markers).
+* Cluster placement: scan flops and chains at the top (cluster-place-scan.rst).
 
 The first cluster row rests on an abstract of an earlier placed tile, 141.3
 um wide, written outside the flow, and paths into and out of the tiles were
@@ -51,6 +59,9 @@ most 25.2 um) and adds ``repair_timing`` at placement, which takes the
 stall paths from -658.6 ps to -135.8 ps. The clock tree and global route
 rows use timing views written from the tile's clock-tree database, as the
 routed tile did not exist yet, so their figures are estimates.
+The routed rows time the tree as estimated on M5 wire RC up to global
+routing, and the last row on extracted parasitics. The routed tile is
+``fge_tile_route.png`` (SRAMs blue, cells grey, M5 red, M6 green).
 
 Pictures: the placed tile of the run "tile, aspect 1.6"
 (``fge_tile_place.png``: SRAMs blue, cells grey, M5 straps red, M6 via rows
