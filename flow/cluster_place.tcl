@@ -10,14 +10,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Global placement, pins placed again once the cells have settled. With the
 # default bin grid (512 x 512, bins near 1 um) the placer diverged at 17% to
-# 24% overflow around the tiles, and 128 x 128 converges. At a density of
-# 0.6 the distributor packed the spine between tiles 0 and 2 so tightly that
-# M4 and M6 overflowed there at global route, so the spine is filled to 0.45.
-set spine_density 0.45
-global_placement -skip_io -density $spine_density -bin_grid_count 128
+# 24% overflow around the tiles, and 128 x 128 converges.
+global_placement -skip_io -density 0.6 -bin_grid_count 128
 constrain_pins
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
-global_placement -timing_driven -density $spine_density -bin_grid_count 128
+global_placement -timing_driven -density 0.6 -bin_grid_count 128
 
 # Spine port registers. Every tile pin has its own register in the spine,
 # found through buffers and inverters from an input pin, and up to two
