@@ -1,5 +1,8 @@
-Cluster global route: overflow in the spine
-===========================================
+Cluster global route
+====================
+
+Overflow in the 18 um spine
+---------------------------
 
 The first global route of the top ran on the clock-tree database of the
 run "cluster, tile branch" (``flow/cluster_global_route.tcl``), with signals
@@ -26,19 +29,122 @@ six clock nets stripped of their rules, so neither run wrote a final
 overflow table or a congestion report. The overflow figure of the runs
 table stays open.
 
-Cause, as far as this run shows it: the spine is 18.0 um tall and holds
+Cause, as far as this run showed it: the spine is 18.0 um tall and holds
 48,745 placed cells at 61.2% before the tree, and 3,428 hold buffers,
 1,000 clock buffers and 750 dummy loads of the tree builder after it. Every tile has 442 pins on its edge
 facing the spine, so 3,536 tile pins and the row buses meet in that band,
 while over the tiles only M7 and a third of M6 are free to the top.
 
-Next steps, in order: take the global route's congestion map and judge
+The next steps were: take the global route's congestion map and judge
 layer adjustments at global route only (detailed routing starts only with
 no overflow); lower the spine's density (the spine at 24 um, as the plan
 first set it, or fewer hold buffers once the tile's routed views are in);
 and route the row buses over the tiles on M6 and M7 by giving those layers
 a lower adjustment than M2 and M3.
 
-Not reached in this run: detailed route, fill, the final database, the GDS
+Not reached in that run: detailed route, fill, the final database, the GDS
 merge with the tile's GDS (the routed tile and its GDS did not exist yet),
 the picture of the routed top, power, IR drop and the whole sign-off run.
+
+The 35 um spine and the tile's M6 tracks
+----------------------------------------
+
+This run took the smaller tile (117.9 x 189.3 um) and the first spine of at
+least 24 um that the floorplan now takes. The routed tile did not exist
+yet, so its views were written from the tile's clock-tree database, and
+every timing figure below is an estimate. The outline is 502.8 x 414.2 um,
+with 10.4 um channels and a 35.3 um spine.
+
+From ``place_report.txt`` and ``cts_report.txt``::
+
+    spine utilization 37.2%, all rows 26.0%
+    setup worst slack -81.2 ps, total negative slack -784.9 ps at SS, ideal clocks
+    [INFO RSZ-0046] Found 2240 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5337 hold buffers.
+    setup worst slack -108.0 ps, total negative slack -4960.0 ps
+    hold worst slack 3.2 ps
+
+The tile registers stood within 1.3 ps of the spine's mean arrival at SS and
+13 to 14 ps late at FF.
+
+With the platform's adjustment of 0.25 on every layer, the first pass and
+one extra iteration left this overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              828873        384136           46.34%             8 /  1 / 16949
+    M4              765038        363460           47.51%             8 /  0 / 19627
+    M6              437203        162723           37.22%            11 /  0 / 16947
+    M7              534577          4514            0.84%             0 /  3 / 50
+    Total          4203298       1218819           29.00%            29 / 23 / 57560
+
+The congestion report puts the overflow on horizontal edges only. Half of it
+lies in the spine between x = 75 and 225 um, over tiles 0 and 1, spread over
+the whole spine height, and the other half on gcells over the tiles next to
+the spine, every one of them with no capacity at all. The router's guides
+cross a vertical cut of the spine there with 1,470 to 1,760 nets on M2, M4
+and M6, against about 1,600 tracks that the adjustment leaves.
+
+Two causes were found:
+
+* The global router widens every obstruction of a block by the layer's
+  largest spacing. The tile's M6 obstructions are strips on two of every
+  three tracks, so the widened strips close the third track that the top
+  owns, and the router counted no M7 over the tiles either. Over the tiles
+  the top had no horizontal track, which is why those gcells showed no
+  capacity. The global route stage now swaps the tiles to a copy of their
+  master without M6 obstructions (with a copy of their Liberty views, so
+  the swap keeps their timing), cuts M6 over each tile to the owned third,
+  and swaps back before the database is written. The detailed router sees
+  the real abstract.
+* The platform's adjustment takes a quarter of M4 and M6 in the spine,
+  where the row buses need them. The stage now sets 0.3 on M2, which
+  carries the cells' pins and rails, 0.1 on M3, M5 and M7, and none on M4
+  and M6.
+
+From the resource table of ``global_route``::
+
+    before  M6  Horizontal   644024  ...   M7  Vertical   782245
+    after   M6  Horizontal  2737934  ...   M7  Vertical  5673810
+
+================================== ============= ============= ============= ==============
+Figure, first pass and one         platform      adjustments   adjustments,  as before,
+extra iteration                    0.25                        tile copy     density 0.45
+================================== ============= ============= ============= ==============
+overflow M2                        16,949        1,929         1,060         3,343
+overflow M4                        19,627        3,385         2,925         5,969
+overflow M6                        16,947        8,595         8,534         17,471
+overflow, all layers               57,560        14,310        12,549        26,825
+gcells over the tiles, no capacity 28,464        1,678         0             0
+wire length                        815,379 um    793,685 um    794,045 um    841,988 um
+================================== ============= ============= ============= ==============
+
+The last column placed the spine at a density of 0.45 in place of 0.6, to
+spread the distributor. Placement setup improved (-69.5 ps, TNS -192.1 ps)
+and hold repair needed 3,824 buffers in place of 5,337, but the cells moved
+out along the spine and into the channels, the wire grew by 6%, and the
+overflow doubled, with its peak moved east to x = 200 to 250 um. The flow
+keeps 0.6.
+
+With the tile copy, the router still put only 204 guides on M6 and M7 over
+the tiles after one extra iteration. A route over a tile costs a detour on
+M7 into the tile row and back, which the first pass does not take while the
+spine is merely full. An earlier run with the platform's adjustments and 15
+extra iterations did not converge: at about two minutes an iteration it
+removed the clock nets' non-default rules and started its iterations again
+(``GRT-0273`` on ``clk``), and was stopped after 27 minutes.
+
+Not reached: a global route of the top without overflow, and so detailed
+route, fill, the final database, the GDS merge, the picture of the routed
+top, power, IR drop and the sign-off run. The stage now allows 30 extra
+iterations and stops with the router's error when overflow is left. Not
+checked: whether 30 iterations clear the 12,549 left after the first, and
+whether the router's M6 over the tiles honours the region adjustment (the
+resource table shows none, and at most five guides shared a gcell row over
+a tile, where three tracks are the top's).
+
+The spine then needs either more horizontal tracks or fewer nets along it.
+A spine one row step taller (60.3 um, 25 um more die height) exceeds the
+floorplan's bound of 50 um and the plan's spine of about 24 um. The nets
+that cross the hot cut are mostly the distributor's and collector's logic
+and their repair buffers, together with the per-tile force data, and the
+plan's row buses (registers every two tiles) would carry fewer of them.
