@@ -148,3 +148,19 @@ floorplan's bound of 50 um and the plan's spine of about 24 um. The nets
 that cross the hot cut are mostly the distributor's and collector's logic
 and their repair buffers, together with the per-tile force data, and the
 plan's row buses (registers every two tiles) would carry fewer of them.
+
+The same stages on the routed tile's views, with the scan flops and chains
+of the top, reached the clock tree and were stopped at the start of the
+global route for lack of time. From ``place_report.txt`` and
+``cts_report.txt``::
+
+    top cells 44613, area 6670.0 um2 (taps and tiles left out)
+    spine utilization 41.5%, all rows 29.3%
+    setup worst slack -52.4 ps, total negative slack -354.0 ps at SS, ideal clocks
+    [INFO RSZ-0032] Inserted 2238 hold buffers.
+    setup worst slack -62.2 ps, total negative slack -4941.2 ps
+    hold worst slack 4.1 ps
+
+The routed tile's views give the same clock insertion as those of its
+clock-tree database (239.1 ps at SS, 133.9 ps at FF), which was not looked
+into.
