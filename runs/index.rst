@@ -30,6 +30,10 @@ cluster, port registers    placement    -135.8       -8,453     +11.8 (SS) not r
 cluster, tile branch       clock tree   -233.6       -37,686    -2.3 (FF)  not run  -     546.0 x 431.5 um, tile views from the tile's tree
 cluster, global route      global route not reached  -          -          see text -     546.0 x 431.5 um, same database
 cluster, scan stitched     placement    -348.1       -118,377   -10.0 (SS) not run  -     546.0 x 431.5 um, 51,319 top cells, spine 68.3%
+cluster, 35 um spine       clock tree   -108.0       -4,960     +3.2 (FF)  57,560*  -     502.8 x 414.2 um, 43,957 top cells, spine 37.2%
+cluster, GR tile copy      global route -139.8       -          -9.3 (FF)  12,549*  -     same database, new adjustments, tile master copy
+cluster, density 0.45      global route -100.4       -          -9.3 (FF)  26,825*  -     44,384 top cells, spine 35.1%
+cluster, routed tile views clock tree   -62.2        -4,941     +4.1 (FF)  not run  -     502.8 x 414.2 um, 44,613 top cells, spine 41.5%
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -45,7 +49,14 @@ Records:
   (tile-route-booth.rst), and the sign-off of the routed tile
   (fge_tile-signoff.txt).
 * Cluster clock tree: the tile branch (cluster-clock-tree.rst).
-* Cluster global route: overflow in the spine (cluster-route.rst).
+* Cluster global route: overflow in the spine (cluster-route.rst), first
+  in an 18 um spine, then along a 35 um spine with the tiles' own M6 and
+  M7 open to the router.
+
+Overflow marked * is the router's after its first pass and one extra
+iteration. The three rows "35 um spine", "GR tile copy" and "density 0.45"
+rest on timing views of the tile's clock-tree database; the last row on the
+routed tile's views.
 * Tile clock tree and routing (SRAM clock tap, layer adjustments, the SRAM
   joint spacing markers).
 * Cluster placement: scan flops and chains at the top (cluster-place-scan.rst).
