@@ -11,13 +11,12 @@ gds = "build/fge_tile/9_final.gds"
 [[macro]]
 name = "fakeram_256x64"
 
-# Each SRAM counts 4 mW at the workload (full read rate). The fakeram
-# Liberty alone gives one SRAM about 0.13 mW there: 0.129 mW of leakage,
-# 1.345 fJ on each clock edge at 1.125 GHz (3 uW) and 0.013 fJ a pin
-# toggle. The rest, 3.87 mW, is added to each instance. The Liberty share
-# is to be read again from power/instances.tsv of a sign-off power run.
+# Each SRAM counts 4 mW at the workload (full read rate). The sign-off
+# power run of the routed tile gives each fakeram instance 3.16 mW from its
+# Liberty alone at the workload (3.03 mW internal, 0.13 mW leakage, in
+# power/instances.tsv), so 0.84 mW is added to each instance.
 [power]
-macro_mw.fakeram_256x64 = 3.87
+macro_mw.fakeram_256x64 = 0.84
 
 [[mode]]
 name = "func"

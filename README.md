@@ -52,8 +52,9 @@ tile (runs/fge_tile-signoff.txt).
 | SLVT share | at most 25% | 0% | run "tile, routed" |
 | Cluster channels | at most 12 um | 10.4 um | cluster floorplan check |
 | Cluster setup and hold | met | not routed | |
-| Static IR drop at workload power | 2.0% cluster, 0.4% tile | see below | |
-| Peak-workload power per level | from the bench's workload | see below | |
+| Tile static IR drop at workload power | 0.4% | 2.31% VDD, 1.98% VSS (worst at the west SRAMs) | sign-off |
+| Tile power at the workload | from the bench's workload, 4 mW an SRAM | 67.1 mW, of which SRAMs 56.3 mW (7.0 mW each, see Open) | sign-off |
+| Cluster IR drop and power | 2.0% cluster | not routed | |
 
 ## Using it
 
@@ -139,18 +140,24 @@ reserved tracks over the tiles is reported without a bound.
   The ECO stage (`make tile-eco`) repairs slew and hold on the routed
   database; its result had not been signed off when these figures were
   taken. The figures are in runs/fge_tile-signoff.txt.
+- The tile's static drop is 2.31% on VDD and 1.98% on VSS against its
+  0.4% share, worst at the west SRAMs. Each SRAM counted 7.0 mW there in
+  place of the specification's 4 mW: `[power] macro_mw` adds 3.87 mW to a
+  Liberty share that the sign-off's power run puts at 3.16 mW, not the
+  0.13 mW estimated from the tables (power/instances.tsv of that run). The
+  grid feeds VDD over 28 and VSS over 32 M6 pin shapes. The addition must
+  come down to 0.84 mW, and the M6 via rows and the M5 straps over the
+  SRAMs must carry more current before the tile meets its share.
 - The sign-off's SRAM figures are estimates: fakeram_256x64 has a typical
-  Liberty view only, no GDS (the tile's GDS holds its LEF pins, and LVS
-  takes it as a black box), and its power is brought to 4 mW an instance
-  by `[power] macro_mw` in signoff/fge_tile.toml from the Liberty's own
-  share, estimated from its tables.
+  Liberty view only and no GDS (the tile's GDS holds its LEF pins, and LVS
+  takes it as a black box).
 - The top is not routed. Its last global route overflowed in an 18 um spine
   (runs/cluster-route.rst). The floorplan now takes the first spine of at
   least 24 um, 35.3 um with the frozen tile, and the top has not been run
   through routing with it. The cluster's scan chains were traced on views
-  of an older tile. Power and IR drop of both levels and the whole sign-off
-  of the top are not made, so the grid's drop is not yet measured against
-  the specification's 2.0% and 0.4% shares.
+  of an older tile. Power, IR drop and the whole sign-off of the top are
+  not made, so the cluster grid's drop is not yet measured against its
+  2.0% share.
 - The project's checks that read routed databases or final netlists of
   the top (flat timing, the cluster's clock figures and M6 count, the
   cluster scan flush) have not run on a routed top. The cluster scan flush
