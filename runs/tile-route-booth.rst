@@ -61,3 +61,27 @@ mode and corner, and hold misses at FF by 3.2 ps on eight port registers
 exceed the 320 ps slew limit by 3 ps. The ECO stage (``flow/eco.tcl``,
 ``make tile-eco``) repairs slew, setup and hold on the routed database with
 the sign-off parasitics and routes the changed nets again.
+
+The whole run ended in SIGNOFF FAIL with 23 checks passed. Besides the
+timing items above, the static drop is 2.31% on VDD and 1.98% on VSS
+against the tile's 0.4%, worst at the west SRAMs, with each SRAM counted at
+7.0 mW (the configuration added 3.87 mW to a Liberty share of 3.16 mW, where
+4 mW in all was meant). Routing, LVS, DRC (46 of 228 windows), grid,
+equivalence, gate simulation and mutants pass. Power at the workload is
+67.1 mW, of which 56.3 mW are the SRAMs.
+
+=================== ==================== ======================
+Item                Sign-off             Limit
+=================== ==================== ======================
+setup, SS           +5.8 ps              0
+hold, FF            -3.2 ps (8 ends)     0
+hold, TT            -0.2 ps (1 end)      0
+clock slew, TT      68.7 ps              60 ps
+port skew           47.3 ps              44.4 ps
+drop, VDD / VSS     2.31% / 1.98%        0.4%
+router markers      0                    0
+=================== ==================== ======================
+
+Not run at landing: the ECO stage had placed 321 hold buffers and was
+routing 638 nets again when these figures were taken, and its database
+has not been signed off.
