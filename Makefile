@@ -43,7 +43,7 @@ tile-floorplan: tile-synth
 		$(TILE_ENV) openroad -no_init -exit flow/floorplan.tcl)
 
 tile-grid: tile-floorplan
-	$(call stage,grid,$(TILE_OUT)/2_floorplan.odb $(OPENROAD_COMMON) flow/grid.tcl,\
+	$(call stage,grid,$(TILE_OUT)/2_floorplan.odb $(OPENROAD_COMMON) flow/grid.tcl flow/tile_pdn.tcl,\
 		$(TILE_ENV) openroad -no_init -exit flow/grid.tcl)
 
 tile-global-place: tile-grid
@@ -187,3 +187,14 @@ signoff:
 	signoff run signoff/fge_cluster.toml -j 8 --out build/signoff/fge_cluster || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# The project's own drop trial of a tile grid on a placed tile
+# (runs/tile-ir-trial.rst): TRIAL_GRID="via_row_pitch 6.144 ..." overrides
+# flow/tile_grid.tcl, TRIAL_POWER names a sign-off power table.
+TRIAL_POWER ?= build/signoff/fge_tile/power/instances.tsv
+.PHONY: tile-ir-trial
+tile-ir-trial:
+	@test -f $(TRIAL_POWER) || { echo "tile-ir-trial: no power table $(TRIAL_POWER)"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) TRIAL_POWER=$(TRIAL_POWER) TRIAL_OUT=build/ir_trial/$(or $(TRIAL_NAME),trial) \
+		TRIAL_GRID="$(TRIAL_GRID)" openroad -no_init -exit flow/ir_trial.tcl 2>&1 | tee build/ir_trial/$(or $(TRIAL_NAME),trial).log \
+		| grep -E "TRIAL|Percentage|via rows|extra M5"

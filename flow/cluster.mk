@@ -52,7 +52,10 @@ cluster-synth:
 		$(CLUSTER_TILE_LIB) $(CLUSTER_SDC) flow/cluster_synth.tcl flow/merge_liberty.py,\
 		$(CLUSTER_ENV) yosys -c flow/cluster_synth.tcl)
 
-cluster-floorplan: cluster-synth tile-views
+# CLUSTER_TILE_DEP= runs the top on views that are already written, while the
+# tile flow runs apart
+CLUSTER_TILE_DEP ?= tile-views
+cluster-floorplan: cluster-synth $(CLUSTER_TILE_DEP)
 	$(call cluster_stage,floorplan,$(CLUSTER_OUT)/synth.v $(CLUSTER_COMMON) $(CLUSTER_TILE_LEF) \
 		flow/cluster_grid.tcl flow/cluster_floorplan.tcl,\
 		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_floorplan.tcl)

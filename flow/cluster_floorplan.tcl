@@ -52,15 +52,18 @@ set edge_margin [expr {max(0, round($m8_width / 2 * $dbu) - $lowest_row)}]
 # The north row is mirrored. Both rows start on a multiple of the reserved
 # M6 pitch, so the cluster's tracks over a tile are the ones that the tile
 # reserves in either orientation. The tile centres carry VDD via rows, so
-# the two rows stand a whole number of VDD strap pitches apart (24.96 um),
-# and the first spine of at least 24 um is taken.
+# the two rows stand a whole number of VDD strap pitches apart (12.288 um).
+# The spine is the first of at least 40 um: on a 35 um spine the global
+# route left 12,549 overflow on its horizontal edges (runs/cluster-route.rst),
+# and 40 um gives 44.1 um, the last step under the bound of 50 um.
+set spine_least 40
 set reserved_pitch [expr {round($tile_grid(m6_pitch) * $tile_grid(reserved_every) * $dbu)}]
 set row_step [lcm $reserved_pitch [expr {round(2 * $tile_grid(via_row_pitch) * $dbu)}]]
 set south_y [expr {int(ceil(double($edge_margin) / $reserved_pitch)) * $reserved_pitch}]
-set north_y [expr {$south_y + int(ceil(double($tile_height + 24 * $dbu) / $row_step)) * $row_step}]
+set north_y [expr {$south_y + int(ceil(double($tile_height + $spine_least * $dbu) / $row_step)) * $row_step}]
 set spine [expr {$north_y - $tile_height - $south_y}]
-if {$spine < 24 * $dbu || $spine > 50 * $dbu} {
-  utl::error FLW 12 "spine of [microns $spine] um between the rows is outside 24 to 50 um"
+if {$spine < $spine_least * $dbu || $spine > 50 * $dbu} {
+  utl::error FLW 12 "spine of [microns $spine] um between the rows is outside $spine_least to 50 um"
 }
 set die_height [expr {int(ceil(double($north_y + $tile_height + $edge_margin) / $row_height)) * $row_height}]
 

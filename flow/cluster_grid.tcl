@@ -6,9 +6,10 @@ set bump_pad 16.0
 set m9_width 1.5
 set m9_pitch 5.0
 
-# M8 straps, three to a via row pitch of the tile
+# M8 straps, one on each via row of the tile (6.144 um apart, VDD and VSS
+# alternating); three to a row pitch no longer fit at 2.0 um
 set m8_width 2.0
-set m8_per_via_row 3
+set m8_per_via_row 1
 
 # spine straps under the mesh
 set m5_width 0.12

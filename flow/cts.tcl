@@ -38,6 +38,12 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -repair_clock_nets
 report_cts -out_file $reports/cts_tree.rpt
 
+# The builder clusters the gated branches by buffer load only, with no bound
+# on their diameter: one leaf of column 7's gate spanned 66 um and had
+# 68.7 ps of slew at TT in the routed tile (run "tile, routed"), over the
+# clock slew limit of 60 ps. Long clock wires get repeaters.
+repair_clock_nets -max_wire_length 35
+
 # The SRAM clock runs from a tap ahead of the flop leaves through a buffer
 # at the centre, one on each SRAM column and one beside each SRAM clock
 # pin. A single buffer for the four pins of a column gave them 150 to
@@ -141,7 +147,10 @@ read_constraints $::env(SDC)
 # repair at both corners
 repair_design
 repair_timing -setup -max_passes 5
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+# Flat timing of the cluster reads hold inside a block a few ps worse than
+# the block alone, and the routed tile lost up to 3.2 ps of the margin of
+# 10 ps at FF, so the margin is 15 ps.
+repair_timing -hold -hold_margin 15 -allow_setup_violations
 
 detailed_placement
 optimize_mirroring

@@ -10,14 +10,16 @@ set tile_grid(m6_offset) 0.016
 set tile_grid(m6_pitch) 0.064
 set tile_grid(reserved_every) 3
 
-# The cluster's M8 straps run every 12.48 um (65 reserved tracks), VDD and
+# The cluster's M8 straps run every 6.144 um (32 reserved tracks), VDD and
 # VSS alternating. Under each one the tile has a via row of four M6 strips,
 # on the tracks 1 and 4 below and above a reserved track. Strips on neighbour
 # tracks would put their V5 cuts closer than the cut spacing. One VDD row is
-# centred on the
-# tile's mid-height, so a mirrored tile keeps every row on its own net, and
-# the tile centres of both cluster rows must lie on VDD straps.
-set tile_grid(via_row_pitch) 12.48
+# centred on the tile's mid-height, so a mirrored tile keeps every row on
+# its own net, and the tile centres of both cluster rows must lie on VDD
+# straps. The own drop trial (flow/ir_trial.tcl, runs/tile-ir-trial.rst)
+# read 1.31% at 12.48 um and no extra SRAM straps, 0.50% at 6.24 um, and
+# 0.20% at 6.144 um with three extra pairs over each SRAM, against 0.4%.
+set tile_grid(via_row_pitch) 6.144
 set tile_grid(via_row_tracks) {-4 -1 1 4}
 set tile_grid(middle_row_net) VDD
 
@@ -33,3 +35,7 @@ set tile_grid(aspect) 1.6
 set tile_grid(band) 8.0
 set tile_grid(utilization) 0.52
 set tile_grid(sram_halo) 2.0
+
+# extra M5 strap pairs over the SRAMs, at these distances east of each core
+# pair (flow/tile_pdn.tcl)
+set tile_grid(sram_m5_shifts) {1.344 2.688 4.032}
