@@ -41,8 +41,65 @@ report_cts -out_file $reports/cts_tree.rpt
 # The builder clusters the gated branches by buffer load only, with no bound
 # on their diameter: one leaf of column 7's gate spanned 66 um and had
 # 68.7 ps of slew at TT in the routed tile (run "tile, routed"), over the
-# clock slew limit of 60 ps. Long clock wires get repeaters.
-repair_clock_nets -max_wire_length 35
+# clock slew limit of 60 ps. repair_clock_nets with a wire bound of 35 um
+# buffered the trunks too and spread the flop insertion from 86 to 225 ps at
+# SS. So a leaf of the tree whose register loads span more than 40 um is
+# split in two halves along its longer side, each behind a buffer of its own
+# at its centre. Its registers then come one buffer later than the others.
+proc split_long_leaves {limit_um} {
+    set block [ord::get_db_block]
+    set limit [expr {round($limit_um * [$block getDbUnitsPerMicron])}]
+    set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+    set split 0
+    foreach net [$block getNets] {
+        if {![string match clknet_* [$net getName]]} continue
+        set driver ""
+        set loads {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            if {![$iterm isClocked] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+            }
+            set box [[$iterm getInst] getBBox]
+            lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        if {$driver eq "" || !$leaf || [llength $loads] < 4} continue
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {max($dx, $dy) <= $limit} continue
+        set axis [expr {$dx > $dy ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $loads]
+        set half [expr {[llength $sorted] / 2}]
+        foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+            set name clock_split_$split
+            set leaf_net [odb::dbNet_create $block ${name}_net]
+            $leaf_net setSigType CLOCK
+            set buffer [odb::dbInst_create $block $master $name]
+            set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $leaf_net
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $leaf_net
+            }
+            incr split
+        }
+        puts [format "split clock leaf %s: %d registers over %.1f um" [$net getName] [llength $loads] \
+            [expr {max($dx, $dy) / double([$block getDbUnitsPerMicron])}]]
+    }
+    puts "$split leaf buffers added"
+}
+split_long_leaves 40
 
 # The SRAM clock runs from a tap ahead of the flop leaves through a buffer
 # at the centre, one on each SRAM column and one beside each SRAM clock

@@ -8,15 +8,10 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set_max_fanout 24 [current_design]
 
-# parasitics of the last sign-off run
-set signoff $::env(SIGNOFF_OUT)/parasitics
-foreach {corner tag} {ss SS ff FF} {
-    set spef [lindex [glob -nocomplain $signoff/$tag*.spef $signoff/[string tolower $tag]*.spef] 0]
-    if {$spef eq ""} {
-        fail "no $tag parasitics in $signoff"
-    }
-    read_spef -corner $corner $spef
-}
+# The routed tile's own extraction, as in the final stage, at both corners.
+# Taking the sign-off run's parasitics instead would make the flow wait on
+# a sign-off run.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set stage_name eco_before
 source flow/stage_report.tcl
 
@@ -76,8 +71,17 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 
+# as in the final stage: no cell may share a net's name
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+        $inst rename ${name}_cell
+    }
+}
+
 save_stage 10_eco.odb
 write_def $out/10_eco.def
+write_verilog $out/10_eco.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set stage_name eco
