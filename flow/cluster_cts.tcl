@@ -94,10 +94,13 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# Balance at SS. The tile's registers see the clk pin plus the tile's own
+# Balance at FF. The tile's registers see the clk pin plus the tile's own
 # insertion. Whichever side is early gets BUFx12 stages at its root, placed
 # beside the load so they add no wire, until the offset is within half a
-# stage.
+# stage. Balanced at SS, the tile registers stood 20 ps after the spine's at
+# FF, and hold repair put 5,341 buffers on the paths into the tiles (run
+# "cluster, 44 um spine"). At SS they now stand about 9 ps early, which the
+# short paths next to the tile pins can give.
 proc tile_offset {corner} {
   global tiles
   set mean [mean_clock_arrival clk $corner]
@@ -115,7 +118,7 @@ foreach iterm [[$root_input getNet] getITerms] {
     lappend loads $iterm
   }
 }
-set offset [tile_offset ss]
+set offset [tile_offset ff]
 set initial_offset $offset
 if {$offset < 0} {
   set loads [list $root_input]
@@ -129,12 +132,12 @@ while {abs($offset) > $stage_delay / 2 && $stages < 20} {
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $load_pins -location $location \
     -buffer_name clock_balance$stages -net_name clock_balance$stages
   estimate_parasitics -placement
-  set next [tile_offset ss]
+  set next [tile_offset ff]
   set stage_delay [expr {abs($offset - $next)}]
   set offset $next
   incr stages
 }
-puts "tile registers [format %+.1f $initial_offset] ps against the spine's at SS, [format %+.1f $offset] ps after $stages stages"
+puts "tile registers [format %+.1f $initial_offset] ps against the spine's at FF, [format %+.1f $offset] ps after $stages stages"
 
 # Port budgets count from the mean clock arrival of the registers, so the
 # constraints are read again now that the tree exists.

@@ -63,6 +63,61 @@ proc sort_by_location {flops axis} {
   return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
 }
 
+# The tile pin that drives scan_out[c], through any buffers of placement,
+# then feeds the flop's SI, and the port hangs on the flop's QN; the
+# buffers and their nets go.
+proc register_scan_end {chain flop} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    utl::error FLW 65 "no net on port scan_out\[$chain\]"
+  }
+  set net [$port getNet]
+  set nets {}
+  set buffers {}
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      utl::error FLW 66 "scan_out\[$chain\] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      break
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || $loads != ([llength $buffers] ? 1 : 0)} {
+      utl::error FLW 67 "scan_out\[$chain\] is driven by [$inst getName] ([[$inst getMaster] getName])"
+    }
+    lappend nets $net
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  if {![[[$driver getInst] getMaster] isBlock]} {
+    utl::error FLW 68 "scan_out\[$chain\] is not driven by a tile"
+  }
+  $port disconnect
+  foreach inst $buffers {
+    odb::dbInst_destroy $inst
+  }
+  foreach old $nets {
+    odb::dbNet_destroy $old
+  }
+  set si [$flop findITerm SI]
+  $si disconnect
+  $si connect $net
+  set qn [$flop findITerm QN]
+  if {[$qn getNet] eq "NULL"} {
+    $qn connect [odb::dbNet_create $block scan_end_$chain]
+  }
+  $port connect [$qn getNet]
+  return $driver
+}
+
 # Sixteen chains. Chain c runs from scan_in[c] through its top segment into
 # tile c/2 at scan_in[0] (c even) or scan_in[2] (c odd), and on through two
 # chains of that tile to scan_out[c]. The tiles are alike, so top segments
@@ -114,6 +169,11 @@ proc stitch_cluster_chains {} {
         set pin [lindex $pins $offset]
         set part [lindex $parts [expr {$west_first ? $offset : 1 - $offset}]]
         set order [stripe_order $part [lindex $pin_x $offset]]
+        # The segment's last flop, next to the tile's scan pins, ends the
+        # chain: tile scan_out to scan_out[c] straight across the die missed
+        # setup by 55.5 ps at placement (run "cluster, 44 um spine").
+        set end_flop [lindex $order end]
+        set order [lrange $order 0 end-1]
 
         # The net from scan_in[c], buffered by placement where it is long,
         # now feeds the segment in place of the tile.
@@ -137,7 +197,9 @@ proc stitch_cluster_chains {} {
           $tail connect [odb::dbNet_create $block scan_tail_$chain]
         }
         $pin connect [$tail getNet]
-        puts "scan chain $chain: [llength $order] flops in the top, then [$tile getName] [[$pin getMTerm] getName]"
+        set out_pin [register_scan_end $chain $end_flop]
+        puts "scan chain $chain: [llength $order] flops in the top, then [$tile getName] [[$pin getMTerm] getName],\
+          [$tile getName] [[$out_pin getMTerm] getName] and [$end_flop getName] to scan_out\[$chain\]"
       }
     }
   }

@@ -164,3 +164,55 @@ global route for lack of time. From ``place_report.txt`` and
 The routed tile's views give the same clock insertion as those of its
 clock-tree database (239.1 ps at SS, 133.9 ps at FF), which was not looked
 into.
+
+The 44 um spine
+---------------
+
+The tile's new grid (runs/tile-ir-trial.rst) halved the via row pitch, so
+the rows now stand a whole number of 12.288 um steps apart, and the floorplan
+takes the first spine of at least 40 um: 44.1 um, the last step under the
+bound of 50 um. The outline is 502.8 x 422.8 um with 10.4 um channels. This
+run took the tile abstract written from the new grid database (pins and
+obstructions as the views stage writes them) and the Liberty views of the
+previous routed tile, whose clock tree the new one matches within 0.2 ps at
+both corners (``cts_clock.rpt``). Its figures are estimates for that reason.
+
+From ``place_report.txt`` and ``cts_report.txt``::
+
+    top cells 44097, area 6503.3 um2 (taps and tiles left out)
+    spine utilization 32.1%, all rows 23.8%
+    setup worst slack -55.5 ps, total negative slack -241.9 ps at SS, ideal clocks
+    [INFO RSZ-0032] Inserted 5341 hold buffers.
+    setup worst slack -72.6 ps, total negative slack -8542.1 ps
+
+The global route stage, with 30 extra iterations, was stopped after 37
+minutes: from iteration 25 on each took over two minutes, and the router
+then removed the non-default rule of ``clk`` and began its iterations again
+(``GRT-0273``). Probes of the same database with three extra iterations and
+``-allow_congestion`` gave the overflow and its place:
+
+============================ =========== =========== =========== ===========
+Figure, three extra          M2 0.3      M2 0.2      M2 0.15     M2 0.1
+iterations
+============================ =========== =========== =========== ===========
+overflow M2                  58          25          19          -
+overflow M4                  131         70          33          -
+overflow M6                  167         50          17          -
+overflow, all layers         358         146         69          116
+============================ =========== =========== =========== ===========
+
+All of it lies on horizontal edges between x = 100 and 125 um, over the
+whole height of the spine, where the pins of tiles 0 and 4 end and their
+force data turn east. A cut of the spine at x = 128 um crosses 1,687 nets,
+the most of any cut (780 at x = 64 um, 1,089 at x = 384 um), against about
+2,400 horizontal tracks of M2, M4 and M6 in the spine. A lower M2
+adjustment over the channel crossings alone (0.1 there, 0.2 elsewhere) gave
+524. The stage now takes 0.15 on M2.
+
+Two causes of the timing were found at the same time. The scan outputs
+were driven straight from the tiles' scan_out pins across the die, which
+missed setup by 55.5 ps at placement: each chain now ends on the last flop
+of its top segment, which sits next to the tile's scan pins. And the tiles'
+registers were balanced against the spine's at SS, which left them 20 ps
+after the spine's at FF, so hold repair put 5,341 buffers on the paths into
+the tiles: the tree now balances them at FF.
