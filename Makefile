@@ -32,7 +32,7 @@ endef
 .PHONY: tile tile-synth tile-floorplan tile-grid tile-global-place tile-place tile-cts tile-global-route \
 	tile-detail-route tile-final tile-gds tile-eco tile-image tile-views tile-check clean-tile
 
-tile: tile-eco tile-image tile-views
+tile: tile-gds tile-image tile-views
 
 tile-synth:
 	$(call stage,synth,$(TILE_RTL) flow/synth.tcl flow/synth.abc flow/merge_liberty.py,\
@@ -88,26 +88,28 @@ tile-gds: tile-final
 
 # Repair of the last timing misses on the routed tile (hold, slew), on its
 # own extracted parasitics: new and resized cells only, their nets routed
-# again, fill, GDS.
+# again, fill, GDS. Not in the chain: its detailed route on the tile of
+# run "tile, new grid" ran away (442,692 markers at 30%, 18 GB), see
+# runs/tile-route-grid.rst.
 tile-eco: tile-gds
 	$(call stage,eco,$(TILE_OUT)/9_final.odb $(OPENROAD_COMMON) flow/eco.tcl flow/stage_report.tcl,\
 		$(TILE_ENV) openroad -no_init -exit flow/eco.tcl)
 	$(call stream,10_eco)
 
-tile-image: tile-eco
-	$(call stage,image,$(TILE_OUT)/10_eco.def flow/image.py,\
-		$(PYTHON_EXE) flow/image.py --def $(TILE_OUT)/10_eco.def --output $(TILE_OUT)/fge_tile_route.png $(TILE_LEFS))
+tile-image: tile-gds
+	$(call stage,image,$(TILE_OUT)/9_final.def flow/image.py,\
+		$(PYTHON_EXE) flow/image.py --def $(TILE_OUT)/9_final.def --output $(TILE_OUT)/fge_tile_route.png $(TILE_LEFS))
 
 # Hand-off views of the routed tile: abstract, Liberty at each corner (one
 # corner a session), netlist, SPEF, SDC and GDS.
-TILE_VIEW_STAGE ?= 10_eco
+TILE_VIEW_STAGE ?= 9_final
 VIEW_INPUTS := $(TILE_OUT)/$(TILE_VIEW_STAGE).odb flow/views.tcl constraints/fge_tile.views.sdc
 VIEW_ENV = $(TILE_ENV) VIEW_STAGE=$(TILE_VIEW_STAGE)
 
 .PHONY: views
 views: tile-views
 
-tile-views: tile-eco
+tile-views: tile-gds
 	$(call stage,views_ss,$(VIEW_INPUTS) flow/abstract_obstructions.py flow/tile_grid.tcl,\
 		$(VIEW_ENV) CORNER=SS openroad -no_init -exit flow/views.tcl)
 	$(call stage,views_tt,$(VIEW_INPUTS),$(VIEW_ENV) CORNER=TT openroad -no_init -exit flow/views.tcl)

@@ -807,6 +807,14 @@ tile M5 straps         VDD and VSS pairs, 4.8 um apart per net
 stacks per crossing    4, about 2,000 a rail per tile, about 46 uA each
 ====================== ==================================================
 
+The project's drop trial on the placed tile (runs/tile-ir-trial.rst) set the
+built grid. A via row every 12.48 um left 1.31% at 4 mW an SRAM, most of it
+between the SRAMs' M4 pins and the three M5 straps of each net that crossed
+them. The tile now has a via row every 6.144 um (32 reserved tracks, VDD and
+VSS alternating, 31 rows of four M6 strips, 124 M6 tracks) and three extra
+M5 pairs over each SRAM between the core pairs, which the trial put at
+0.20%. The top carries one 2.0 um M8 strap on each via row.
+
 IR drop budget
 ~~~~~~~~~~~~~~
 

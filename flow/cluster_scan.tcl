@@ -64,8 +64,9 @@ proc sort_by_location {flops axis} {
 }
 
 # The tile pin that drives scan_out[c], through any buffers of placement,
-# then feeds the flop's SI, and the port hangs on the flop's QN; the
-# buffers and their nets go.
+# moves to the flop's SI, and a buffer from the flop's QN drives what the
+# pin drove. The port itself is left alone, since reconnecting it under
+# the timer crashed repair_design.
 proc register_scan_end {chain flop} {
   set block [ord::get_db_block]
   set port [$block findBTerm "scan_out\[$chain\]"]
@@ -73,8 +74,6 @@ proc register_scan_end {chain flop} {
     utl::error FLW 65 "no net on port scan_out\[$chain\]"
   }
   set net [$port getNet]
-  set nets {}
-  set buffers {}
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -89,32 +88,32 @@ proc register_scan_end {chain flop} {
     if {[[$inst getMaster] isBlock]} {
       break
     }
-    set loads [expr {[llength [$net getITerms]] - 1}]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || $loads != ([llength $buffers] ? 1 : 0)} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       utl::error FLW 67 "scan_out\[$chain\] is driven by [$inst getName] ([[$inst getMaster] getName])"
     }
-    lappend nets $net
-    lappend buffers $inst
     set net [[$inst findITerm A] getNet]
   }
-  if {![[[$driver getInst] getMaster] isBlock]} {
-    utl::error FLW 68 "scan_out\[$chain\] is not driven by a tile"
+  if {![[[$driver getInst] getMaster] isBlock] || [llength [$net getITerms]] > 2} {
+    utl::error FLW 68 "scan_out\[$chain\] is not driven by a tile pin alone"
   }
-  $port disconnect
-  foreach inst $buffers {
-    odb::dbInst_destroy $inst
-  }
-  foreach old $nets {
-    odb::dbNet_destroy $old
-  }
+
+  set scan_net [odb::dbNet_create $block scan_end_in_$chain]
+  $driver disconnect
+  $driver connect $scan_net
   set si [$flop findITerm SI]
   $si disconnect
-  $si connect $net
+  $si connect $scan_net
+
   set qn [$flop findITerm QN]
   if {[$qn getNet] eq "NULL"} {
     $qn connect [odb::dbNet_create $block scan_end_$chain]
   }
-  $port connect [$qn getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_end_buffer_$chain]
+  lassign [$flop getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$qn getNet]
+  [$buffer findITerm Y] connect $net
   return $driver
 }
 

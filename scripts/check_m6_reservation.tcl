@@ -29,8 +29,14 @@ proc wire_shapes {wire} {
         while {[$paths getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
             if {[$shape isVia]} {
-                foreach box [$shape getViaBoxes] {
-                    lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                foreach box [$via getBoxes] {
+                    lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
                 }
             } else {
                 lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]

@@ -5,8 +5,8 @@ patience = 2
 
 [files]
 synth = "build/fge_tile/synth.v"
-odb = "build/fge_tile/10_eco.odb"
-gds = "build/fge_tile/10_eco.gds"
+odb = "build/fge_tile/9_final.odb"
+gds = "build/fge_tile/9_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
