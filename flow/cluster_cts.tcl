@@ -145,10 +145,9 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Slew, capacitance and fanout, then hold at FF. Setup repair here spent
-# its passes on the scan ports, whose misses no resizing of the top can
-# mend, so setup is left as placement repaired it.
+# Slew, capacitance and fanout, setup at SS, then hold at FF.
 repair_design
+repair_timing -setup -repair_tns 20 -max_passes 20
 # Inputs with no minimum delay reach registers that lie above the mean
 # arrival, and need the most hold buffers. Running out of buffers
 # (RSZ-0060) leaves the rest to the global route stage and the report.

@@ -11,9 +11,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The spine's row buses need M4 and M6 whole. M2 carries the cells' pins
 # and rails, but at 0.3 the first channel crossing of the spine kept 358
-# overflow after three extra iterations, and 69 at 0.15
+# overflow after three extra iterations, and 6 at 0.15 after fifteen
 # (runs/cluster-route.rst).
-set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M2 0.1
 set_global_routing_layer_adjustment M3 0.1
 set_global_routing_layer_adjustment M4 0
 set_global_routing_layer_adjustment M5 0.1
@@ -75,9 +75,9 @@ foreach inst $tiles {
 
 file delete -force $build/route_congestion.rpt $build/route_congestion_repair.rpt
 # Past 25 extra iterations each took minutes and the router began to strip
-# the clock's non-default rules, so it stops at 15 and the stage fails below
+# the clock's non-default rules, so it stops at 20 and the stage fails below
 # on any overflow that is left.
-global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
 set first_overflow 0
 if {[file exists $build/route_congestion.rpt]} {
   set first_overflow [regexp -all -line {^violation type:} [read [open $build/route_congestion.rpt]]]

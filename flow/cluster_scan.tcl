@@ -63,17 +63,13 @@ proc sort_by_location {flops axis} {
   return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
 }
 
-# The tile pin that drives scan_out[c], through any buffers of placement,
-# moves to the flop's SI, and a buffer from the flop's QN drives what the
-# pin drove. The port itself is left alone, since reconnecting it under
-# the timer crashed repair_design.
-proc register_scan_end {chain flop} {
-  set block [ord::get_db_block]
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    utl::error FLW 65 "no net on port scan_out\[$chain\]"
-  }
+# The tile pin that drives scan_out[c] moves to the flop's SI, and a buffer
+# from the flop's QN drives the port. The buffers that placement put on the
+# old net across the die go first. The port itself is left alone, since
+# reconnecting it under the timer crashed repair_design.
+proc scan_out_driver {port} {
   set net [$port getNet]
+  set buffers {}
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -82,19 +78,39 @@ proc register_scan_end {chain flop} {
       }
     }
     if {$driver eq "NULL"} {
-      utl::error FLW 66 "scan_out\[$chain\] has no driver"
+      utl::error FLW 66 "[$port getName] has no driver"
     }
     set inst [$driver getInst]
     if {[[$inst getMaster] isBlock]} {
-      break
+      return [list $driver $buffers]
     }
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      utl::error FLW 67 "scan_out\[$chain\] is driven by [$inst getName] ([[$inst getMaster] getName])"
+      utl::error FLW 67 "[$port getName] is driven by [$inst getName] ([[$inst getMaster] getName])"
     }
+    lappend buffers [$inst getName]
     set net [[$inst findITerm A] getNet]
   }
-  if {![[[$driver getInst] getMaster] isBlock] || [llength [$net getITerms]] > 2} {
-    utl::error FLW 68 "scan_out\[$chain\] is not driven by a tile pin alone"
+  utl::error FLW 68 "[$port getName] is not driven by a tile pin"
+}
+
+proc register_scan_end {chain flop} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    utl::error FLW 65 "no net on port scan_out\[$chain\]"
+  }
+  lassign [scan_out_driver $port] driver buffers
+  # an empty or unmatched list would strip every buffer of the design
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+    lassign [scan_out_driver $port] driver buffers
+    if {[llength $buffers]} {
+      utl::error FLW 69 "buffers left on scan_out\[$chain\]: $buffers"
+    }
+  }
+  set net [$port getNet]
+  if {[llength [$net getITerms]] != 1} {
+    utl::error FLW 70 "scan_out\[$chain\] has loads besides the port"
   }
 
   set scan_net [odb::dbNet_create $block scan_end_in_$chain]
@@ -134,9 +150,35 @@ proc stitch_cluster_chains {} {
     }
   }
   set total [llength $flops]
-  if {$total < 16} {
+  if {$total < 32} {
     utl::error FLW 61 "only $total scan flops in the top"
   }
+
+  # Each chain ends on the free flop nearest its scan_out port. Straight
+  # from the tile's scan_out pin, and from a flop beside it, the path across
+  # the die missed setup by 55.5 and 52.3 ps at placement (run "cluster,
+  # 44 um spine").
+  set end_flops {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL"} {
+      utl::error FLW 62 "no port scan_out\[$chain\]"
+    }
+    set port_box [$port getBBox]
+    set nearest ""
+    set distance 0
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      set d [expr {abs($x - [$port_box xMin]) + abs($y - [$port_box yMin])}]
+      if {$nearest eq "" || $d < $distance} {
+        set nearest $flop
+        set distance $d
+      }
+    }
+    dict set end_flops $chain $nearest
+    set flops [lsearch -all -inline -not -exact $flops $nearest]
+  }
+  set total [llength $flops]
   set flops [sort_by_location $flops 0]
 
   for {set column 0} {$column < 4} {incr column} {
@@ -168,11 +210,7 @@ proc stitch_cluster_chains {} {
         set pin [lindex $pins $offset]
         set part [lindex $parts [expr {$west_first ? $offset : 1 - $offset}]]
         set order [stripe_order $part [lindex $pin_x $offset]]
-        # The segment's last flop, next to the tile's scan pins, ends the
-        # chain: tile scan_out to scan_out[c] straight across the die missed
-        # setup by 55.5 ps at placement (run "cluster, 44 um spine").
-        set end_flop [lindex $order end]
-        set order [lrange $order 0 end-1]
+        set end_flop [dict get $end_flops $chain]
 
         # The net from scan_in[c], buffered by placement where it is long,
         # now feeds the segment in place of the tile.

@@ -120,6 +120,19 @@ proc add_clock_net {name} {
     return $net
 }
 
+# Each buffer beside an SRAM clock pin stands on the first M5 strap pair
+# past the halo. Two um from the pin it sat at the end of a rail segment
+# four um from the nearest strap, and sign-off read 3.5 mV of drop there
+# (run "tile, new grid"), over the tile's share.
+source flow/tile_grid.tcl
+proc beside_strap {x direction} {
+    global tile_grid dbu
+    set past [expr {$x / double($dbu) + $direction * ($tile_grid(sram_halo) + 0.5)}]
+    set step [expr {($past - $tile_grid(m5_offset)) / $tile_grid(m5_pitch)}]
+    set strap [expr {$tile_grid(m5_offset) + $tile_grid(m5_pitch) * ($direction > 0 ? ceil($step) : floor($step))}]
+    return [expr {round(($strap - 0.5) * $dbu)}]
+}
+
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set sides {west {} east {}}
@@ -145,7 +158,7 @@ dict for {side iterms} $sides {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set net [add_clock_net sram_clock_$side$index]
         $iterm connect $net
-        add_clock_buffer sram_clock_$side$index BUFx8_ASAP7_75t_L $column $net [expr {$x + $direction * $offset}] $y
+        add_clock_buffer sram_clock_$side$index BUFx8_ASAP7_75t_L $column $net [beside_strap $x $direction] $y
         lappend xs $x
         lappend ys $y
         incr index
@@ -201,9 +214,64 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
-# repair at both corners
-repair_design
-repair_timing -setup -max_passes 5
+# Repair at both corners. With no margins, sign-off of run "tile, new grid"
+# read 323 ps of slew on 23 pins against 320 ps, and -19.8 ps of setup on
+# six reset paths that the flow's own extraction put above 100 ps.
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 20 -max_passes 5
+# Port registers whose clock comes more than 30 ps before the mean leaf at
+# SS get a buffer in front of their clock pin, ahead of hold repair. In run
+# "tile, new grid" grid_pin_data[45] stood 48.5 ps early at sign-off,
+# against 44.4 ps. A port register is one that a port reaches, or that
+# reaches a port, through buffers and inverters only.
+proc port_registers {} {
+    set registers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+        set queue [list [$bterm getNet]]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set buffer [regexp {^(BUF|INV|HB)} $master]
+                if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+                    if {$buffer} {
+                        lappend queue [[$inst findITerm Y] getNet]
+                    } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
+                        dict set registers [$inst getName] 1
+                    }
+                } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+                    if {$buffer} {
+                        lappend queue [[$inst findITerm A] getNet]
+                    } elseif {[regexp {^(SDF|DFF)} $master]} {
+                        dict set registers [$inst getName] 1
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $registers]
+}
+estimate_parasitics -placement
+set port_names [port_registers]
+set leaf_mean [mean [leaf_arrivals ss]]
+set delayed 0
+foreach name $port_names {
+    set clock_pin [get_pins -of_objects [get_cells $name] -filter "is_clock==1"]
+    if {[llength $clock_pin] != 1} continue
+    if {[pin_arrival $clock_pin ss] < $leaf_mean - 30.0} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $clock_pin \
+            -buffer_name port_skew_$delayed -net_name port_skew_net_$delayed
+        incr delayed
+    }
+}
+puts [format "%d of %d port registers delayed by a clock buffer (mean leaf %.1f ps at SS)" \
+    $delayed [llength $port_names] $leaf_mean]
+estimate_parasitics -placement
+
 # Flat timing of the cluster reads hold inside a block a few ps worse than
 # the block alone, and the routed tile lost up to 3.2 ps of the margin of
 # 10 ps at FF, so the margin is 15 ps.

@@ -1,6 +1,10 @@
 include = ["signoff/fge_cluster.limits.toml", "flow/cluster_power_sources.toml"]
 design = "design.json"
 
+# the tile flow's output folder, whose views the top takes
+[vars]
+tile_out = "build/fge_tile"
+
 [files]
 synth = "build/fge_cluster/synth.v"
 odb = "build/fge_cluster/final.odb"
@@ -12,9 +16,9 @@ name = "fakeram_256x64"
 # the tile's own views, built by the tile flow before the top
 [[macro]]
 name = "fge_tile"
-lef = "build/fge_tile/fge_tile.lef"
-gds = "build/fge_tile/fge_tile.gds"
-lib = { slow = "build/fge_tile/fge_tile_ss.lib", typical = "build/fge_tile/fge_tile_tt.lib", fast = "build/fge_tile/fge_tile_ff.lib" }
+lef = "$tile_out/fge_tile.lef"
+gds = "$tile_out/fge_tile.gds"
+lib = { slow = "$tile_out/fge_tile_ss.lib", typical = "$tile_out/fge_tile_tt.lib", fast = "$tile_out/fge_tile_ff.lib" }
 
 [[mode]]
 name = "func"

@@ -3,10 +3,14 @@ design = "designs/fge_tile.json"
 # 65,000 cells and eight SRAMs, so every tool gets twice its usual time
 patience = 2
 
+# the tile flow's output folder (make RUN=name writes build/fge_tile/name)
+[vars]
+tile_out = "build/fge_tile"
+
 [files]
-synth = "build/fge_tile/synth.v"
-odb = "build/fge_tile/9_final.odb"
-gds = "build/fge_tile/9_final.gds"
+synth = "$tile_out/synth.v"
+odb = "$tile_out/9_final.odb"
+gds = "$tile_out/9_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
