@@ -67,7 +67,7 @@ tile-detail-route: tile-global-route
 		$(TILE_ENV) openroad -no_init -exit flow/detail_route.tcl)
 
 tile-final: tile-detail-route
-	$(call stage,final,$(TILE_OUT)/8_route.odb $(OPENROAD_COMMON) flow/final.tcl flow/stage_report.tcl,\
+	$(call stage,final,$(TILE_OUT)/8_route.odb $(OPENROAD_COMMON) flow/final.tcl flow/finish.tcl flow/stage_report.tcl,\
 		$(TILE_ENV) openroad -no_init -exit flow/final.tcl)
 
 TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -86,13 +86,14 @@ endef
 tile-gds: tile-final
 	$(call stream,9_final)
 
-# Repair of the last timing misses on the routed tile (hold, slew), on its
-# own extracted parasitics: new and resized cells only, their nets routed
-# again, fill, GDS. Not in the chain: its detailed route on the tile of
-# run "tile, new grid" ran away (442,692 markers at 30%, 18 GB), see
-# runs/tile-route-grid.rst.
+# Repair of the last timing misses on the routed tile (hold, slew), on the
+# final stage's parasitics: new and resized cells only, their nets routed
+# again, fill, GDS. Not in the chain: its detailed route on the tile of run
+# "tile, new grid", after an extraction on the routed database, ran away
+# (442,692 markers at 30%, 18 GB), see runs/tile-route-grid.rst.
 tile-eco: tile-gds
-	$(call stage,eco,$(TILE_OUT)/9_final.odb $(OPENROAD_COMMON) flow/eco.tcl flow/stage_report.tcl,\
+	$(call stage,eco,$(TILE_OUT)/9_final.odb $(TILE_OUT)/9_final.spef $(OPENROAD_COMMON) flow/eco.tcl \
+		flow/finish.tcl flow/stage_report.tcl,\
 		$(TILE_ENV) openroad -no_init -exit flow/eco.tcl)
 	$(call stream,10_eco)
 

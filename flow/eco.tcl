@@ -8,10 +8,12 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set_max_fanout 24 [current_design]
 
-# The routed tile's own extraction, as in the final stage, at both corners.
-# Taking the sign-off run's parasitics instead would make the flow wait on
-# a sign-off run.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Parasitics of the final stage. Extracting here would drop the router's
+# patches from the routed database, and the first try, which did, saw its
+# detailed route of 275 nets report 442,692 markers.
+foreach corner {ss ff} {
+    read_spef -corner $corner $out/9_final.spef
+}
 set stage_name eco_before
 source flow/stage_report.tcl
 
@@ -67,17 +69,8 @@ puts "eco: $changed nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement -verbose
-global_connect
-
-# as in the final stage: no cell may share a net's name
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$block findNet $name] ne "NULL"} {
-        $inst rename ${name}_cell
-    }
-}
+source flow/finish.tcl
+finish_layout
 
 save_stage 10_eco.odb
 write_def $out/10_eco.def

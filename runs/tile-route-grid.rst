@@ -27,7 +27,13 @@ clock slew at TT                 68.7 ps           met
 port skew, SS                    47.3 ps           48.5 ps (1 register)
 slew, SS                         322.6 ps, 2 pins  323 ps, 23 pins
 static drop VDD / VSS            2.31% / 1.98%     0.50% / 0.58%
+power at the workload            67.1 mW           42.9 mW
+SRAMs' share                     56.3 mW           32.0 mW
 ================================ ================= =================
+
+The sign-off run of this tile ended ``SIGNOFF OPEN fge_tile (not signed
+off): 23 passed; open: ir, slack, clocks, electrical, record``. The power
+now counts each SRAM at 4.0 mW, as the specification asks.
 
 The setup misses are reset paths from the port register ``port.reset_n``,
 which sits behind four delay buffers at the root of the ungated tree, to
@@ -48,5 +54,8 @@ clock arrives more than 30 ps before the mean leaf, ahead of hold repair.
 The ECO stage (``make tile-eco``) on this tile repaired hold on its own
 extraction from -24.6 to -3.3 ps, but its detailed route of 275 changed nets
 reported 442,692 markers at 30% of the first pass and had grown to 18 GB, so
-it was stopped. It stays out of the flow's chain, and views and sign-off
-take ``9_final``. Not found: why the router treated the whole tile as new.
+it was stopped. That run extracted parasitics on the routed database before
+the repair, which drops the router's patches, so every patch of the tile
+would have come back as a marker. The ECO now reads the SPEF that the final
+stage writes after saving its database. It stays out of the flow's chain,
+and views and sign-off take ``9_final``; the corrected stage has not run.
