@@ -1,5 +1,7 @@
 set cluster_corners {ss ff}
 source flow/cluster_setup.tcl
+# detailed routing takes most of the top's time, so it gets eight threads
+set_thread_count 8
 read_db $build/global_route.odb
 set ::clock_tree_built 1
 read_constraints

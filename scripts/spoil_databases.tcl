@@ -30,7 +30,11 @@ if {$spoil eq "tile_rows"} {
     set die [$block getDieArea]
     set y [expr {[$die yMin] + round(($tile_grid(m6_offset) + 3 * $tile_grid(m6_pitch)) * $dbu)}]
     foreach net [$block getNets] {
-        if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} break
+        if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1} break
+    }
+    # on a routed database the net's own wire goes first
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
     set wire [odb::dbWire_create $net]
     set encoder [odb::new_dbWireEncoder]
