@@ -34,6 +34,11 @@ cluster, 35 um spine       clock tree   -108.0       -4,960     +3.2 (FF)  57,56
 cluster, GR tile copy      global route -139.8       -          -9.3 (FF)  12,549*  -     same database, new adjustments, tile master copy
 cluster, density 0.45      global route -100.4       -          -9.3 (FF)  26,825*  -     44,384 top cells, spine 35.1%
 cluster, routed tile views clock tree   -62.2        -4,941     +4.1 (FF)  not run  -     502.8 x 414.2 um, 44,613 top cells, spine 41.5%
+tile, grid trial           placement    -            -          -          -        -     drop 1.31% -> 0.20% in the own trial, no flow run
+tile, new grid             route, RC    +135.8       0          -21.1      0        0     117.9 x 189.3 um, 49,115 cells, 54.7%, filled
+tile, new grid, sign-off   sign-off     -19.8        -73.2      met        0        0     drop 0.50% / 0.58%, 42.9 mW
+cluster, 44 um spine       clock tree   -72.6        -8,542     +4.9 (FF)  358 (3)  -     502.8 x 422.8 um, 44,097 top cells, spine 32.1%
+cluster, 44 um, M2 0.15    global route -            -          -          6 (15)   -     same database, 16.6 min in the router
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -51,10 +56,16 @@ Records:
 * Cluster clock tree: the tile branch (cluster-clock-tree.rst).
 * Cluster global route: overflow in the spine (cluster-route.rst), first
   in an 18 um spine, then along a 35 um spine with the tiles' own M6 and
-  M7 open to the router.
+  M7 open to the router, then on a 44 um spine.
+* Tile grid: the own drop trial (tile-ir-trial.rst), and the tile on the
+  new grid with its sign-off (tile-route-grid.rst).
 
 Overflow marked * is the router's after its first pass and one extra
-iteration. The three rows "35 um spine", "GR tile copy" and "density 0.45"
+iteration; a number in parentheses gives the extra iterations instead. The
+"44 um spine" rows rest on the tile abstract of the new grid, identical to
+the routed tile's, and on the timing views of run "tile, routed". The
+sign-off row of a level gives the sign-off's own slack at SS, hold at FF and
+router markers. The three rows "35 um spine", "GR tile copy" and "density 0.45"
 rest on timing views of the tile's clock-tree database; the last row on the
 routed tile's views.
 * Tile clock tree and routing (SRAM clock tap, layer adjustments, the SRAM
