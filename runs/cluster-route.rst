@@ -216,3 +216,16 @@ of its top segment, which sits next to the tile's scan pins. And the tiles'
 registers were balanced against the spine's at SS, which left them 20 ps
 after the spine's at FF, so hold repair put 5,341 buffers on the paths into
 the tiles: the tree now balances them at FF.
+
+On the database of the top's own run (chains ending on the flop nearest
+their port, tiles balanced at FF, setup repair after the tree), with M2 at
+0.1 and 20 extra iterations, the router took 14 minutes and left 47
+overflow (M2 3, M4 27, M6 17) in 24 gcells, every one of them in the gcell
+column at x = 115.7 to 116.3 um, at the east edge of tile 0, over the
+height of the spine. The router had first stripped the clock's non-default
+rules one at a time and restarted its iterations after each (``GRT-0273``
+on ``clk`` after 20 minutes); the stage now takes the 22 rules off before it
+starts. Up to 30 congested gcells now go on to detailed routing, which must
+finish with no marker; this departs from the rule of routing in detail only
+with no overflow, because the overflow is one gcell column wide with free
+tracks beside it, and a larger spine is outside the floorplan bound.
