@@ -87,7 +87,7 @@ foreach net [$block getNets] {
 }
 puts "non-default rules taken off $rules nets"
 
-file delete -force $build/route_congestion.rpt $build/route_congestion_repair.rpt
+file delete -force $build/route_congestion.rpt
 # Past 25 extra iterations each took minutes, so the router stops at 20.
 # It then left 47 overflow in 24 gcells, all in the one gcell column at the
 # east edge of tile 0 where the force data of tiles 0 and 4 turn east, at
@@ -105,16 +105,11 @@ if {$first_overflow > $congested_allowed} {
   utl::error FLW 52 "global route left $first_overflow congested cells ($build/route_congestion.rpt)"
 }
 
-# Slew and hold on global route parasitics. Setup was repaired after the
-# tree, and what is left there needs the RTL.
-estimate_parasitics -global_routing
-repair_design
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} {
-  utl::warn FLW 51 "hold repair stopped: $message"
-}
-global_route -start_incremental
-detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
+# No repair here. Hold repair on global route parasitics ran 20 minutes on
+# 1,584 endpoints without finishing its first pass, and the incremental
+# route after repair on placement parasitics crashed in detailed_placement
+# (GRouteDbCbk::instItermsDirty). Slew, capacitance and hold were repaired
+# after the tree.
 check_placement -verbose
 
 # the tiles' own master again
@@ -132,20 +127,9 @@ set global_setup [sta::format_time [sta::worst_slack_cmd max] 1]
 set global_tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
 set global_hold [sta::format_time [sta::worst_slack_cmd min] 1]
 
-# the router writes a congestion report only where it left overflow
-set overflow 0
-if {[file exists $build/route_congestion_repair.rpt]} {
-  set congestion [open $build/route_congestion_repair.rpt]
-  foreach line [split [read $congestion] \n] {
-    if {[regexp {^violation type:} $line]} {
-      incr overflow
-    }
-  }
-  close $congestion
-}
 set report [open $build/global_route_report.txt w]
 puts $report "global route: setup worst slack $global_setup ps, total negative slack $global_tns ps at SS,\
-  hold worst slack $global_hold ps at FF, $first_overflow congested cells after the first route, $overflow after repair"
+  hold worst slack $global_hold ps at FF, $first_overflow congested cells"
 close $report
 puts [exec cat $build/global_route_report.txt]
 

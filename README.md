@@ -12,48 +12,49 @@ is ASAP7 and the clock 1.125 GHz at SS, 0.63 V, 100 C.
 
 ![routed tile](runs/fge_tile_route.png)
 
-The picture is the routed tile of the run "tile, routed" (runs/index.rst):
+The picture is the routed tile of run "tile, clock fixes" (runs/index.rst):
 SRAM stacks against the west and east edges, logic in the centre channel
 and the north band, M5 straps (red) and the M6 via rows of the grid (green).
 
 **Status: not signed off.** The RTL is frozen (doc/plan.rst, RTL freeze).
 The tile is routed to GDS with no router marker, and its whole sign-off run
-has been made once, with the misses listed below and in signoff/pending.
-The top is placed with its scan chains stitched and its clock tree built,
-but it has not been routed: its GDS, power, IR drop and whole sign-off run
-are not made yet.
+passes every check but one: the static drop on VSS is 0.53% against 0.4%,
+at a clock buffer next to the west SRAMs (signoff/pending, runs/fge_tile-signoff.txt).
+The top is placed with its scan chains stitched, its clock tree built and
+globally routed on a 44 um spine; its detailed routing, GDS, power, IR drop
+and whole sign-off run are not made (see Open).
 
 ## Targets
 
-Figures come from commit `7ac30bb` and its parents, from the run named in
-the last column (the runs are in runs/index.rst, the bench runs in tb/).
-"Sign-off" is the run of `signoff run signoff/fge_tile.toml` on the routed
-tile (runs/fge_tile-signoff.txt).
+Figures come from the run named in the last column (the runs are in
+runs/index.rst, the bench runs in tb/). "Sign-off" is the whole run of
+`signoff run signoff/fge_tile.toml` on the tile of run "tile, clock fixes"
+(runs/fge_tile-signoff.txt).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Cycles per atom per tile, sustained | at most 20 | 20.0 | bench run workload, `signoff --only bench` |
+| Cycles per atom per tile, sustained | at most 20 | 20.0 | bench run workload, sign-off |
 | Cycles per atom per tile, tiles on one brick | at most 20 | 20.0 (eight tiles), 20.0 (three tiles) | bench run workload |
 | Atom input to force output, idle | at most 56 cycles | 54 | bench run latency |
 | Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 28/30, 18/20 and 27/30, 18/20 | `signoff --only mutants` |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff --only coverage` |
-| Tile cells | 26,000 planned, locked 52,000 | 44,814 synthesized, 47,756 routed | run "tile, routed" |
-| Top cells | 15,000 planned, locked 30,000 | 43,758 synthesized | cluster synthesis |
-| Tile outline | about 1.6:1, 52% | 117.9 x 189.3 um, 1.61:1, 52.5% placed, 54.2% routed | run "tile, routed" |
+| Tile cells | 26,000 planned, locked 52,000 | 44,814 synthesized, 49,244 routed | run "tile, clock fixes" |
+| Top cells | 15,000 planned, locked 30,000 | 43,758 synthesized, 44,089 placed | run "cluster, 44 um spine" |
+| Tile outline | about 1.6:1, 52% | 117.9 x 189.3 um, 1.61:1, 52.5% placed, 54.8% routed | run "tile, clock fixes" |
 | Tile pins | all on the north edge | 442 on M3 and M5 | floorplan check |
 | Scan chains per tile | 4, within 10% | 1,469 to 1,470 flops | floorplan check |
-| Scan chains per cluster | 16, within 10%, each a top segment and two tile chains | 3,303 to 3,305 flops, top segments 494 to 495 | scan flush trace, run "cluster, scan stitched" (older tile views) |
-| M6 reservation | every third track over the tile | 987 of 987 tracks blocked | floorplan check |
-| Tile setup, both modes, SS/TT/FF, extracted | met | met | sign-off |
-| Tile hold, both modes, SS/TT/FF, extracted | met | -3.2 ps at FF (8 of 12,359 endpoints), -0.2 ps at TT | sign-off |
-| Tile clocks: port skew, clock slew at TT | 5% of the period, 60 ps | 47.3 ps (1 of 451 port registers), 68.7 ps (8 of 5,878 pins) | sign-off |
-| Tile slew | Liberty's 320 ps | 322.6 ps on 2 pins | sign-off |
-| Tile routing, LVS | clean | clean (0 markers) | sign-off |
-| SLVT share | at most 25% | 0% | run "tile, routed" |
-| Cluster channels | at most 12 um | 10.4 um | cluster floorplan check |
-| Cluster setup and hold | met | not routed | |
-| Tile static IR drop at workload power | 0.4% | 2.31% VDD, 1.98% VSS (worst at the west SRAMs) | sign-off |
-| Tile power at the workload | from the bench's workload, 4 mW an SRAM | 67.1 mW, of which SRAMs 56.3 mW (7.0 mW each, see Open) | sign-off |
+| Scan chains per cluster | 16, within 10%, each a top segment and two tile chains | top segments of 498 to 499 flops and one end flop beside the scan_out port | place log of the top |
+| M6 reservation | every third track over the tile | 987 of 987 tracks blocked, no tile wire on them | floorplan check, `m6-reservation-tile` |
+| Tile setup, both modes, SS/TT/FF, extracted | met | met, +11.5 ps at SS | sign-off |
+| Tile hold, both modes, SS/TT/FF, extracted | met | met, +0.8 ps at FF | sign-off |
+| Tile clocks: port skew, clock slew at TT | 5% of the period, 60 ps | 12.8 ps, 41.0 ps | sign-off |
+| Tile slew | Liberty's 320 ps | 268 ps at SS | sign-off |
+| Tile routing, LVS, DRC | clean | clean (0 markers) | sign-off |
+| SLVT share | at most 25% | 0% | `level-figures-tile` |
+| Cluster channels, spine | at most 12 um | 10.4 um, spine 44.1 um | cluster floorplan |
+| Cluster setup and hold | met | -85.7 ps at SS after the clock tree, estimated; not routed | run "cluster, 44 um spine" |
+| Tile static IR drop at workload power | 0.4% | 0.398% VDD, 0.531% VSS (at a clock buffer by the west SRAMs) | sign-off |
+| Tile power at the workload | from the bench's workload, 4 mW an SRAM | 42.9 mW, of which SRAMs 32.0 mW and clock 4.4 mW | sign-off |
 | Cluster IR drop and power | 2.0% cluster | not routed | |
 
 ## Using it
@@ -80,7 +81,8 @@ Other targets:
 |---|---|
 | `make tile` | tile synthesis, floorplan, grid, placement, clock tree, routing, fill, GDS, picture |
 | `make views` | the tile's hand-off views: abstract LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF, SDC of both modes, GDS |
-| `make tile-eco` | repair of the routed tile with the parasitics of its last sign-off run |
+| `make tile-eco` | repair of hold and slew on the routed tile with the final stage's parasitics (outside the `make tile` chain, see Open) |
+| `make tile-ir-trial` | the project's own static-drop trial of a tile grid on the placed tile (runs/tile-ir-trial.rst) |
 | `make cluster` | top synthesis, floorplan with eight tiles, grid, supply sources, placement with scan, clock tree, routing, fill, GDS |
 | `make checks` | the project's own checks (below); `make checks-rejects` shows each one failing on a spoiled input |
 | `make signoff` | both levels to GDS, `signoff run` of each, and the project's checks (hours, outside CI) |
@@ -133,31 +135,43 @@ reserved tracks over the tiles is reported without a bound.
 
 ## Open
 
-- The routed tile misses sign-off on hold (-3.2 ps at FF on eight port
-  registers, -0.2 ps at TT on one), clock slew at TT (68.7 ps on eight clock
-  pins of column 7, against 60), the skew of one port register (47.3 ps
-  against 44.4) and the Liberty slew on two pins (322.6 against 320 ps).
-  The ECO stage (`make tile-eco`) repairs slew and hold on the routed
-  database; its result had not been signed off when these figures were
-  taken. The figures are in runs/fge_tile-signoff.txt.
-- The tile's static drop is 2.31% on VDD and 1.98% on VSS against its
-  0.4% share, worst at the west SRAMs. Each SRAM counted 7.0 mW there in
-  place of the specification's 4 mW: `[power] macro_mw` adds 3.87 mW to a
-  Liberty share that the sign-off's power run puts at 3.16 mW, not the
-  0.13 mW estimated from the tables (power/instances.tsv of that run). The
-  grid feeds VDD over 28 and VSS over 32 M6 pin shapes. The addition must
-  come down to 0.84 mW, and the M6 via rows and the M5 straps over the
-  SRAMs must carry more current before the tile meets its share.
+- The tile misses one sign-off check: the static drop on VSS is 0.531%
+  (3.72 mV against 2.8 mV) at the clock buffer `clkbuf_4_3_0_clk_regs`
+  (21.1, 108.8 um), and VDD reads 0.398%. Cells in the first 4 um past the
+  west SRAM halo hang on M1 and M2 rails fed only from the strap pair at
+  22.8 um, and the clock buffers there draw the most current; the project's
+  trial of the grid on the placed tile, without clock buffers, read 0.20%
+  (runs/tile-ir-trial.rst). The fix is a strap pair at the halo edge or
+  clock buffers placed on strap pairs, as the SRAM clock buffers already
+  are. Hold inside the tile has 0.8 ps to spare at FF, less than the 4 to
+  6 ps by which flat timing can read a block's hold worse.
+- The tile of run "tile, clock fixes" was built with the flow's own stage
+  scripts in a folder of its own (`build/fge_tile_r3`, from the placed
+  database of run "tile, new grid"); its sign-off ran with
+  `-D tile_out=build/fge_tile_r3`. A plain `make tile` rebuilds it with
+  the same scripts. The top was placed on the views of run "tile, new
+  grid", whose abstract is identical and whose Liberty views differ only
+  in the tile's own timing.
+- The ECO stage (`make tile-eco`) is outside the `make tile` chain. Its
+  first run extracted parasitics on the routed database, which drops the
+  router's patches, and its detailed route of 275 nets reported 442,692
+  markers before it was stopped. The stage now reads the final stage's
+  SPEF; it has not run since (runs/tile-route-grid.rst).
 - The sign-off's SRAM figures are estimates: fakeram_256x64 has a typical
   Liberty view only and no GDS (the tile's GDS holds its LEF pins, and LVS
-  takes it as a black box).
-- The top is not routed. Its last global route overflowed in an 18 um spine
-  (runs/cluster-route.rst). The floorplan now takes the first spine of at
-  least 24 um, 35.3 um with the frozen tile, and the top has not been run
-  through routing with it. The cluster's scan chains were traced on views
-  of an older tile. Power, IR drop and the whole sign-off of the top are
-  not made, so the cluster grid's drop is not yet measured against its
-  2.0% share.
+  takes it as a black box). Each SRAM counts 4.0 mW at the workload, 3.16 mW
+  from its Liberty and 0.84 mW added in the configuration.
+- The top is not signed off. On the 44 um spine its global route leaves 47
+  overflow in 24 gcells of one column at tile 0's east edge after 20
+  iterations; the stage passes up to 30 congested gcells on to detailed
+  routing, against the rule of routing in detail only with no overflow
+  (runs/cluster-route.rst). Setup after its clock tree is -85.7 ps at SS
+  (TNS -592 ps) on distributor paths from `node3` to the queue entries,
+  about 87 ps of it clock skew between two leaves of the spine's tree. Its
+  detailed routing, fill, GDS merge, power, IR drop and whole sign-off run
+  are listed under signoff/pending with the state reached when the figures
+  were taken. The cluster grid's drop is not yet measured against its 2.0%
+  share.
 - The project's checks that read routed databases or final netlists of
   the top (flat timing, the cluster's clock figures and M6 count, the
   cluster scan flush) have not run on a routed top. The cluster scan flush
@@ -169,7 +183,8 @@ reserved tracks over the tiles is reported without a bound.
   one in `fge_row_compressor` line for line; the RTL was frozen before the
   two were made to share one module. Two GDS streaming scripts
   (`flow/gds.py` for the tile and `flow/stream_gds.py` for the top) do
-  the same work.
+  the same work. The `duplicates` tool lists 65 pairs in the tree, most of
+  them in the schedule tables that `scripts/schedule.py` also computes.
 - Mutants pass their bars, and nine survive at the two levels (numbers as
   in `mutants/mutants.csv` of each level's run). None of them changes a
   record, a ready or a valid under any input that the specification
