@@ -690,6 +690,13 @@ edge margins                 4.896 um west and east, 1.920 um south,
                              2.304 um north
 ============================ ================================================
 
+The table is the original plan at 26,000 tile cells. The built floorplan
+(``flow/cluster_floorplan.tcl``) takes the 117.936 x 189.344 um tile,
+10.368 um channels and a spine of 44.128 um, the first whole number of
+12.288 um via-row steps between the rows that reaches 40 um, for an outline
+of 502.848 x 422.820 um. A spine of 35.3 um left 12,549 overflow at global
+route, and 44.1 um left 47 (runs/cluster-route.rst).
+
 The width is 4 x 110.016 + 3 x 10.080 + 2 x 4.896 = 480.096 um and the height
 2 x 175.904 + 23.968 + 1.920 + 2.304 = 380.000 um. The channels are within
 the specification's 12 um. The channel between tiles 1 and 2 (and 5 and 6)

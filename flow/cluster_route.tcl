@@ -11,7 +11,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 if {![grt::have_routes]} {
   utl::error FLW 50 "global_route.odb holds no global routes"
 }
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
 
 set violations 0
 set drc_report [open $build/route_drc.rpt]

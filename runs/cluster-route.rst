@@ -229,3 +229,15 @@ starts. Up to 30 congested gcells now go on to detailed routing, which must
 finish with no marker; this departs from the rule of routing in detail only
 with no overflow, because the overflow is one gcell column wide with free
 tracks beside it, and a larger spine is outside the floorplan bound.
+
+The stage then wrote its database with 24 congested gcells (47 overflow)
+and the global route estimate of the timing::
+
+    global route: setup worst slack -142.6 ps, total negative slack -11748.7 ps at SS,
+      hold worst slack -21.3 ps at FF, 24 congested cells
+
+Its repair step was dropped on the way. Hold repair on global route
+parasitics ran 20 minutes on 1,584 endpoints without finishing its first
+pass, and the incremental route after a repair on placement parasitics
+crashed in ``detailed_placement`` (``GRouteDbCbk::instItermsDirty``). The
+hold misses at this stage are on scan-in pins between top flops.

@@ -39,6 +39,10 @@ tile, new grid             route, RC    +135.8       0          -21.1      0    
 tile, new grid, sign-off   sign-off     -19.8        -73.2      met        0        0     drop 0.50% / 0.58%, 42.9 mW
 cluster, 44 um spine       clock tree   -72.6        -8,542     +4.9 (FF)  358 (3)  -     502.8 x 422.8 um, 44,097 top cells, spine 32.1%
 cluster, 44 um, M2 0.15    global route -            -          -          6 (15)   -     same database, 16.6 min in the router
+tile, clock fixes          route, RC    +151.4       0          -21.8      0        0     117.9 x 189.3 um, 49,244 cells, 54.8%, filled
+tile, clock fixes, sign-off sign-off    +11.5        0          +0.8       0        0     drop 0.398% / 0.531%, 42.9 mW
+cluster, 44 um spine, own  clock tree   -85.7        -592       +3.0 (FF)  -        -     502.8 x 422.8 um, 44,089 top cells, spine 32.1%
+cluster, 44 um spine, own  global route -142.6       -11,749    -21.3 (FF) 47 (20)  -     same database, M2 0.1, no clock NDRs, 14.5 min
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
