@@ -27,3 +27,25 @@ From ``cts_clock.rpt`` and the stage summaries::
 The flop spread at SS fell from 112 ps to 65.7 ps. Detailed routing took
 49 minutes on six threads (peak 17.0 GB). The tile has 49,244 cells at
 54.8%, 129 more than run "tile, new grid".
+
+The whole sign-off run (runs/fge_tile-signoff.txt) ended ``SIGNOFF OPEN
+fge_tile (not signed off): 26 passed; open: ir, record``. Against run
+"tile, new grid":
+
+================================ ================= =================
+Figure, sign-off                 run "tile, new    run "tile, clock
+                                 grid"             fixes"
+================================ ================= =================
+setup, SS                        -19.8 ps          +11.5 ps
+hold, FF                         met               +0.8 ps
+slew, SS                         323 ps, 23 pins   268 ps
+port skew, SS                    48.5 ps           12.8 ps
+clock slew, TT                   41.7 ps           41.0 ps
+static drop VDD / VSS            0.50% / 0.58%     0.398% / 0.531%
+power                            42.9 mW           42.9 mW
+================================ ================= =================
+
+The drop on VSS is worst at the clock buffer ``clkbuf_4_3_0_clk_regs``
+(21.1, 108.8 um), 4 um east of the west SRAM halo, where the rails are fed
+only from the strap pair at 22.8 um. Not done: a strap pair at the halo edge,
+or clock buffers placed on strap pairs as the SRAM clock buffers now are.

@@ -18,8 +18,9 @@ and the north band, M5 straps (red) and the M6 via rows of the grid (green).
 
 **Status: not signed off.** The RTL is frozen (doc/plan.rst, RTL freeze).
 The tile is routed to GDS with no router marker, and its whole sign-off run
-passes every check but one: the static drop on VSS is 0.53% against 0.4%,
-at a clock buffer next to the west SRAMs (signoff/pending, runs/fge_tile-signoff.txt).
+ends SIGNOFF OPEN with 26 checks passed: the static drop on VSS is 0.53%
+against 0.4%, at a clock buffer next to the west SRAMs, and the run table
+row waits for it (signoff/pending, runs/fge_tile-signoff.txt).
 The top is placed with its scan chains stitched, its clock tree built and
 globally routed on a 44 um spine; its detailed routing, GDS, power, IR drop
 and whole sign-off run are not made (see Open).
