@@ -241,3 +241,8 @@ parasitics ran 20 minutes on 1,584 endpoints without finishing its first
 pass, and the incremental route after a repair on placement parasitics
 crashed in ``detailed_placement`` (``GRouteDbCbk::instItermsDirty``). The
 hold misses at this stage are on scan-in pins between top flops.
+
+Detailed routing of the top started at 06:55 on eight threads. When the
+figures were taken it was in its first pass, 70% done with 47,759 markers
+after about 30 minutes, and it was stopped with the session, so the top has
+no routed database, fill, GDS, picture or sign-off run from this run.

@@ -146,6 +146,12 @@ reserved tracks over the tiles is reported without a bound.
   clock buffers placed on strap pairs, as the SRAM clock buffers already
   are. Hold inside the tile has 0.8 ps to spare at FF, less than the 4 to
   6 ps by which flat timing can read a block's hold worse.
+- The project's clock check (`clock-figures-tile`) fails on the tile: the
+  flops' insertion spreads over 64.6 ps against the project's bound of
+  44 ps. Sign-off's port skew is 12.8 ps and its clock slew 41 ps, both
+  within their limits. The other tile checks (`scan-flush-tile`,
+  `reset-x-tile`, `level-figures-tile`, `m6-reservation-tile`) pass on
+  that tile.
 - The tile of run "tile, clock fixes" was built with the flow's own stage
   scripts in a folder of its own (`build/fge_tile_r3`, from the placed
   database of run "tile, new grid"); its sign-off ran with
@@ -169,9 +175,9 @@ reserved tracks over the tiles is reported without a bound.
   (runs/cluster-route.rst). Setup after its clock tree is -85.7 ps at SS
   (TNS -592 ps) on distributor paths from `node3` to the queue entries,
   about 87 ps of it clock skew between two leaves of the spine's tree. Its
-  detailed routing, fill, GDS merge, power, IR drop and whole sign-off run
-  are listed under signoff/pending with the state reached when the figures
-  were taken. The cluster grid's drop is not yet measured against its 2.0%
+  detailed routing (stopped with the session in its first pass, 70% done
+  with 47,759 markers), fill, GDS merge, power, IR drop and whole sign-off
+  run are listed under signoff/pending with the state reached. The cluster grid's drop is not yet measured against its 2.0%
   share.
 - The project's checks that read routed databases or final netlists of
   the top (flat timing, the cluster's clock figures and M6 count, the
