@@ -74,7 +74,9 @@ It runs the model's own checks,
 tile flow through global placement with its checks, the early sign-off of the
 placed tile and of the synthesized top, and the tile floorplan check, once on
 the placed tile and once on a copy with one SRAM turned, which it must reject.
-It ends with one line of totals.
+It ends with one line of totals. On a clean clone of commit `e159d05` it
+printed `ci: 8 passed, 0 failed` in 24 minutes 46 seconds on this machine
+while other runs shared it, 15 of them in the cluster's function checks.
 
 Other targets:
 
