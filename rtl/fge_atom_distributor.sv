@@ -155,21 +155,22 @@ module fge_atom_distributor (
     end
 
     // brick match
+    // A node lies in a tile's brick when 0 <= node - base <= 6 (x and y) or
+    // 14 (z). Two compares against the base and the brick's last node need
+    // only their carries; the difference and the reduction of its high bits
+    // took 925 ps from node3 to the queue entries after the clock tree, over
+    // the 889 ps period. The last node follows from the base alone.
     for (genvar tile = 0; tile < 8; tile++) begin : bricks
-        logic [12:0] local_x;
-        logic [12:0] local_y;
-        logic [12:0] local_z;
-        logic        inside_x;
-        logic        inside_y;
-        logic        inside_z;
+        logic [2:0][12:0] brick_first;
+        logic [2:0][12:0] brick_last;
+        logic [2:0]       in_brick;
 
-        assign local_x = {1'b0, node3[0]} - {1'b0, brick_base[tile][11:0]};
-        assign local_y = {1'b0, node3[1]} - {1'b0, brick_base[tile][23:12]};
-        assign local_z = {1'b0, node3[2]} - {1'b0, brick_base[tile][35:24]};
-        assign inside_x = ~|local_x[12:3] & ~&local_x[2:0];
-        assign inside_y = ~|local_y[12:3] & ~&local_y[2:0];
-        assign inside_z = ~|local_z[12:4] & ~&local_z[3:0];
-        assign hit[tile] = ~below3 & inside_x & inside_y & inside_z;
+        for (genvar axis = 0; axis < 3; axis++) begin : axes
+            assign brick_first[axis] = {1'b0, brick_base[tile][12*axis +: 12]};
+            assign brick_last[axis] = brick_first[axis] + (axis == 2 ? 13'd14 : 13'd6);
+            assign in_brick[axis] = ({1'b0, node3[axis]} >= brick_first[axis]) & ({1'b0, node3[axis]} <= brick_last[axis]);
+        end
+        assign hit[tile] = ~below3 & (&in_brick);
     end
 
     // dispatch queue, in place of the fourth pipeline register
