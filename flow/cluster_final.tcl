@@ -22,7 +22,16 @@ set cuts {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] && [[$box getTechVia] getName] eq "VIA67"} {
+      if {![$box isVia]} {
+        continue
+      }
+      # pdngen's arrays with a cut pitch are block vias, single cuts are the
+      # kit's VIA67
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "M6"} {
         lassign [$box getViaXY] x y
         dict lappend cuts $net,$y $x
       }
