@@ -95,6 +95,146 @@ if {[info exists tile_grid(sram_m5_shifts)] && [llength $tile_grid(sram_m5_shift
 }
 puts "extra M5 straps over the SRAMs: $extra_straps"
 
+# Rail ends at the SRAM halos. The M1 and M2 rails stop at each SRAM's halo,
+# so where the first core strap pair lies further than rail_end_gap from that
+# end, the stub between is fed from one side through one via stack. In run
+# "tile, clock fixes" a clock buffer on such a stub at the west halo read the
+# tile's worst drop (3.72 mV on VSS against 2.8 mV). A strap pair at the
+# first position of the 1.344 um grid of the extra straps that lies
+# rail_end_inset past the rail end feeds each stub from both sides. Its vias
+# copy the stack that pdngen built at a core strap (M2 to M5).
+set rail_end_straps 0
+if {[info exists tile_grid(rail_end_gap)]} {
+    set sub_pitch [lindex $tile_grid(sram_m5_shifts) 0]
+    set pair_step [expr {$tile_grid(m5_width) + $tile_grid(m5_spacing)}]
+    set halo [expr {round($tile_grid(sram_halo) * $dbu)}]
+    set core_box [$block getCoreArea]
+    # the logic region's west and east rail ends and the span of the SRAM
+    # columns beside them
+    set west_end [$core_box xMin]
+    set east_end [$core_box xMax]
+    set column_bottom [$core_box yMax]
+    set column_top [$core_box yMin]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        set box [$inst getBBox]
+        if {[$box xMin] <= [$core_box xMin]} {
+            set west_end [expr {max($west_end, [$box xMax] + $halo)}]
+        } elseif {[$box xMax] >= [$core_box xMax]} {
+            set east_end [expr {min($east_end, [$box xMin] - $halo)}]
+        } else {
+            fail "SRAM [$inst getName] is not on a core edge; the rail-end straps take edge columns"
+        }
+        set column_bottom [expr {min($column_bottom, [$box yMin] - $halo)}]
+        set column_top [expr {max($column_top, [$box yMax] + $halo)}]
+    }
+    set column_bottom [expr {max($column_bottom, [$core_box yMin])}]
+    set column_top [expr {min($column_top, [$core_box yMax])}]
+    # core strap centres of each net (full-height M5 straps only)
+    set m5 [$tech findLayer M5]
+    foreach net_name {VDD VSS} {
+        set core_straps($net_name) {}
+        foreach strap_wire [[$block findNet $net_name] getSWires] {
+            foreach box [$strap_wire getWires] {
+                if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box yMax] - [$box yMin] > [$core_box dy] / 2} {
+                    lappend core_straps($net_name) [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            }
+        }
+        set core_straps($net_name) [lsort -integer $core_straps($net_name)]
+    }
+    set gap [expr {round($tile_grid(rail_end_gap) * $dbu)}]
+    set inset [expr {$tile_grid(rail_end_inset) * $dbu}]
+    set sub [expr {$sub_pitch * $dbu}]
+    set origin [expr {$tile_grid(m5_offset) * $dbu}]
+    set places {}
+    # west end: the first core strap of either net east of it
+    set west_first {}
+    foreach x [lsort -integer [concat $core_straps(VDD) $core_straps(VSS)]] {
+        if {$x > $west_end} { set west_first $x; break }
+    }
+    if {$west_first ne {} && $west_first - $west_end > $gap} {
+        lappend places [expr {round($origin + ceil(($west_end + $inset - $origin) / $sub) * $sub)}]
+    }
+    set east_last {}
+    foreach x [lsort -integer -decreasing [concat $core_straps(VDD) $core_straps(VSS)]] {
+        if {$x < $east_end} { set east_last $x; break }
+    }
+    if {$east_last ne {} && $east_end - $east_last > $gap} {
+        # the VSS strap of the pair must end rail_end_inset short of the end
+        lappend places [expr {round($origin + floor(($east_end - $inset - $pair_step * $dbu - $origin) / $sub) * $sub)}]
+    }
+    set half_strap [expr {round($tile_grid(m5_width) * $dbu / 2)}]
+    foreach x_vdd $places {
+        foreach net_name {VDD VSS} shift [list 0 [expr {round($pair_step * $dbu)}]] {
+            set x [expr {$x_vdd + $shift}]
+            set net [$block findNet $net_name]
+            set swire [lindex [$net getSWires] 0]
+            # the via stack at one crossing of a core strap of this net and
+            # its M2 rail: every box centred on that crossing
+            set model_x [lindex $core_straps($net_name) [expr {[llength $core_straps($net_name)] / 2}]]
+            set rails {}
+            set stack {}
+            foreach strap_wire [$net getSWires] {
+                foreach box [$strap_wire getWires] {
+                    if {[$box isVia]} continue
+                    if {[[$box getTechLayer] getName] ne "M2"} continue
+                    if {[$box xMin] > $x - $half_strap || [$box xMax] < $x + $half_strap} continue
+                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                    if {$y < $column_bottom || $y > $column_top} continue
+                    lappend rails $y
+                }
+            }
+            if {![llength $rails]} {
+                fail "no $net_name rail crosses the rail-end strap at [expr {$x / double($dbu)}] um"
+            }
+            set model_y [lindex $rails 0]
+            set model_rail_found 0
+            foreach strap_wire [$net getSWires] {
+                foreach box [$strap_wire getWires] {
+                    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+                    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+                    if {abs($cx - $model_x) > 2 || abs($cy - $model_y) > 2} continue
+                    if {[$box isVia]} {
+                        set stack_via [$box getBlockVia]
+                        if {$stack_via eq "NULL"} { set stack_via [$box getTechVia] }
+                        if {[string match via1* [$stack_via getName]]} continue
+                        lassign [$box getViaXY] vx vy
+                        lappend stack [list via $stack_via [expr {$vx - $model_x}] [expr {$vy - $model_y}]]
+                    } else {
+                        set layer [$box getTechLayer]
+                        if {[$layer getName] ni {M3 M4}} continue
+                        lappend stack [list wire $layer [expr {[$box xMin] - $model_x}] [expr {[$box yMin] - $model_y}] \
+                            [expr {[$box xMax] - $model_x}] [expr {[$box yMax] - $model_y}]]
+                    }
+                }
+            }
+            set via_names [lmap item $stack {expr {[lindex $item 0] eq "via" ? [[lindex $item 1] getName] : "wire"}}]
+            foreach needed {VIA23 VIA34 VIA45} {
+                if {[lsearch -glob $via_names ${needed}*] < 0} {
+                    fail "no $needed in the $net_name stack at the core strap [expr {$model_x / double($dbu)}] um"
+                }
+            }
+            odb::dbSBox_create $swire $m5 [expr {$x - $half_strap}] $column_bottom \
+                [expr {$x + $half_strap}] $column_top STRIPE
+            foreach y $rails {
+                foreach item $stack {
+                    if {[lindex $item 0] eq "via"} {
+                        lassign $item - stack_via dx dy
+                        odb::dbSBox_create $swire $stack_via [expr {$x + $dx}] [expr {$y + $dy}] STRIPE
+                    } else {
+                        lassign $item - layer x1 y1 x2 y2
+                        odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] \
+                            [expr {$x + $x2}] [expr {$y + $y2}] STRIPE
+                    }
+                }
+            }
+            incr rail_end_straps
+            puts "rail-end $net_name strap at [expr {$x / double($dbu)}] um, [llength $rails] rails"
+        }
+    }
+}
+
 set row_pitch $tile_grid(via_row_pitch)
 set half_width [expr {[$m6 getWidth] / 2}]
 set rows 0
