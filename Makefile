@@ -92,7 +92,7 @@ tile-gds: tile-final
 # "tile, new grid", after an extraction on the routed database, ran away
 # (442,692 markers at 30%, 18 GB), see runs/tile-route-grid.rst.
 tile-eco: tile-gds
-	$(call stage,eco,$(TILE_OUT)/9_final.odb $(TILE_OUT)/9_final.spef $(OPENROAD_COMMON) flow/eco.tcl \
+	$(call stage,eco,$(TILE_OUT)/9_final.odb $(TILE_OUT)/9_final.spef $(OPENROAD_COMMON) flow/eco.tcl flow/eco_round.tcl \
 		flow/finish.tcl flow/stage_report.tcl,\
 		$(TILE_ENV) openroad -no_init -exit flow/eco.tcl)
 	$(call stream,10_eco)

@@ -43,7 +43,7 @@ define cluster_stage
 endef
 
 .PHONY: cluster cluster-synth cluster-floorplan cluster-pdn cluster-sources cluster-place cluster-image \
-	cluster-cts cluster-global-route cluster-route cluster-final cluster-gds cluster-route-image clean-cluster
+	cluster-cts cluster-global-route cluster-route cluster-final cluster-eco cluster-gds cluster-route-image clean-cluster
 
 cluster: cluster-gds cluster-image cluster-route-image cluster-sources
 
@@ -100,9 +100,17 @@ cluster-route: cluster-global-route
 	@cat $(CLUSTER_OUT)/route_report.txt
 
 cluster-final: cluster-route
-	$(call cluster_stage,final,$(CLUSTER_OUT)/route.odb $(CLUSTER_BOTH_CORNERS) flow/cluster_final.tcl,\
+	$(call cluster_stage,final,$(CLUSTER_OUT)/route.odb $(CLUSTER_BOTH_CORNERS) flow/cluster_final.tcl flow/cluster_report.tcl,\
 		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_final.tcl)
 	@cat $(CLUSTER_OUT)/final_report.txt
+
+# ECO round on the routed top (hold and setup repair, changed nets routed
+# again); the GDS and the sign-off take its database.
+cluster-eco: cluster-final
+	$(call cluster_stage,eco,$(CLUSTER_OUT)/final.odb $(CLUSTER_OUT)/final.spef $(CLUSTER_BOTH_CORNERS) \
+		flow/cluster_eco.tcl flow/eco_round.tcl flow/finish.tcl flow/cluster_report.tcl,\
+		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_eco.tcl)
+	@cat $(CLUSTER_OUT)/eco_report.txt
 
 # GDS of the top, the tile's own GDS merged. fakeram_256x64 ships with a
 # LEF and no layout, so it stays an empty cell inside the tile.
@@ -110,15 +118,15 @@ CLUSTER_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef
 	$(CLUSTER_TILE_LEF)
 CLUSTER_GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(CLUSTER_TILE_GDS)
 
-cluster-gds: cluster-final
-	$(call cluster_stage,gds,$(CLUSTER_OUT)/final.def flow/stream_gds.py $(CLUSTER_GDS_FILES),\
-		$(PYTHON_EXE) flow/stream_gds.py --def $(CLUSTER_OUT)/final.def --top fge_cluster \
+cluster-gds: cluster-eco
+	$(call cluster_stage,gds,$(CLUSTER_OUT)/eco.def flow/stream_gds.py $(CLUSTER_GDS_FILES),\
+		$(PYTHON_EXE) flow/stream_gds.py --def $(CLUSTER_OUT)/eco.def --top fge_cluster \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CLUSTER_LEFS)) \
 		$(addprefix --gds ,$(CLUSTER_GDS_FILES)) --allow-empty 'fakeram_.*' --output $(CLUSTER_OUT)/final.gds)
 
-cluster-route-image: cluster-final
-	$(call cluster_stage,route_image,$(CLUSTER_OUT)/final.def flow/image.py,\
-		$(PYTHON_EXE) flow/image.py --def $(CLUSTER_OUT)/final.def --output $(CLUSTER_OUT)/fge_cluster_route.png \
+cluster-route-image: cluster-eco
+	$(call cluster_stage,route_image,$(CLUSTER_OUT)/eco.def flow/image.py,\
+		$(PYTHON_EXE) flow/image.py --def $(CLUSTER_OUT)/eco.def --output $(CLUSTER_OUT)/fge_cluster_route.png \
 		$(CLUSTER_LEFS))
 
 clean-cluster:

@@ -96,37 +96,5 @@ foreach net {VDD VSS} {
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
-
-# timing on extracted parasitics, both corners
-source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef -corner ss $build/final.spef
-read_spef -corner ff $build/final.spef
-check_constrained
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 -corner ss > $build/final_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 -corner ff > $build/final_hold.rpt
-report_clock_skew -digits 1 > $build/final_skew.rpt
-
-set cells 0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
-    continue
-  }
-  incr cells
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-
-set report [open $build/final_report.txt w]
-puts $report "top cells $cells, area [format %.1f $cell_area] um2 (taps, fill and tiles left out)"
-puts $report "setup worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
-  total negative slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps, extracted"
-puts $report "hold worst slack [sta::format_time [sta::worst_slack_cmd min] 1] ps, extracted"
-puts $report "tile landing: $strips M6 strips, every one with V6 cuts, $landed cuts in all"
-close $report
-puts [exec cat $build/final_report.txt]
+source flow/cluster_report.tcl
+extracted_report final [list "tile landing: $strips M6 strips, every one with V6 cuts, $landed cuts in all"]

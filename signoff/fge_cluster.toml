@@ -7,7 +7,7 @@ tile_out = "build/fge_tile"
 
 [files]
 synth = "build/fge_cluster/synth.v"
-odb = "build/fge_cluster/final.odb"
+odb = "build/fge_cluster/eco.odb"
 gds = "build/fge_cluster/final.gds"
 
 [[macro]]

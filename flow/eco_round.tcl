@@ -1,0 +1,61 @@
+# One ECO round on a routed database, shared by the tile (flow/eco.tcl) and
+# the top (flow/cluster_eco.tcl). The caller has read the database, the
+# constraints and the final stage's parasitics for each corner, and set the
+# routing layers. eco_round runs the repairs that it is given with the
+# placed cells locked, so that only new and resized cells move, then takes
+# the wires off every net whose pins changed or moved and routes those
+# again, globally and in detail.
+
+# Pins and places of a net, to find the nets whose wires must go.
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]
+    }
+    return [lsort $pins]
+}
+
+# repairs: a Tcl script run between the lock and detailed placement
+# drc_report: the detailed router's marker file
+proc eco_round {repairs drc_report} {
+    set block [ord::get_db_block]
+    set before {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set before [$net getName] [eco_net_pins $net]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    uplevel #0 $repairs
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [eco_net_pins $net]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+    puts "eco: $changed nets to route again"
+
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
+    return $changed
+}
