@@ -39,9 +39,3 @@ set tile_grid(sram_halo) 2.0
 # extra M5 strap pairs over the SRAMs, at these distances east of each core
 # pair (flow/tile_pdn.tcl)
 set tile_grid(sram_m5_shifts) {1.344 2.688 4.032}
-
-# A strap pair at each end of the rails beside the SRAM columns where the
-# first core strap lies further than rail_end_gap from that end, placed
-# rail_end_inset or more inside it (flow/tile_pdn.tcl)
-set tile_grid(rail_end_gap) 2.0
-set tile_grid(rail_end_inset) 1.0

@@ -103,6 +103,10 @@ puts "extra M5 straps over the SRAMs: $extra_straps"
 # first position of the 1.344 um grid of the extra straps that lies
 # rail_end_inset past the rail end feeds each stub from both sides. Its vias
 # copy the stack that pdngen built at a core strap (M2 to M5).
+# The gap and inset stay out of flow/tile_grid.tcl, which the top reads too,
+# since they change nothing that the top sees.
+set tile_grid(rail_end_gap) 2.0
+set tile_grid(rail_end_inset) 1.0
 set rail_end_straps 0
 if {[info exists tile_grid(rail_end_gap)]} {
     set sub_pitch [lindex $tile_grid(sram_m5_shifts) 0]
