@@ -55,6 +55,20 @@ The tile outline at freeze is 117.936 by 189.344 um (core 22,258 um2). The
 top was not placed on the frozen tile's views before the freeze, so its
 outline follows from the floorplan script and the tile's outline.
 
+Changes after the freeze:
+
+* Distributor brick match (top). After the clock tree of run "cluster,
+  44 um spine, own", the worst setup paths ran from ``node3`` to the
+  dispatch queue entries in 925 ps of logic against the 888.9 ps period
+  (-85.7 ps at SS; the reduction of the difference's high bits took four
+  OR gates in series). Each axis now compares the node with the brick's
+  first and last node, and needs only the two carries. The new RTL is
+  equivalent to the former (Yosys ``equiv_simple -seq 2`` and
+  ``equiv_induct`` on the distributor, all 34,615 equivalence cells
+  proven), so the bench sees the same function. Run
+  "cluster, brick compares" reads -14.6 ps after the clock tree, on other
+  paths.
+
 Function
 --------
 

@@ -43,6 +43,10 @@ tile, clock fixes          route, RC    +151.4       0          -21.8      0    
 tile, clock fixes, sign-off sign-off    +11.5        0          +0.8       0        0     drop 0.398% / 0.531%, 42.9 mW
 cluster, 44 um spine, own  clock tree   -85.7        -592       +3.0 (FF)  -        -     502.8 x 422.8 um, 44,089 top cells, spine 32.1%
 cluster, 44 um spine, own  global route -142.6       -11,749    -21.3 (FF) 47 (20)  -     same database, M2 0.1, no clock NDRs, 14.5 min
+cluster, 44 um spine, own  route        -            -          -          -        68,865 first pass in 45.8 min; stopped for the next run
+cluster, brick compares    placement    -4.5         -4.5       -8.8 (SS)  not run  -     502.8 x 422.8 um, 44,354 top cells, spine 32.2%
+cluster, brick compares    clock tree   -14.6        -60.0      -47.8 (FF) -        -     same database
+cluster, brick compares    global route -79.4        -15,762    -56.6 (FF) 0        -     same database
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
