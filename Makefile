@@ -83,27 +83,26 @@ define stream
 		$(addprefix --gds ,$(TILE_GDS_LIBRARIES)) --allow-empty 'fakeram_256x64')
 endef
 
-tile-gds: tile-final
-	$(call stream,9_final)
+tile-gds: tile-eco
+	$(call stream,10_eco)
 
 # Repair of the last timing misses on the routed tile (hold, slew), on the
 # final stage's parasitics: new and resized cells only, their nets routed
-# again, fill, GDS. Not in the chain: its detailed route on the tile of run
-# "tile, new grid", after an extraction on the routed database, ran away
-# (442,692 markers at 30%, 18 GB), see runs/tile-route-grid.rst.
-tile-eco: tile-gds
+# again, fill. Its first run, on the tile of run "tile, new grid" after an
+# extraction on the routed database, ran away (442,692 markers at 30%,
+# 18 GB, runs/tile-route-grid.rst); it now reads the final stage's SPEF.
+tile-eco: tile-final
 	$(call stage,eco,$(TILE_OUT)/9_final.odb $(TILE_OUT)/9_final.spef $(OPENROAD_COMMON) flow/eco.tcl flow/eco_round.tcl \
 		flow/finish.tcl flow/stage_report.tcl,\
 		$(TILE_ENV) openroad -no_init -exit flow/eco.tcl)
-	$(call stream,10_eco)
 
 tile-image: tile-gds
-	$(call stage,image,$(TILE_OUT)/9_final.def flow/image.py,\
-		$(PYTHON_EXE) flow/image.py --def $(TILE_OUT)/9_final.def --output $(TILE_OUT)/fge_tile_route.png $(TILE_LEFS))
+	$(call stage,image,$(TILE_OUT)/10_eco.def flow/image.py,\
+		$(PYTHON_EXE) flow/image.py --def $(TILE_OUT)/10_eco.def --output $(TILE_OUT)/fge_tile_route.png $(TILE_LEFS))
 
 # Hand-off views of the routed tile: abstract, Liberty at each corner (one
 # corner a session), netlist, SPEF, SDC and GDS.
-TILE_VIEW_STAGE ?= 9_final
+TILE_VIEW_STAGE ?= 10_eco
 VIEW_INPUTS := $(TILE_OUT)/$(TILE_VIEW_STAGE).odb flow/views.tcl constraints/fge_tile.views.sdc
 VIEW_ENV = $(TILE_ENV) VIEW_STAGE=$(TILE_VIEW_STAGE)
 

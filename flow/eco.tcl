@@ -14,6 +14,12 @@ set_max_fanout 24 [current_design]
 foreach corner {ss ff} {
     read_spef -corner $corner $out/9_final.spef
 }
+# The port budgets start at the registers' mean clock arrival, which the SDC
+# measures when it is read: read again on the extracted parasitics, as the
+# sign-off reads it. Read by load_stage before the parasitics, the
+# reference lay 20 ps early, and the final stage saw port hold misses of
+# -21.8 ps that sign-off did not (run "tile, rail-end straps").
+read_constraints $::env(SDC)
 set stage_name eco_before
 source flow/stage_report.tcl
 

@@ -9,8 +9,8 @@ tile_out = "build/fge_tile"
 
 [files]
 synth = "$tile_out/synth.v"
-odb = "$tile_out/9_final.odb"
-gds = "$tile_out/9_final.gds"
+odb = "$tile_out/10_eco.odb"
+gds = "$tile_out/10_eco.gds"
 
 [[macro]]
 name = "fakeram_256x64"
