@@ -11,6 +11,10 @@ use_cells
 foreach corner {ss ff} {
   read_spef -corner $corner $build/final.spef
 }
+# the port budgets start at the registers' mean clock arrival, measured
+# when the SDC is read: read again on the extracted parasitics, as sign-off
+# reads it
+read_constraints
 set before [format "before: setup %s ps, hold %s ps" \
   [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
 puts "eco $before"

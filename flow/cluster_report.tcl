@@ -11,6 +11,7 @@ proc extracted_report {name extra_lines} {
   write_spef $build/$name.spef
   read_spef -corner ss $build/$name.spef
   read_spef -corner ff $build/$name.spef
+  read_constraints
   check_constrained
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 -corner ss > $build/${name}_setup.rpt
