@@ -122,7 +122,7 @@ cluster-gds: cluster-eco
 	$(call cluster_stage,gds,$(CLUSTER_OUT)/eco.def flow/stream_gds.py $(CLUSTER_GDS_FILES),\
 		$(PYTHON_EXE) flow/stream_gds.py --def $(CLUSTER_OUT)/eco.def --top fge_cluster \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CLUSTER_LEFS)) \
-		$(addprefix --gds ,$(CLUSTER_GDS_FILES)) --allow-empty 'fakeram_.*' --output $(CLUSTER_OUT)/final.gds)
+		$(addprefix --gds ,$(CLUSTER_GDS_FILES)) --allow-empty 'fakeram_.*' --output $(CLUSTER_OUT)/eco.gds)
 
 cluster-route-image: cluster-eco
 	$(call cluster_stage,route_image,$(CLUSTER_OUT)/eco.def flow/image.py,\

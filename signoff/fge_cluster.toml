@@ -4,11 +4,14 @@ design = "design.json"
 # the tile flow's output folder, whose views the top takes
 [vars]
 tile_out = "build/fge_tile"
+# the top's stage whose database and GDS are signed: the ECO stage's, or
+# the final stage's (-D cluster_stage=final, its GDS streamed by hand)
+cluster_stage = "eco"
 
 [files]
 synth = "build/fge_cluster/synth.v"
-odb = "build/fge_cluster/eco.odb"
-gds = "build/fge_cluster/final.gds"
+odb = "build/fge_cluster/$cluster_stage.odb"
+gds = "build/fge_cluster/$cluster_stage.gds"
 
 [[macro]]
 name = "fakeram_256x64"
