@@ -246,3 +246,47 @@ Detailed routing of the top started at 06:55 on eight threads. When the
 figures were taken it was in its first pass, 70% done with 47,759 markers
 after about 30 minutes, and it was stopped with the session, so the top has
 no routed database, fill, GDS, picture or sign-off run from this run.
+
+In the next session the same detailed route was run again from the
+global route database: its first pass ended with 68,865 markers after
+45.8 minutes, and it was stopped in its second pass in favour of run
+"cluster, brick compares".
+
+Brick match by compares (run "cluster, brick compares")
+-------------------------------------------------------
+
+After the clock tree of run "cluster, 44 um spine, own" the worst setup
+paths went from the distributor's ``node3`` to the dispatch queue entries
+through 925 ps of logic: the 13-bit difference to each tile's brick base,
+then the reduction of its high bits through four OR gates in series. The
+skew between the two leaves (87 ps) was smaller than the logic's excess,
+so no clock fix could close it. The RTL now compares the node with the
+brick's first and last node on each axis and uses only the two carries
+(doc/plan.rst, RTL freeze, changes after the freeze); Yosys proved it
+equivalent to the former distributor.
+
+The whole top flow ran again from synthesis on the views of run "tile,
+clock fixes" (identical to those of run "tile, rail-end straps"), in a
+build folder of its own:
+
+=============== ============ =========== =========== ========================
+Stage           Setup (ps)   TNS (ps)    Hold (ps)   Other
+=============== ============ =========== =========== ========================
+placement       -4.5 (SS)    -4.5        -8.8 (SS)   44,354 top cells, ideal clocks
+clock tree      -14.6        -60.0       -47.8 (FF)  tile registers 26 ps before the mean at SS
+global route    -79.4        -15,762     -56.6 (FF)  0 congested gcells
+=============== ============ =========== =========== ========================
+
+Global route now had no overflow (47 in one column before), with the same
+settings. Its worst setup paths run from ``force_collector``'s row valid
+flops to the head data registers, with slews of 120 to 170 ps on the
+path's gates at global route parasitics, which the ECO stage's repair is
+meant to take. The worst hold paths are inputs (``scan_in``, ``grid_in``)
+at the registers' mean clock arrival, timed against flops up to 53 ps
+later in the tree; the clock tree stage's hold repair left them.
+
+Detailed routing did not converge in the session: markers after each
+pass were 61,282, 29,909, 26,025, 12,415, 8,645, 7,116 and 6,200, and the
+eighth pass was 90% done with 5,718 after 5.9 hours on eight threads, when
+the session ended. So the top again has no routed database, GDS, picture
+or sign-off run. The marker types were not read.

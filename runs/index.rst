@@ -47,6 +47,10 @@ cluster, 44 um spine, own  route        -            -          -          -    
 cluster, brick compares    placement    -4.5         -4.5       -8.8 (SS)  not run  -     502.8 x 422.8 um, 44,354 top cells, spine 32.2%
 cluster, brick compares    clock tree   -14.6        -60.0      -47.8 (FF) -        -     same database
 cluster, brick compares    global route -79.4        -15,762    -56.6 (FF) 0        -     same database
+cluster, brick compares    route        -            -          -          -        6,200 after 7 passes in 5.9 h, not converged at the session's end
+tile, rail-end straps      route, RC    +151.4       0          -21.8      0        0     117.9 x 189.3 um, 49,244 cells, 54.8%, filled
+tile, rail-end, sign-off   sign-off     +13.4        0          -0.5       0        0     drop 0.346% / 0.342%, 42.9 mW
+tile, rail-end straps, ECO route, RC    +13.4        0          +10.0      0        0     49,263 cells, 19 hold buffers, 38 nets routed again
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -62,6 +66,10 @@ Records:
   (tile-route-booth.rst), and the sign-off of the routed tile
   (fge_tile-signoff.txt).
 * Cluster clock tree: the tile branch (cluster-clock-tree.rst).
+* Tile drop: the strap pair at the rail ends beside the west SRAMs, and the
+  routed ECO for the last port hold miss (tile-route-rail-ends.rst).
+* Cluster: the brick match by compares and its routing state
+  (cluster-route.rst, last section).
 * Cluster global route: overflow in the spine (cluster-route.rst), first
   in an 18 um spine, then along a 35 um spine with the tiles' own M6 and
   M7 open to the router, then on a 44 um spine.
@@ -101,6 +109,6 @@ timed on M5 wire RC up to global routing and then on extracted parasitics.
 
 Pictures: the placed tile of the run "tile, aspect 1.6"
 (``fge_tile_place.png``: SRAMs blue, cells grey, M5 straps red, M6 via rows
-green), the routed tile of the run "tile, routed" (``fge_tile_route.png``,
+green), the routed tile of the run "tile, rail-end straps, ECO" (``fge_tile_route.png``,
 same colours) and the cluster placement density of the run "cluster, tile
 views" (``fge_cluster_place.png``).

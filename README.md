@@ -12,25 +12,30 @@ is ASAP7 and the clock 1.125 GHz at SS, 0.63 V, 100 C.
 
 ![routed tile](runs/fge_tile_route.png)
 
-The picture is the routed tile of run "tile, clock fixes" (runs/index.rst):
+The picture is the routed tile of run "tile, rail-end straps, ECO" (runs/index.rst):
 SRAM stacks against the west and east edges, logic in the centre channel
 and the north band, M5 straps (red) and the M6 via rows of the grid (green).
 
-**Status: not signed off.** The RTL is frozen (doc/plan.rst, RTL freeze).
-The tile is routed to GDS with no router marker, and its whole sign-off run
-ends SIGNOFF OPEN with 26 checks passed: the static drop on VSS is 0.53%
-against 0.4%, at a clock buffer next to the west SRAMs, and the run table
-row waits for it (signoff/pending, runs/fge_tile-signoff.txt).
-The top is placed with its scan chains stitched, its clock tree built and
-globally routed on a 44 um spine; its detailed routing, GDS, power, IR drop
-and whole sign-off run are not made (see Open).
+**Status: not signed off.** The RTL is frozen (doc/plan.rst, RTL freeze;
+one change since, the distributor's brick match, proven equivalent).
+The tile is routed to GDS with no router marker. Its whole sign-off run on
+the final stage of run "tile, rail-end straps" ends SIGNOFF FAIL with 25
+groups passed: the static drop now passes on both rails (0.346% and
+0.342% against 0.4%), and hold misses by 0.5 ps at FF on one port register
+(runs/fge_tile-signoff.txt). The routed ECO of that tile put in 19 hold
+buffers (hold +10.0 ps on its own extraction); its whole sign-off run was
+still going when this was written.
+The top of run "cluster, brick compares" is placed, clock-tree built and
+globally routed with no overflow; its detailed routing had not converged
+(6,200 markers after seven passes), so it has no GDS, power, IR drop or
+sign-off run yet (see Open).
 
 ## Targets
 
 Figures come from the run named in the last column (the runs are in
 runs/index.rst, the bench runs in tb/). "Sign-off" is the whole run of
-`signoff run signoff/fge_tile.toml` on the tile of run "tile, clock fixes"
-(runs/fge_tile-signoff.txt).
+`signoff run signoff/fge_tile.toml` on the final stage of run "tile,
+rail-end straps" (runs/fge_tile-signoff.txt).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -39,23 +44,23 @@ runs/index.rst, the bench runs in tb/). "Sign-off" is the whole run of
 | Atom input to force output, idle | at most 56 cycles | 54 | bench run latency |
 | Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 28/30, 18/20 and 27/30, 18/20 | `signoff --only mutants` |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff --only coverage` |
-| Tile cells | 26,000 planned, locked 52,000 | 44,814 synthesized, 49,244 routed | run "tile, clock fixes" |
-| Top cells | 15,000 planned, locked 30,000 | 43,758 synthesized, 44,089 placed | run "cluster, 44 um spine" |
-| Tile outline | about 1.6:1, 52% | 117.9 x 189.3 um, 1.61:1, 52.5% placed, 54.8% routed | run "tile, clock fixes" |
+| Tile cells | 26,000 planned, locked 52,000 | 44,814 synthesized, 49,244 routed, 49,263 after the ECO | run "tile, rail-end straps", ECO |
+| Top cells | 15,000 planned, locked 30,000 | 44,354 placed | run "cluster, brick compares" |
+| Tile outline | about 1.6:1, 52% | 117.9 x 189.3 um, 1.61:1, 52.5% placed, 54.8% routed | run "tile, rail-end straps" |
 | Tile pins | all on the north edge | 442 on M3 and M5 | floorplan check |
 | Scan chains per tile | 4, within 10% | 1,469 to 1,470 flops | floorplan check |
 | Scan chains per cluster | 16, within 10%, each a top segment and two tile chains | top segments of 498 to 499 flops and one end flop beside the scan_out port | place log of the top |
 | M6 reservation | every third track over the tile | 987 of 987 tracks blocked, no tile wire on them | floorplan check, `m6-reservation-tile` |
-| Tile setup, both modes, SS/TT/FF, extracted | met | met, +11.5 ps at SS | sign-off |
-| Tile hold, both modes, SS/TT/FF, extracted | met | met, +0.8 ps at FF | sign-off |
-| Tile clocks: port skew, clock slew at TT | 5% of the period, 60 ps | 12.8 ps, 41.0 ps | sign-off |
-| Tile slew | Liberty's 320 ps | 268 ps at SS | sign-off |
+| Tile setup, both modes, SS/TT/FF, extracted | met | met, +13.4 ps at SS | sign-off |
+| Tile hold, both modes, SS/TT/FF, extracted | met | missed by 0.5 ps at FF on one port register; +10.0 ps after the ECO on the flow's extraction | sign-off, ECO stage |
+| Tile clocks: port skew, clock slew at TT | 5% of the period, 60 ps | 12.8 ps, 41.0 ps | sign-off of run "tile, clock fixes" (passed again on run "tile, rail-end straps") |
+| Tile slew | Liberty's 320 ps | 268 ps at SS | sign-off of run "tile, clock fixes" (passed again on run "tile, rail-end straps") |
 | Tile routing, LVS, DRC | clean | clean (0 markers) | sign-off |
 | SLVT share | at most 25% | 0% | `level-figures-tile` |
 | Cluster channels, spine | at most 12 um | 10.4 um, spine 44.1 um | cluster floorplan |
-| Cluster setup and hold | met | -85.7 ps at SS after the clock tree, estimated; not routed | run "cluster, 44 um spine" |
-| Tile static IR drop at workload power | 0.4% | 0.398% VDD, 0.531% VSS (at a clock buffer by the west SRAMs) | sign-off |
-| Tile power at the workload | from the bench's workload, 4 mW an SRAM | 42.9 mW, of which SRAMs 32.0 mW and clock 4.4 mW | sign-off |
+| Cluster setup and hold | met | setup -14.6 ps at SS and hold -47.8 ps at FF after the clock tree, -79.4 and -56.6 ps at global route, estimated; not routed | run "cluster, brick compares" |
+| Tile static IR drop at workload power | 0.4% | 0.346% VDD, 0.342% VSS | sign-off |
+| Tile power at the workload | from the bench's workload, 4 mW an SRAM | 42.9 mW, of which SRAMs 32.0 mW and clock 4.4 mW | 42.9 mW in the sign-off; the split from run "tile, clock fixes" |
 | Cluster IR drop and power | 2.0% cluster | not routed | |
 
 ## Using it
@@ -82,11 +87,10 @@ Other targets:
 
 | Target | What it builds |
 |---|---|
-| `make tile` | tile synthesis, floorplan, grid, placement, clock tree, routing, fill, GDS, picture |
+| `make tile` | tile synthesis, floorplan, grid, placement, clock tree, routing, fill, ECO, GDS, picture |
 | `make views` | the tile's hand-off views: abstract LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF, SDC of both modes, GDS |
-| `make tile-eco` | repair of hold and slew on the routed tile with the final stage's parasitics (outside the `make tile` chain, see Open) |
 | `make tile-ir-trial` | the project's own static-drop trial of a tile grid on the placed tile (runs/tile-ir-trial.rst) |
-| `make cluster` | top synthesis, floorplan with eight tiles, grid, supply sources, placement with scan, clock tree, routing, fill, GDS |
+| `make cluster` | top synthesis, floorplan with eight tiles, grid, supply sources, placement with scan, clock tree, routing, fill, ECO, GDS |
 | `make checks` | the project's own checks (below); `make checks-rejects` shows each one failing on a spoiled input |
 | `make signoff` | both levels to GDS, `signoff run` of each, and the project's checks (hours, outside CI) |
 | `make cases` | the bench's test cases, from the reference model |
@@ -138,34 +142,37 @@ reserved tracks over the tiles is reported without a bound.
 
 ## Open
 
-- The tile misses one sign-off check: the static drop on VSS is 0.531%
-  (3.72 mV against 2.8 mV) at the clock buffer `clkbuf_4_3_0_clk_regs`
-  (21.1, 108.8 um), and VDD reads 0.398%. Cells in the first 4 um past the
-  west SRAM halo hang on M1 and M2 rails fed only from the strap pair at
-  22.8 um, and the clock buffers there draw the most current; the project's
-  trial of the grid on the placed tile, without clock buffers, read 0.20%
-  (runs/tile-ir-trial.rst). The fix is a strap pair at the halo edge or
-  clock buffers placed on strap pairs, as the SRAM clock buffers already
-  are. Hold inside the tile has 0.8 ps to spare at FF, less than the 4 to
-  6 ps by which flat timing can read a block's hold worse.
+- The tile is not yet signed off. The whole sign-off of run "tile, rail-end
+  straps" failed hold by 0.5 ps at FF (both modes) on the port register of
+  `grid_data[97]`; every other group passed, the drop included. The ECO
+  stage then added 19 hold buffers (runs/tile-route-rail-ends.rst), and
+  the whole sign-off of that database, run with `--record`, had not ended
+  when this was written. Until it has, the tile has no row in
+  runs/signoff.csv.
 - The project's clock check (`clock-figures-tile`) fails on the tile: the
   flops' insertion spreads over 64.6 ps against the project's bound of
-  44 ps. Sign-off's port skew is 12.8 ps and its clock slew 41 ps, both
-  within their limits. The other tile checks (`scan-flush-tile`,
-  `reset-x-tile`, `level-figures-tile`, `m6-reservation-tile`) pass on
-  that tile.
-- The tile of run "tile, clock fixes" was built with the flow's own stage
-  scripts in a folder of its own (`build/fge_tile_r3`, from the placed
-  database of run "tile, new grid"); its sign-off ran with
-  `-D tile_out=build/fge_tile_r3`. A plain `make tile` rebuilds it with
-  the same scripts. The top was placed on the views of run "tile, new
-  grid", whose abstract is identical and whose Liberty views differ only
-  in the tile's own timing.
-- The ECO stage (`make tile-eco`) is outside the `make tile` chain. Its
-  first run extracted parasitics on the routed database, which drops the
-  router's patches, and its detailed route of 275 nets reported 442,692
-  markers before it was stopped. The stage now reads the final stage's
-  SPEF; it has not run since (runs/tile-route-grid.rst).
+  44 ps (65.7 ps at SS after the tree in run "tile, rail-end straps").
+  Sign-off's port skew and clock slew are within their limits. The other
+  tile checks (`scan-flush-tile`, `reset-x-tile`, `level-figures-tile`,
+  `m6-reservation-tile`) passed on the tile of run "tile, clock fixes" and
+  have not run on the tile of run "tile, rail-end straps".
+- The tile of run "tile, rail-end straps" was built by `make tile RUN=r4`
+  (the synthesized netlist copied from `build/fge_tile`, where it was
+  unchanged), and its ECO, GDS, picture and views by
+  `build/fge_tile/r4/run_eco.sh` with the same commands as the stages that
+  then joined the chain; its sign-off runs used
+  `-D tile_out=build/fge_tile/r4`. A plain `make tile` rebuilds it.
+- The top is not signed off. Run "cluster, brick compares" (the
+  distributor's brick match rewritten as compares) reached global route
+  with no overflow, setup -79.4 ps and hold -56.6 ps on its estimates.
+  Its detailed routing had 6,200 markers after seven passes in 5.9 hours
+  and had not converged when the session ended (runs/cluster-route.rst);
+  the marker types were not read. So its final stage, ECO stage, GDS
+  merge, power, IR drop and whole sign-off run have not run, and the
+  cluster grid's drop is not measured against its 2.0% share. The final
+  stage's landing check passed on the global route database (992 tile M6
+  strips, 43,648 V6 cuts). The top's ECO stage (`flow/cluster_eco.tcl`)
+  is written and has not run.
 - The sign-off's SRAM figures are estimates: fakeram_256x64 has a typical
   Liberty view only and no GDS (the tile's GDS holds its LEF pins, and LVS
   takes it as a black box). Each SRAM counts 4.0 mW at the workload, 3.16 mW
