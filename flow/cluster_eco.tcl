@@ -27,14 +27,9 @@ set changed [eco_round {
   repair_timing -setup -repair_tns 20 -max_passes 10
 } $build/eco_drc.rpt]
 
-set violations 0
-set drc_report [open $build/eco_drc.rpt]
-foreach line [split [read $drc_report] \n] {
-  if {[string match "violation type:*" $line]} {
-    incr violations
-  }
-}
-close $drc_report
+set handle [open $build/eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
 
 source flow/finish.tcl
 finish_layout

@@ -13,14 +13,10 @@ if {![grt::have_routes]} {
 }
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
 
-set violations 0
-set drc_report [open $build/route_drc.rpt]
-foreach line [split [read $drc_report] \n] {
-  if {[string match "violation type:*" $line]} {
-    incr violations
-  }
-}
-close $drc_report
+# markers that the router left
+set handle [open $build/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
 
 set report [open $build/route_report.txt w]
 puts $report "detailed route: $violations violations left"
