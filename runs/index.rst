@@ -51,6 +51,7 @@ cluster, brick compares    route        -            -          -          -    
 tile, rail-end straps      route, RC    +151.4       0          -21.8      0        0     117.9 x 189.3 um, 49,244 cells, 54.8%, filled
 tile, rail-end, sign-off   sign-off     +13.4        0          -0.5       0        0     drop 0.346% / 0.342%, 42.9 mW
 tile, rail-end straps, ECO route, RC    +13.4        0          +10.0      0        0     49,263 cells, 19 hold buffers, 38 nets routed again
+tile, ECO, sign-off        sign-off     met          0          met        0        0     27 groups passed, record failed on its pending row
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:

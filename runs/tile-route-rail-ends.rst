@@ -59,3 +59,9 @@ parasitics. The ECO stage reads it again after the SPEF; it then read
 hold +0.9 ps, and with a 10 ps margin inserted 19 hold buffers. 38 nets
 were routed again, to 0 markers. On its own extraction: setup +13.4 ps at
 SS, hold +10.0 ps at FF, 49,263 cells. The abstract is unchanged.
+
+Whole sign-off of the ECO database (runs/fge_tile-signoff-eco.txt, with
+``--record``): 27 groups passed, slack 36 of 36 items, drop, DRC and LVS
+included; record failed only because the project's pending row for the
+tile's record still stood, and the run wrote its figures to
+runs/signoff.csv. The row is removed; the run has not been repeated.

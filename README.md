@@ -18,13 +18,15 @@ and the north band, M5 straps (red) and the M6 via rows of the grid (green).
 
 **Status: not signed off.** The RTL is frozen (doc/plan.rst, RTL freeze;
 one change since, the distributor's brick match, proven equivalent).
-The tile is routed to GDS with no router marker. Its whole sign-off run on
-the final stage of run "tile, rail-end straps" ends SIGNOFF FAIL with 25
-groups passed: the static drop now passes on both rails (0.346% and
-0.342% against 0.4%), and hold misses by 0.5 ps at FF on one port register
-(runs/fge_tile-signoff.txt). The routed ECO of that tile put in 19 hold
-buffers (hold +10.0 ps on its own extraction); its whole sign-off run was
-still going when this was written.
+The tile is routed to GDS with no router marker. The whole sign-off run
+of run "tile, rail-end straps, ECO" (`--record`) passed 27 groups, timing,
+drop, DRC and LVS among them, and failed only record, on the project's own
+pending row for the tile's record, which the run's figures in
+runs/signoff.csv made stale; the row is removed, and the run has not been
+repeated without it, so no SIGNOFF PASS has been printed yet
+(runs/fge_tile-signoff-eco.txt). The run before it, on the final stage
+without the ECO, missed hold by 0.5 ps on one port register
+(runs/fge_tile-signoff.txt).
 The top of run "cluster, brick compares" is placed, clock-tree built and
 globally routed with no overflow; its detailed routing had not converged
 (6,200 markers after seven passes), so it has no GDS, power, IR drop or
@@ -52,7 +54,7 @@ rail-end straps" (runs/fge_tile-signoff.txt).
 | Scan chains per cluster | 16, within 10%, each a top segment and two tile chains | top segments of 498 to 499 flops and one end flop beside the scan_out port | place log of the top |
 | M6 reservation | every third track over the tile | 987 of 987 tracks blocked, no tile wire on them | floorplan check, `m6-reservation-tile` |
 | Tile setup, both modes, SS/TT/FF, extracted | met | met, +13.4 ps at SS | sign-off |
-| Tile hold, both modes, SS/TT/FF, extracted | met | missed by 0.5 ps at FF on one port register; +10.0 ps after the ECO on the flow's extraction | sign-off, ECO stage |
+| Tile hold, both modes, SS/TT/FF, extracted | met | met after the ECO (slack group passed, 36 of 36); 0.5 ps short before it | sign-off of run "tile, rail-end straps, ECO" |
 | Tile clocks: port skew, clock slew at TT | 5% of the period, 60 ps | 12.8 ps, 41.0 ps | sign-off of run "tile, clock fixes" (passed again on run "tile, rail-end straps") |
 | Tile slew | Liberty's 320 ps | 268 ps at SS | sign-off of run "tile, clock fixes" (passed again on run "tile, rail-end straps") |
 | Tile routing, LVS, DRC | clean | clean (0 markers) | sign-off |
@@ -79,9 +81,9 @@ It runs the model's own checks,
 tile flow through global placement with its checks, the early sign-off of the
 placed tile and of the synthesized top, and the tile floorplan check, once on
 the placed tile and once on a copy with one SRAM turned, which it must reject.
-It ends with one line of totals. On a clean clone of commit `e159d05` it
-printed `ci: 8 passed, 0 failed` in 24 minutes 46 seconds on this machine
-while other runs shared it, 15 of them in the cluster's function checks.
+It ends with one line of totals. On a clean clone of commit `badcc40`, with
+an empty HOME, it printed `ci: 8 passed, 0 failed` in about 27 minutes on
+this machine while other runs shared it.
 
 Other targets:
 
@@ -142,13 +144,9 @@ reserved tracks over the tiles is reported without a bound.
 
 ## Open
 
-- The tile is not yet signed off. The whole sign-off of run "tile, rail-end
-  straps" failed hold by 0.5 ps at FF (both modes) on the port register of
-  `grid_data[97]`; every other group passed, the drop included. The ECO
-  stage then added 19 hold buffers (runs/tile-route-rail-ends.rst), and
-  the whole sign-off of that database, run with `--record`, had not ended
-  when this was written. Until it has, the tile has no row in
-  runs/signoff.csv.
+- The tile is not yet shown signed off: its last whole run passed every
+  group but record, which failed on the stale pending row (see Status); a
+  whole run without that row is the next step.
 - The project's clock check (`clock-figures-tile`) fails on the tile: the
   flops' insertion spreads over 64.6 ps against the project's bound of
   44 ps (65.7 ps at SS after the tree in run "tile, rail-end straps").
