@@ -13,8 +13,7 @@ if {![grt::have_routes]} {
 }
 # The router writes its markers after every pass (route_drc.rpt-<pass>.rpt),
 # so their types and places can be read while it runs.
-detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 \
-  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # markers that the router left
 set handle [open $build/route_drc.rpt]

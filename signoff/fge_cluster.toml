@@ -7,11 +7,13 @@ tile_out = "build/fge_tile"
 # the top's stage whose database and GDS are signed: the ECO stage's, or
 # the final stage's (-D cluster_stage=final, its GDS streamed by hand)
 cluster_stage = "eco"
+# the top flow's output folder (build/fge_cluster/RUN for make RUN=...)
+cluster_out = "build/fge_cluster"
 
 [files]
-synth = "build/fge_cluster/synth.v"
-odb = "build/fge_cluster/$cluster_stage.odb"
-gds = "build/fge_cluster/$cluster_stage.gds"
+synth = "$cluster_out/synth.v"
+odb = "$cluster_out/$cluster_stage.odb"
+gds = "$cluster_out/$cluster_stage.gds"
 
 [[macro]]
 name = "fakeram_256x64"
