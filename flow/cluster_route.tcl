@@ -1,7 +1,8 @@
 set cluster_corners {ss ff}
 source flow/cluster_setup.tcl
-# detailed routing takes most of the top's time, so it gets eight threads
-set_thread_count 8
+# detailed routing takes most of the top's time, so it gets twelve of the
+# machine's fifteen threads (pinned, so that runs repeat)
+set_thread_count 12
 read_db $build/global_route.odb
 set ::clock_tree_built 1
 read_constraints
