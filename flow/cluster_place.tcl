@@ -11,10 +11,18 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Global placement, pins placed again once the cells have settled. With the
 # default bin grid (512 x 512, bins near 1 um) the placer diverged at 17% to
 # 24% overflow around the tiles, and 128 x 128 converges.
-global_placement -skip_io -density 0.6 -bin_grid_count 128
+#
+# The spine's logic gathers in its west third (50% to 63% of the rows
+# between x = 0 and 160 um, against 32% over the spine), where the row buses
+# also run, and detailed routing there did not converge (runs/cluster-route.rst,
+# Spine density). As in the tile's placement, the cells take a site of
+# padding on each side and the placer spreads them where its route
+# estimate is congested.
+set padding {-pad_left 1 -pad_right 1}
+global_placement -skip_io -density 0.6 -bin_grid_count 128 {*}$padding
 constrain_pins
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
-global_placement -timing_driven -density 0.6 -bin_grid_count 128
+global_placement -timing_driven -routability_driven -density 0.6 -bin_grid_count 128 {*}$padding
 
 # Spine port registers. Every tile pin has its own register in the spine,
 # found through buffers and inverters from an input pin, and up to two
