@@ -290,3 +290,77 @@ pass were 61,282, 29,909, 26,025, 12,415, 8,645, 7,116 and 6,200, and the
 eighth pass was 90% done with 5,718 after 5.9 hours on eight threads, when
 the session ended. So the top again has no routed database, GDS, picture
 or sign-off run. The marker types were not read.
+
+Marker types of the first pass
+------------------------------
+
+The route log of run "cluster, brick compares" tabulates the markers of
+each pass. After its first pass (61,282 in 46.0 minutes on eight threads)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   1480      0    586      0    100      0     45      0
+    EOL                  0   2678      0   1320      0   1274      0     97      0     40      0      1
+    Metal Spacing      118   1656      0   3310      0   2402      0     99      0    464      0     10
+    Recheck             13   3724      0   2549      0    898      0    139      0     35      0      4
+    Short                0   7464    377   2900     55   4337     34    130     12    421      9     13
+    eolKeepOut           0  11004      0   4079      0   6763      0    504      0    134      0      3
+
+against 7,895 after the first pass of the tile's own route (run "tile,
+rail-end straps", 49,244 cells), whose markers sit almost all on M2 and
+M3. The top's are on M2 to M4, in the spine, where the top's wire (676 mm
+after that pass against the tile's 288 mm) and its supply stacks meet.
+
+Spine straps (run "cluster, spine straps 5.4")
+----------------------------------------------
+
+The run "cluster, ECO'd tile views" took the top again from synthesis on
+the views of run "tile, rail-end straps, ECO" (placement -12.8 ps, clock
+tree -14.6 ps and hold -42.4 ps, global route -64.5 ps and hold -47.8 ps
+with no overflow). Its detailed route stopped at its start on the router's
+error for its deprecated layer options (``DRT-0509``), which the stage no
+longer passes.
+
+The spine's M5 straps stood 2.16 um apart, two and a half times as close
+as the platform's grid (5.4 um) and the tile's (5.376 um). Every M5 strap
+takes a stack of V2, V3 and V4 at each rail of its net, so the spine held
+47,386 of each, a column of M3 and M4 pads every 2.16 um across the M4
+tracks that the row buses take. On the platform's pitch it holds 19,521
+(``pdn.def`` of both runs). Placement and the clock tree were unchanged
+(setup -12.8 ps and -14.6 ps). Global route again had no overflow, with
+-84.4 ps setup and -50.1 ps hold on its estimates.
+
+The first pass of detailed routing, now on twelve threads, ended with
+47,174 markers in 23.8 minutes::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    778      0    463      0     87      0     25      0
+    EOL                  0   2315      0   1069      0    720      0     50      0     29      0      0
+    Metal Spacing      106   1443      0   1833      0   1269      0     66      0    294      0      3
+    Recheck             12   3908      0   2537      0    650      0    112      0     37      0      5
+    Short                0   6696    308   1977     35   2533     12     73      8    273      6      7
+    eolKeepOut           0   9849      0   3365      0   3877      0    255      0     87      0      1
+
+The V3 cut spacing markers halved and the M4 shorts fell by 42%; those on
+M2 fell by about a tenth. The second pass stood at 27,935 markers at 70%
+(29,909 at the end of the second pass before), so the run was on the same
+course as the last one and was stopped for the next.
+
+Spine density (run "cluster, padded placement")
+-----------------------------------------------
+
+The spine's rows are 32% full on average, but its logic gathers in the
+west third, next to the input pins: 47% to 63% of the rows between x = 0
+and 160 um in 20 um bins (56% at x = 60 um, 63% at x = 80 um), against 8%
+to 41% east of x = 160 um. The tile's placement runs the placer's
+routability mode with a site of padding on each side of every cell; the
+top's ran neither. With both (``flow/cluster_place.tcl``) the same bins
+hold 40% to 54%, the routability mode inflated the cells by 6.8%, and
+timing improved at every stage:
+
+=============== ============ =========== =========== ========================
+Stage           Setup (ps)   TNS (ps)    Hold (ps)   Other
+=============== ============ =========== =========== ========================
+placement       -7.4 (SS)    -9.3        -8.8 (SS)   44,733 top cells, ideal clocks
+clock tree      -10.7        -41.3       +2.9 (FF)   tile registers 27 ps before the mean at SS
+global route    -56.8        -2,618      -20.5 (FF)  0 congested gcells
+=============== ============ =========== =========== ========================

@@ -52,6 +52,15 @@ tile, rail-end straps      route, RC    +151.4       0          -21.8      0    
 tile, rail-end, sign-off   sign-off     +13.4        0          -0.5       0        0     drop 0.346% / 0.342%, 42.9 mW
 tile, rail-end straps, ECO route, RC    +13.4        0          +10.0      0        0     49,263 cells, 19 hold buffers, 38 nets routed again
 tile, ECO, sign-off        sign-off     met          0          met        0        0     27 groups passed, record failed on its pending row
+tile, ECO, sign-off again  sign-off     +13.2        0          +8.3       0        0     SIGNOFF PASS, 27 groups (runs/fge_tile-signoff-eco.txt)
+cluster, ECO'd tile views  placement    -12.8        -61.0      -8.8 (SS)  not run  -     502.8 x 422.8 um, 44,367 top cells, spine 32.2%
+cluster, ECO'd tile views  clock tree   -14.6        -51.5      -42.4 (FF) -        -     same database
+cluster, ECO'd tile views  global route -64.5        -8,052     -47.8 (FF) 0        -     same database; detailed route stopped at its start (DRT-0509)
+cluster, spine straps 5.4  global route -84.4        -30,628    -50.1 (FF) 0        -     same placement and tree, spine M5 straps 5.4 um apart
+cluster, spine straps 5.4  route        -            -          -          -        47,174 after the first pass in 23.8 min on 12 threads; stopped in the second
+cluster, padded placement  placement    -7.4         -9.3       -8.8 (SS)  not run  -     44,733 top cells, spine 32.7%, west third 40% to 54%
+cluster, padded placement  clock tree   -10.7        -41.3      +2.9 (FF)  -        -     same database
+cluster, padded placement  global route -56.8        -2,618     -20.5 (FF) 0        -     same database
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
