@@ -112,22 +112,28 @@ cluster-eco: cluster-final
 		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_eco.tcl)
 	@cat $(CLUSTER_OUT)/eco_report.txt
 
+# The stage whose layout is streamed, drawn and signed: the ECO stage, or
+# the final stage (CLUSTER_SIGN_STAGE=final, with signoff's -D
+# cluster_stage=final) while the ECO cannot run on a layout with markers.
+CLUSTER_SIGN_STAGE ?= eco
+
 # GDS of the top, the tile's own GDS merged. fakeram_256x64 ships with a
 # LEF and no layout, so it stays an empty cell inside the tile.
 CLUSTER_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(CLUSTER_TILE_LEF)
 CLUSTER_GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(CLUSTER_TILE_GDS)
 
-cluster-gds: cluster-eco
-	$(call cluster_stage,gds,$(CLUSTER_OUT)/eco.def flow/stream_gds.py $(CLUSTER_GDS_FILES),\
-		$(PYTHON_EXE) flow/stream_gds.py --def $(CLUSTER_OUT)/eco.def --top fge_cluster \
+cluster-gds: cluster-$(CLUSTER_SIGN_STAGE)
+	$(call cluster_stage,gds,$(CLUSTER_OUT)/$(CLUSTER_SIGN_STAGE).def flow/stream_gds.py $(CLUSTER_GDS_FILES),\
+		$(PYTHON_EXE) flow/stream_gds.py --def $(CLUSTER_OUT)/$(CLUSTER_SIGN_STAGE).def --top fge_cluster \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(CLUSTER_LEFS)) \
-		$(addprefix --gds ,$(CLUSTER_GDS_FILES)) --allow-empty 'fakeram_.*' --output $(CLUSTER_OUT)/eco.gds)
+		$(addprefix --gds ,$(CLUSTER_GDS_FILES)) --allow-empty 'fakeram_.*' \
+		--output $(CLUSTER_OUT)/$(CLUSTER_SIGN_STAGE).gds)
 
-cluster-route-image: cluster-eco
-	$(call cluster_stage,route_image,$(CLUSTER_OUT)/eco.def flow/image.py,\
-		$(PYTHON_EXE) flow/image.py --def $(CLUSTER_OUT)/eco.def --output $(CLUSTER_OUT)/fge_cluster_route.png \
-		$(CLUSTER_LEFS))
+cluster-route-image: cluster-$(CLUSTER_SIGN_STAGE)
+	$(call cluster_stage,route_image,$(CLUSTER_OUT)/$(CLUSTER_SIGN_STAGE).def flow/image.py,\
+		$(PYTHON_EXE) flow/image.py --def $(CLUSTER_OUT)/$(CLUSTER_SIGN_STAGE).def \
+		--output $(CLUSTER_OUT)/fge_cluster_route.png $(CLUSTER_LEFS))
 
 clean-cluster:
 	rm -rf $(CLUSTER_OUT)/*.stamp $(CLUSTER_OUT)/*.odb $(CLUSTER_OUT)/*.def $(CLUSTER_OUT)/synth.v \

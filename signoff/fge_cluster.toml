@@ -5,7 +5,8 @@ design = "design.json"
 [vars]
 tile_out = "build/fge_tile"
 # the top's stage whose database and GDS are signed: the ECO stage's, or
-# the final stage's (-D cluster_stage=final, its GDS streamed by hand)
+# the final stage's (-D cluster_stage=final, its GDS from make
+# CLUSTER_SIGN_STAGE=final cluster-gds)
 cluster_stage = "eco"
 # the top flow's output folder (build/fge_cluster/RUN for make RUN=...)
 cluster_out = "build/fge_cluster"
