@@ -100,7 +100,8 @@ cluster-route: cluster-global-route
 	@cat $(CLUSTER_OUT)/route_report.txt
 
 cluster-final: cluster-route
-	$(call cluster_stage,final,$(CLUSTER_OUT)/route.odb $(CLUSTER_BOTH_CORNERS) flow/cluster_final.tcl flow/cluster_report.tcl,\
+	$(call cluster_stage,final,$(CLUSTER_OUT)/route.odb $(CLUSTER_BOTH_CORNERS) flow/cluster_final.tcl flow/finish.tcl \
+		flow/cluster_report.tcl,\
 		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_final.tcl)
 	@cat $(CLUSTER_OUT)/final_report.txt
 

@@ -93,6 +93,10 @@ foreach net {VDD VSS} {
   }
 }
 
+# a cell named as a net (the tree's balance buffers) breaks the netlist
+source flow/finish.tcl
+rename_clashing_cells
+
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
