@@ -12,19 +12,21 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 if {![grt::have_routes]} {
   utl::error FLW 50 "global_route.odb holds no global routes"
 }
-# The router writes its markers after every pass (route_drc.rpt-<pass>.rpt),
-# so their types and places can be read while it runs.
+# The router writes its markers after every pass but the first
+# (route_drc.rpt-<pass>.rpt), so their types and places can be read while
+# it runs.
 # Passes of the router. The top has not converged in any run yet: 61,282
 # markers after the first pass and about 5,000 after nine (6.5 hours on
 # eight threads, runs/cluster-route.rst), and a run that the session ends
 # leaves no database. The stage therefore stops after a fixed number of
 # passes, writes the database with the markers that are left, and says how
 # many; the final stage and sign-off then take a layout that is known to
-# be dirty. Raise the figure (the router's own default is 64) once the
+# be dirty. The router's end iteration is the index of its last pass, so 2
+# gives three passes. Raise it (the router's own default is 64) once the
 # spine routes.
-set route_passes 2
+set last_pass 2
 detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter $route_passes -verbose 1
+  -droute_end_iter $last_pass -verbose 1
 
 # markers that the router left
 set handle [open $build/route_drc.rpt]
@@ -32,7 +34,7 @@ set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 
 set report [open $build/route_report.txt w]
-puts $report "detailed route: $violations violations left after $route_passes passes"
+puts $report "detailed route: $violations violations left after [expr {$last_pass + 1}] passes"
 close $report
 puts [exec cat $build/route_report.txt]
 

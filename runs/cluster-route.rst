@@ -364,3 +364,72 @@ placement       -7.4 (SS)    -9.3        -8.8 (SS)   44,733 top cells, ideal clo
 clock tree      -10.7        -41.3       +2.9 (FF)   tile registers 27 ps before the mean at SS
 global route    -56.8        -2,618      -20.5 (FF)  0 congested gcells
 =============== ============ =========== =========== ========================
+
+The first pass of detailed routing then ended with 49,954 markers in 26.1
+minutes (47,174 for run "cluster, spine straps 5.4"), so the spread of the
+west third did not ease the router; it was stopped in its second pass
+for a route of a fixed number of passes.
+
+Detailed route of three passes (run "cluster, padded placement")
+-----------------------------------------------------------------
+
+No top run has converged, and a route that the session ends leaves no
+database. The route stage now stops the router after its pass with index
+2 (``-droute_end_iter 2``: passes 0, 1 and 2, three in all; the stage's
+report line says "after 2 passes", meaning the last index) and writes the
+database with the markers that are left, so that the final stage, the GDS
+and the sign-off run on a layout that is known to be dirty. Markers after
+each pass: 49,954, 23,547 and 21,161 (30.0 minutes for the third, twelve
+threads). After the third::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      1      0      0      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0    611      0    425      0     39      0     15      0
+    EOL                  0    877      0    553      0    558      0     77      0     28      0      3
+    Metal Spacing       66    534      0    998      0    875      0     78      0    315      0      4
+    Recheck              5    365      0    261      0     51      0      2      0      0      0      0
+    Short                0   2217    129   1097     21   1768     13    110      5    101      0      2
+    eolKeepOut           0   3441      0   1772      0   3197      0    395      0    143      0      9
+
+The run "cluster, brick compares" had 26,025 after its third pass and
+went on to 5,077 after its ninth, so the shape is the same and about a
+fifth lower. (The database of this run was made by the stage at commit
+c2d16c9, whose report line reads "after 2 passes", the index of the last
+pass.)
+
+Where the markers sit
+---------------------
+
+The router writes a marker file after every pass but the first
+(``route_drc.rpt-1.rpt``, ``-2.rpt``). In the final one, every marker but
+72 lies in the spine, and in the spine they gather in two bands along the
+tiles' pin edges: 8,184 at y = 188 to 200 um (the south row's edge is at
+189.3 um) and 7,827 at y = 220 to 232 um (the north row's at 233.5 um),
+against 5,063 between. Along x they gather in three places: 75 to 150 um
+(9,897), 200 to 225 um (5,540) and 325 to 375 um (1,498). The tile's
+force_data pins (152 of its 442) lie at x = 78.5 to 116.6 um of its edge,
+so these are the force-data pins of tiles 0 and 4, 1 and 5, and 2 and 6,
+with their port registers and the collector's merge stages packed against
+them. 3,069 markers name a supply net; 9 name a tile. The next step for
+the top's routing is that band: the force-data pins spread over more of
+the tile edge, or the collector's logic kept off the pin band, or its
+chain taken over the tiles on the M6 tracks that the top owns, as the
+plan intends.
+
+Final stage of run "cluster, padded placement"
+----------------------------------------------
+
+On the route with 21,161 markers, fill, the tile landing check and the
+grid check passed, and the extracted timing is (``final_report.txt``)::
+
+    top cells 49272, area 7108.6 um2 (taps, fill and tiles left out)
+    setup worst slack -127.8 ps, total negative slack -10096.1 ps, extracted
+    hold worst slack -26.3 ps, extracted
+    tile landing: 992 M6 strips, every one with V6 cuts, 43648 cuts in all
+
+The ECO stage was not run: its repair reroutes the changed nets with the
+detailed router, which on this layout would take up all 21,161 markers
+again. The GDS (``final.gds``, with the tile GDS of run "tile, rail-end
+straps, ECO" merged) and the picture (runs/fge_cluster_route.png) are of
+the final stage, by ``make CLUSTER_SIGN_STAGE=final cluster-gds
+cluster-route-image RUN=r7``.

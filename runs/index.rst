@@ -40,10 +40,10 @@ tile, new grid, sign-off   sign-off     -19.8        -73.2      met        0    
 cluster, 44 um spine       clock tree   -72.6        -8,542     +4.9 (FF)  358 (3)  -     502.8 x 422.8 um, 44,097 top cells, spine 32.1%
 cluster, 44 um, M2 0.15    global route -            -          -          6 (15)   -     same database, 16.6 min in the router
 tile, clock fixes          route, RC    +151.4       0          -21.8      0        0     117.9 x 189.3 um, 49,244 cells, 54.8%, filled
-tile, clock fixes, sign-off sign-off    +11.5        0          +0.8       0        0     drop 0.398% / 0.531%, 42.9 mW
+tile, clock fixes, signoff sign-off     +11.5        0          +0.8       0        0     drop 0.398% / 0.531%, 42.9 mW
 cluster, 44 um spine, own  clock tree   -85.7        -592       +3.0 (FF)  -        -     502.8 x 422.8 um, 44,089 top cells, spine 32.1%
 cluster, 44 um spine, own  global route -142.6       -11,749    -21.3 (FF) 47 (20)  -     same database, M2 0.1, no clock NDRs, 14.5 min
-cluster, 44 um spine, own  route        -            -          -          -        68,865 first pass in 45.8 min; stopped for the next run
+cluster, 44 um spine, own  route        -            -          -          -        -     markers: 68,865 first pass in 45.8 min; stopped for the next run
 cluster, brick compares    placement    -4.5         -4.5       -8.8 (SS)  not run  -     502.8 x 422.8 um, 44,354 top cells, spine 32.2%
 cluster, brick compares    clock tree   -14.6        -60.0      -47.8 (FF) -        -     same database
 cluster, brick compares    global route -79.4        -15,762    -56.6 (FF) 0        -     same database
@@ -57,10 +57,12 @@ cluster, ECO'd tile views  placement    -12.8        -61.0      -8.8 (SS)  not r
 cluster, ECO'd tile views  clock tree   -14.6        -51.5      -42.4 (FF) -        -     same database
 cluster, ECO'd tile views  global route -64.5        -8,052     -47.8 (FF) 0        -     same database; detailed route stopped at its start (DRT-0509)
 cluster, spine straps 5.4  global route -84.4        -30,628    -50.1 (FF) 0        -     same placement and tree, spine M5 straps 5.4 um apart
-cluster, spine straps 5.4  route        -            -          -          -        47,174 after the first pass in 23.8 min on 12 threads; stopped in the second
+cluster, spine straps 5.4  route        -            -          -          -        -     markers: 47,174 after the first pass in 23.8 min on 12 threads; stopped in the second
 cluster, padded placement  placement    -7.4         -9.3       -8.8 (SS)  not run  -     44,733 top cells, spine 32.7%, west third 40% to 54%
 cluster, padded placement  clock tree   -10.7        -41.3      +2.9 (FF)  -        -     same database
 cluster, padded placement  global route -56.8        -2,618     -20.5 (FF) 0        -     same database
+cluster, padded placement  route        -            -          -          -        -     markers: 49,954, 23,547, 21,161 after three passes (85 min, 12 threads), stopped by the stage
+cluster, padded placement  final, RC    -127.8       -10,096    -26.3 (FF) -        -     21,161 router markers, 49,272 top cells, filled, GDS with the tile merged; no ECO
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -78,8 +80,10 @@ Records:
 * Cluster clock tree: the tile branch (cluster-clock-tree.rst).
 * Tile drop: the strap pair at the rail ends beside the west SRAMs, and the
   routed ECO for the last port hold miss (tile-route-rail-ends.rst).
-* Cluster: the brick match by compares and its routing state
-  (cluster-route.rst, last section).
+* Cluster: the brick match by compares and its routing state; spine
+  straps, padded placement, the three-pass route, where its markers sit,
+  and the final stage (cluster-route.rst, last sections; sign-off log in
+  fge_cluster-signoff.txt, scan flush in fge_cluster-scan-flush.txt).
 * Cluster global route: overflow in the spine (cluster-route.rst), first
   in an 18 um spine, then along a 35 um spine with the tiles' own M6 and
   M7 open to the router, then on a 44 um spine.
@@ -94,6 +98,7 @@ sign-off row of a level gives the sign-off's own slack at SS, hold at FF and
 router markers. The three rows "35 um spine", "GR tile copy" and "density 0.45"
 rest on timing views of the tile's clock-tree database; the last row on the
 routed tile's views.
+
 * Tile clock tree and routing (SRAM clock tap, layer adjustments, the SRAM
   joint spacing markers).
 * Cluster placement: scan flops and chains at the top (cluster-place-scan.rst).

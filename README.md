@@ -18,26 +18,35 @@ and the north band, M5 straps (red) and the M6 via rows of the grid (green).
 
 **Status: not signed off.** The RTL is frozen (doc/plan.rst, RTL freeze;
 one change since, the distributor's brick match, proven equivalent).
-The tile is routed to GDS with no router marker. The whole sign-off run
-of run "tile, rail-end straps, ECO" (`--record`) passed 27 groups, timing,
-drop, DRC and LVS among them, and failed only record, on the project's own
-pending row for the tile's record, which the run's figures in
-runs/signoff.csv made stale; the row is removed, and the run has not been
-repeated without it, so no SIGNOFF PASS has been printed yet
-(runs/fge_tile-signoff-eco.txt). The run before it, on the final stage
-without the ECO, missed hold by 0.5 ps on one port register
-(runs/fge_tile-signoff.txt).
-The top of run "cluster, brick compares" is placed, clock-tree built and
-globally routed with no overflow; its detailed routing had not converged
-(6,200 markers after seven passes), so it has no GDS, power, IR drop or
-sign-off run yet (see Open).
+The tile is signed off: the whole sign-off run of run "tile, rail-end
+straps, ECO" printed `SIGNOFF PASS fge_tile` with 27 groups passed, timing
+in both modes at every corner, drop, DRC and LVS among them
+(runs/fge_tile-signoff-eco.txt). The project's own tile checks passed but
+one: the tile clock skew is 62.7 ps against the project's bound of 44 ps
+(runs/fge_tile-checks.txt).
+The top of run "cluster, padded placement" is placed, clock-tree built,
+globally routed with no overflow and routed in detail for three passes,
+which left 21,161 router markers, almost all in the spine's bands along
+the tiles' force-data pins (runs/cluster-route.rst). Its final stage
+(fill, tile landing and grid checks passed; setup -127.8 ps, hold
+-26.3 ps extracted) was streamed to GDS with the tile's GDS merged, and a
+whole sign-off run of that final stage was still running when this was
+written (runs/fge_cluster-signoff.txt holds the groups it had printed).
+The top is not signed off.
+
+![top, final stage](runs/fge_cluster_route.png)
+
+The top's final stage of run "cluster, padded placement": eight tiles
+(blue) in two rows, the spine between them filled with the top's wires
+(M6 green), almost none of them over the tiles; it still holds 21,161
+router markers.
 
 ## Targets
 
 Figures come from the run named in the last column (the runs are in
 runs/index.rst, the bench runs in tb/). "Sign-off" is the whole run of
-`signoff run signoff/fge_tile.toml` on the final stage of run "tile,
-rail-end straps" (runs/fge_tile-signoff.txt).
+`signoff run signoff/fge_tile.toml` on the ECO stage of run "tile,
+rail-end straps, ECO" (runs/fge_tile-signoff-eco.txt).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -47,21 +56,21 @@ rail-end straps" (runs/fge_tile-signoff.txt).
 | Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 28/30, 18/20 and 27/30, 18/20 | `signoff --only mutants` |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff --only coverage` |
 | Tile cells | 26,000 planned, locked 52,000 | 44,814 synthesized, 49,244 routed, 49,263 after the ECO | run "tile, rail-end straps", ECO |
-| Top cells | 15,000 planned, locked 30,000 | 44,354 placed | run "cluster, brick compares" |
+| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,997 synthesized, 44,733 placed, 49,272 routed with fill left out | run "cluster, padded placement" |
 | Tile outline | about 1.6:1, 52% | 117.9 x 189.3 um, 1.61:1, 52.5% placed, 54.8% routed | run "tile, rail-end straps" |
 | Tile pins | all on the north edge | 442 on M3 and M5 | floorplan check |
 | Scan chains per tile | 4, within 10% | 1,469 to 1,470 flops | floorplan check |
 | Scan chains per cluster | 16, within 10%, each a top segment and two tile chains | top segments of 498 to 499 flops and one end flop beside the scan_out port | place log of the top |
 | M6 reservation | every third track over the tile | 987 of 987 tracks blocked, no tile wire on them | floorplan check, `m6-reservation-tile` |
-| Tile setup, both modes, SS/TT/FF, extracted | met | met, +13.4 ps at SS | sign-off |
-| Tile hold, both modes, SS/TT/FF, extracted | met | met after the ECO (slack group passed, 36 of 36); 0.5 ps short before it | sign-off of run "tile, rail-end straps, ECO" |
-| Tile clocks: port skew, clock slew at TT | 5% of the period, 60 ps | 12.8 ps, 41.0 ps | sign-off of run "tile, clock fixes" (passed again on run "tile, rail-end straps") |
+| Tile setup, both modes, SS/TT/FF, extracted | met | met, +13.2 ps | sign-off |
+| Tile hold, both modes, SS/TT/FF, extracted | met | met, +8.3 ps after the ECO; 0.5 ps short before it (runs/fge_tile-signoff.txt) | sign-off |
+| Tile clocks: port skew, clock slew at TT | 5% of the period, 60 ps | 13.5 ps, 41.7 ps | sign-off |
 | Tile slew | Liberty's 320 ps | 268 ps at SS | sign-off of run "tile, clock fixes" (passed again on run "tile, rail-end straps") |
 | Tile routing, LVS, DRC | clean | clean (0 markers) | sign-off |
 | SLVT share | at most 25% | 0% | `level-figures-tile` |
-| Cluster channels, spine | at most 12 um | 10.4 um, spine 44.1 um | cluster floorplan |
-| Cluster setup and hold | met | setup -14.6 ps at SS and hold -47.8 ps at FF after the clock tree, -79.4 and -56.6 ps at global route, estimated; not routed | run "cluster, brick compares" |
-| Tile static IR drop at workload power | 0.4% | 0.346% VDD, 0.342% VSS | sign-off |
+| Cluster channels, spine | at most 12 um | 10.4 um, spine 44.1 um | `cluster-floorplan-check` on run "cluster, spine straps 5.4" |
+| Cluster setup and hold | met | setup -127.8 ps and hold -26.3 ps extracted on the final stage with 21,161 router markers; not met | run "cluster, padded placement" |
+| Tile static IR drop at workload power | 0.4% | 0.346% (2.42 mV worst, VDD 0.35%, VSS 0.34%) | sign-off |
 | Tile power at the workload | from the bench's workload, 4 mW an SRAM | 42.9 mW, of which SRAMs 32.0 mW and clock 4.4 mW | 42.9 mW in the sign-off; the split from run "tile, clock fixes" |
 | Cluster IR drop and power | 2.0% cluster | not routed | |
 
@@ -81,8 +90,8 @@ It runs the model's own checks,
 tile flow through global placement with its checks, the early sign-off of the
 placed tile and of the synthesized top, and the tile floorplan check, once on
 the placed tile and once on a copy with one SRAM turned, which it must reject.
-It ends with one line of totals. On a clean clone of commit `badcc40`, with
-an empty HOME, it printed `ci: 8 passed, 0 failed` in about 27 minutes on
+It ends with one line of totals. On a clean clone of commit `c2d16c9`, with
+an empty HOME, it printed `ci: 8 passed, 0 failed` in about 40 minutes on
 this machine while other runs shared it.
 
 Other targets:
@@ -144,52 +153,52 @@ reserved tracks over the tiles is reported without a bound.
 
 ## Open
 
-- The tile is not yet shown signed off: its last whole run passed every
-  group but record, which failed on the stale pending row (see Status); a
-  whole run without that row is the next step.
+- The top is not signed off. No detailed route of the top has converged:
+  the route stage now stops after three passes and writes its database
+  with the markers left (21,161 in run "cluster, padded placement",
+  runs/cluster-route.rst). The markers sit in the spine next to each
+  tile's force-data pins, where the port registers and the collector's
+  merge logic crowd the pin band; moving that logic or those pins, or
+  taking the collector chain over the tiles on the top's M6 tracks, is the
+  next step. The spine's M5 straps now stand at the platform's 5.4 um
+  pitch and the top's placement is padded and routability driven; neither
+  brought the first pass below 47,000 markers.
+- The top's ECO stage (`flow/cluster_eco.tcl`) has never run; it cannot
+  run usefully on a layout with router markers. The final stage misses
+  setup by 127.8 ps (TNS -10.1 ns) and hold by 26.3 ps on its own
+  extraction.
+- The whole sign-off run of the top's final stage had, when this was
+  written, failed `rtl` (16 tile scan_in pins whose driver differs from
+  the RTL's, and 6 distributor registers whose next state the check could
+  not decide), `electrical` (slew over 320 ps on up to 1,853 pins, and
+  three ports with no buffer: force_out_tready, grid_in_tdest[3],
+  grid_in_tvalid) and `slack`, and passed placement, grid, macros,
+  parasitics, corners and mutants, with DRC, LVS, power, drop and the rest
+  still running (runs/fge_cluster-signoff.txt). The cluster grid's drop
+  against its 2.0% share is not yet read.
 - The project's clock check (`clock-figures-tile`) fails on the tile: the
-  flops' insertion spreads over 64.6 ps against the project's bound of
-  44 ps (65.7 ps at SS after the tree in run "tile, rail-end straps").
-  Sign-off's port skew and clock slew are within their limits. The other
-  tile checks (`scan-flush-tile`, `reset-x-tile`, `level-figures-tile`,
-  `m6-reservation-tile`) passed on the tile of run "tile, clock fixes" and
-  have not run on the tile of run "tile, rail-end straps".
+  flops' insertion spreads from 314.1 to 376.7 ps, 62.7 ps against the
+  project's bound of 44 ps, on the SS parasitics of the tile's sign-off
+  (runs/fge_tile-checks.txt). Sign-off's port skew (13.5 ps) and clock
+  slew are within their limits. The other tile checks passed on the same
+  tile.
 - The tile of run "tile, rail-end straps" was built by `make tile RUN=r4`
   (the synthesized netlist copied from `build/fge_tile`, where it was
   unchanged), and its ECO, GDS, picture and views by
   `build/fge_tile/r4/run_eco.sh` with the same commands as the stages that
   then joined the chain; its sign-off runs used
   `-D tile_out=build/fge_tile/r4`. A plain `make tile` rebuilds it.
-- The top is not signed off. Run "cluster, brick compares" (the
-  distributor's brick match rewritten as compares) reached global route
-  with no overflow, setup -79.4 ps and hold -56.6 ps on its estimates.
-  Its detailed routing had 6,200 markers after seven passes in 5.9 hours
-  and had not converged when the session ended (runs/cluster-route.rst);
-  the marker types were not read. So its final stage, ECO stage, GDS
-  merge, power, IR drop and whole sign-off run have not run, and the
-  cluster grid's drop is not measured against its 2.0% share. The final
-  stage's landing check passed on the global route database (992 tile M6
-  strips, 43,648 V6 cuts). The top's ECO stage (`flow/cluster_eco.tcl`)
-  is written and has not run.
 - The sign-off's SRAM figures are estimates: fakeram_256x64 has a typical
   Liberty view only and no GDS (the tile's GDS holds its LEF pins, and LVS
   takes it as a black box). Each SRAM counts 4.0 mW at the workload, 3.16 mW
   from its Liberty and 0.84 mW added in the configuration.
-- The top is not signed off. On the 44 um spine its global route leaves 47
-  overflow in 24 gcells of one column at tile 0's east edge after 20
-  iterations; the stage passes up to 30 congested gcells on to detailed
-  routing, against the rule of routing in detail only with no overflow
-  (runs/cluster-route.rst). Setup after its clock tree is -85.7 ps at SS
-  (TNS -592 ps) on distributor paths from `node3` to the queue entries,
-  about 87 ps of it clock skew between two leaves of the spine's tree. Its
-  detailed routing (stopped with the session in its first pass, 70% done
-  with 47,759 markers), fill, GDS merge, power, IR drop and whole sign-off
-  run are listed under signoff/pending with the state reached. The cluster grid's drop is not yet measured against its 2.0%
-  share.
 - The project's checks that read routed databases or final netlists of
-  the top (flat timing, the cluster's clock figures and M6 count, the
-  cluster scan flush) have not run on a routed top. The cluster scan flush
-  in Icarus takes over an hour at about 530,000 cells.
+  the top (flat timing, the cluster's clock figures and M6 count) have not
+  run on the top's final stage. The cluster scan flush passed on the
+  placed top of run "cluster, spine straps 5.4" (16 chains of 3,438 to
+  3,439 flops, runs/fge_cluster-scan-flush.txt); the chains of run
+  "cluster, padded placement", stitched by its own placement, were still
+  in Icarus (over an hour) when this was written.
 - The tile and the top are 1.7 and 2.9 times their planned cell counts
   (doc/plan.rst, Column count). Both are under the synthesized-netlist
   ceiling of 1.5 times the locked figure.
