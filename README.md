@@ -172,9 +172,13 @@ reserved tracks over the tiles is reported without a bound.
   the RTL's, and 6 distributor registers whose next state the check could
   not decide), `electrical` (slew over 320 ps on up to 1,853 pins, and
   three ports with no buffer: force_out_tready, grid_in_tdest[3],
-  grid_in_tvalid) and `slack`, and passed placement, grid, macros,
-  parasitics, corners and mutants, with DRC, LVS, power, drop and the rest
-  still running (runs/fge_cluster-signoff.txt). The cluster grid's drop
+  grid_in_tvalid), `clocks` (one clock pin at 72.7 ps slew at TT),
+  `structure` (reserved data bits not yet listed as allowed), `equiv`
+  (the tiles' scan_in pins, stitched after synthesis) and `slack`; LVS
+  found 889 shorts, VDD to VSS among them; power failed only on its own
+  stale pending row (removed); bench, gatesim, coverage, mutants,
+  placement, grid, macros, parasitics, corners, crossings and the SDC
+  groups passed. DRC and the drop had not reported (runs/fge_cluster-signoff.txt). The cluster grid's drop
   against its 2.0% share is not yet read.
 - The project's clock check (`clock-figures-tile`) fails on the tile: the
   flops' insertion spreads from 314.1 to 376.7 ps, 62.7 ps against the
