@@ -72,7 +72,7 @@ rail-end straps, ECO" (runs/fge_tile-signoff-eco.txt).
 | Cluster setup and hold | met | setup -127.8 ps and hold -26.3 ps extracted on the final stage with 21,161 router markers; not met | run "cluster, padded placement" |
 | Tile static IR drop at workload power | 0.4% | 0.346% (2.42 mV worst, VDD 0.35%, VSS 0.34%) | sign-off |
 | Tile power at the workload | from the bench's workload, 4 mW an SRAM | 42.9 mW, of which SRAMs 32.0 mW and clock 4.4 mW | 42.9 mW in the sign-off; the split from run "tile, clock fixes" |
-| Cluster IR drop and power | 2.0% cluster | not routed | |
+| Cluster IR drop and power | 2.0% cluster | 4.96% VDD, 4.66% VSS: not met | sign-off run of the final stage of run "cluster, padded placement" (not finished) |
 
 ## Using it
 
@@ -178,7 +178,9 @@ reserved tracks over the tiles is reported without a bound.
   found 889 shorts, VDD to VSS among them; power failed only on its own
   stale pending row (removed); bench, gatesim, coverage, mutants,
   placement, grid, macros, parasitics, corners, crossings and the SDC
-  groups passed. DRC and the drop had not reported (runs/fge_cluster-signoff.txt). The cluster grid's drop
+  groups passed. The drop is 4.96% on VDD and 4.66% on VSS against the
+  cluster grid's 2.0%, worst inside tiles 3 and 4. DRC had not reported
+  (runs/fge_cluster-signoff.txt). The cluster grid's drop
   against its 2.0% share is not yet read.
 - The project's clock check (`clock-figures-tile`) fails on the tile: the
   flops' insertion spreads from 314.1 to 376.7 ps, 62.7 ps against the
@@ -199,10 +201,9 @@ reserved tracks over the tiles is reported without a bound.
 - The project's checks that read routed databases or final netlists of
   the top (flat timing, the cluster's clock figures and M6 count) have not
   run on the top's final stage. The cluster scan flush passed on the
-  placed top of run "cluster, spine straps 5.4" (16 chains of 3,438 to
-  3,439 flops, runs/fge_cluster-scan-flush.txt); the chains of run
-  "cluster, padded placement", stitched by its own placement, were still
-  in Icarus (over an hour) when this was written.
+  placed top of run "cluster, padded placement", whose chains its final
+  stage keeps (16 chains of 3,438 to 3,439 flops,
+  runs/fge_cluster-scan-flush.txt).
 - The tile and the top are 1.7 and 2.9 times their planned cell counts
   (doc/plan.rst, Column count). Both are under the synthesized-netlist
   ceiling of 1.5 times the locked figure.
