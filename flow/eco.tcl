@@ -39,5 +39,12 @@ write_def $out/10_eco.def
 write_verilog $out/10_eco.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# extract_parasitics annotates no timing: the report reads the SPEF back, and
+# the SDC after it (port budgets follow the extracted tree)
+write_spef $out/10_eco.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $out/10_eco.spef
+}
+read_constraints $::env(SDC)
 set stage_name eco
 source flow/stage_report.tcl

@@ -16,5 +16,11 @@ write_verilog $out/9_final.v
 # drops the router's patches.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/9_final.spef
+# extract_parasitics annotates no timing: the report reads the SPEF back, and
+# the SDC after it (port budgets follow the extracted tree)
+foreach corner {ss ff} {
+    read_spef -corner $corner $out/9_final.spef
+}
+read_constraints $::env(SDC)
 set stage_name final
 source flow/stage_report.tcl
