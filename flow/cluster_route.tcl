@@ -21,12 +21,12 @@ if {![grt::have_routes]} {
 # and 2,518 after five in run "cluster, pin bands" (runs/cluster-route.rst),
 # whose last two passes still took 4,088 and 1,570 off; a run that the
 # session ends leaves no database. The stage therefore stops after a fixed
-# number of passes (about 25 minutes each on twelve threads) and writes the
-# database with the markers that are left, and says how many; the ECO
-# stage's detailed route starts from that database and goes on with the
-# router's own limit. The router's end iteration is the index of its last
-# pass, so 6 gives seven passes.
-set last_pass 6
+# number of passes, six (about 25 minutes each on twelve threads), and
+# writes the database with the markers that are left, and says how many;
+# the ECO stage's detailed route starts from that database and goes on with
+# the router's own limit. The router's end iteration is the index of its
+# last pass, so 5 gives six passes.
+set last_pass 5
 detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $last_pass -verbose 1
 
