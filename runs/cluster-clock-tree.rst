@@ -117,9 +117,10 @@ tile registers against the mean     +54 to +65   +6           +50 to +59   -8
 The unbuffered 268 um read 55 ps longer extracted than estimated, so the
 tiles' registers stood about 60 ps after the top's at both corners: the
 paths into the tiles lost 60 ps of hold and the paths out of them as much
-of setup (-75.6 ps at SS on ``force_collector.tail_data``). The tile views
-are not the cause: each corner's view is written in a session of its own,
-and the FF view's insertion (138.1 ps) is what the balance reads.
+of setup (-75.6 ps at SS on ``force_collector.tail_data``). Each corner's
+tile view is written in a session of its own, and the FF view's insertion
+(138.1 ps) is what the balance read; those views, though, carried no wire
+parasitics at all (The tile views' wires, below).
 
 The tree stage now cuts that net into stretches of at most 100 um with
 BUFx16f repeaters on the line from the port to the root
@@ -133,3 +134,66 @@ the registers' side (``cts_report.txt``: -4.2 to -5.1 ps at FF, +0.7 to
 +1.7 ps at SS); its global route read setup -49.3 ps and hold -12.6 ps at
 FF (the run before: -51.0 ps and -35.5 ps). The ECO stage buffers the
 trunk of a layout made before the change (cluster-route.rst, ECO).
+
+The tile views' wires
+---------------------
+
+Flat timing of the final stage of run "cluster, pin bands" put tile 0's
+``force_valid`` output 424 ps after the output of the column buffer that
+drives the tile's ``clk`` pin, at SS and 14.1 fF
+(``build/checks_r8final/flat_timing/setup_func_SS.rpt``), where the SS
+view gave 341 ps from the pin at that load; its worst path lost 212 ps
+where the top's own sign-off lost 84. The views stage (``flow/views.tcl``) extracted
+the routed tile and wrote the view straight away, but ``extract_parasitics``
+annotates no timing: only a SPEF read back reaches the timer. The views
+were therefore timed with no wire at all. On the tile's ECO database at SS,
+with the views' constraints and derates, in OpenROAD:
+
+=========================================== =================
+Parasitics (rising edge)                    clock latency
+=========================================== =================
+extracted in the session, not read back     142.6 to 244.2 ps
+sign-off's SPEF of the tile, read           194.2 to 342.2 ps
+=========================================== =================
+
+Sign-off's SPEF of the tile and the one that the views stage wrote are the
+same file but for the date line, so the gap is the read-back alone. The views stage now writes each corner's SPEF, reads it
+back and stops unless every driver with a load is annotated (with the SPEF:
+502 unannotated, all open outputs of the tree's dummy loads ``clkload*``;
+without it, 50,057, of which 49,395 drive loads, and the guard stops). The
+views of run "tile, rail-end straps, ECO" were written again from the same
+database:
+
+========================================= ========= ========= =========
+``clk`` pin, mean of rise and fall (ps)   SS        TT        FF
+========================================= ========= ========= =========
+max_clock_tree_path, no wires             248.1     177.0     138.1
+max_clock_tree_path, wires read back      340.7     258.0     211.4
+min_clock_tree_path, no wires             161.7     114.9     89.5
+min_clock_tree_path, wires read back      214.4     158.3     126.8
+``force_valid`` at 1.44 fF, no wires      307.7     223.7     175.7
+``force_valid`` at 1.44 fF, wires         371.8     275.9     221.1
+========================================= ========= ========= =========
+
+Every run of the top before this one balanced its tree against the views
+without wires, and timed every path across a tile pin on them. Run
+"cluster, wired tile views" (r12) took the top again from synthesis on the
+new views, with the same RTL, floorplan and grid as r11 (its synthesized
+netlist is identical to r11's). The tree stage read the tile registers
++117.7 ps after the spine's at FF and put nine BUFx12 stages on the
+registers' side, to -5.1 ps (``cts_report.txt``)::
+
+    ss: registers' mean clock arrival 685.3 ps, tile insertion 340.7 ps, tile registers against the mean (tiles 0 to 7) -31.1 -31.5 -31.7 -32.1 -31.2 -31.6 -31.9 -32.2 ps
+    ff: registers' mean clock arrival 423.1 ps, tile insertion 211.4 ps, tile registers against the mean (tiles 0 to 7) -5.7 -6.0 -6.2 -6.6 -5.8 -6.2 -6.4 -6.7 ps
+    setup worst slack -17.4 ps, total negative slack -128.1 ps
+    hold worst slack -18.4 ps
+
+The tiles stand 31 ps early at SS where they stand 6 ps early at FF: the
+tile's insertion grows 1.61 times from FF to SS, the trunk to the tile pins
+(long wires and BUFx16f repeaters) 1.52 times. Its global route read setup
+-74.6 ps at SS (the distributor's ``grid_sum2`` and the ``grid_in_tvalid``
+input into ``grid_broadcast.beat_data``) and hold -32.9 ps at FF (tile
+outputs into ``force_collector.tail_data``), 0 congested cells. The top
+registers' mean insertion (685.3 ps at SS) is over the project's own bound
+of 400 ps, and cannot meet it while the tile's registers sit 340 ps behind
+its pin at SS.

@@ -75,6 +75,11 @@ cluster, trunk repeaters   placement    -16.7        -19.5      +7.9 (SS)  not r
 cluster, trunk repeaters   clock tree   -4.1         -13.4      -1.9 (FF)  -        -     same database; two trunk repeaters, tile registers -5.1 to -4.2 ps at FF
 cluster, trunk repeaters   global route -49.3        -3,174     -12.6 (FF) 0        -     same database; not routed in detail this session
 cluster, trunk repeaters   DRC only     -            -          -          -        0     sign-off's DRC on the unrouted layout, 439 windows: no judged error (fge_cluster-drc-grid.txt)
+cluster, trunk repeaters   route        -            -          -          -        -     markers: 31,570 and 9,660 after two passes (pin bands: 35,183, 13,280); stopped for the next run
+tile, views on wires       views        -            -          -          -        -     insertion 248.1 -> 340.7 ps at SS, 138.1 -> 211.4 ps at FF: the views before had no wire parasitics
+cluster, wired tile views  placement    -3.0         -5.5       +7.9 (SS)  not run  -     45,737 top cells, spine 31.8%; synthesis identical to r11's
+cluster, wired tile views  clock tree   -17.4        -128.1     -18.4 (FF) -        -     same database; nine BUFx12 stages on the registers' side, tiles -5.7 to -6.7 ps at FF, -31.1 to -32.2 ps at SS
+cluster, wired tile views  global route -74.6        -3,999     -32.9 (FF) 0        -     same database
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -116,6 +121,10 @@ Records:
   (cluster-route.rst, ECO); the grid fixes under sign-off's DRC on run r11
   (fge_cluster-drc-grid.txt); flat timing and the cluster clock figures
   on the routed levels (fge_cluster-checks.txt).
+* Tile views: written with no wire parasitics until the views stage read
+  its SPEF back; the tile's insertion at SS from 248.1 to 340.7 ps, and the
+  top taken again from synthesis on the new views, run "cluster, wired tile
+  views" (r12) (cluster-clock-tree.rst, The tile views' wires).
 
 Overflow marked * is the router's after its first pass and one extra
 iteration; a number in parentheses gives the extra iterations instead. The
