@@ -82,8 +82,9 @@ estimate_parasitics -placement
 # beside the load so they add no wire, until the offset is within half a
 # stage. Balanced at SS, the tile registers stood 20 ps after the spine's at
 # FF, and hold repair put 5,341 buffers on the paths into the tiles (run
-# "cluster, 44 um spine"). At SS they now stand about 9 ps early, which the
-# short paths next to the tile pins can give.
+# "cluster, 44 um spine"). On the tile views with wires they then stand
+# 31 ps early at SS (run "cluster, wired tile views"), since the tile's
+# insertion grows more from FF to SS than the trunk's.
 lassign [balance_tile_clock {
   estimate_parasitics -placement
   tile_offset ff

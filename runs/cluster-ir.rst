@@ -63,7 +63,15 @@ moves from the tiles to the spine, where the first rows of the pin bands
 hold most of the top's registers. The tiles' nodes read 6.5 to 10.4 mV,
 the south row about 3.5 mV below the north row.
 
-Not yet read: the sign-off run on a database made with the new abstract. The drop of a tile's own grid is counted at the
+Sign-off on databases made with the pad abstract: the final stage of run
+"cluster, pin bands" read 1.68% on VDD and 1.60% on VSS, that of run
+"cluster, wired tile views" (r12, six-row spine stacks, 52,093 top cells)
+1.71% on VDD (11.9 mV) and 1.88% on VSS (13.2 mV), against the cluster's
+2.0% (``build/signoff/fge_cluster_r12/ir/*.log``; runs/fge_cluster-signoff.txt).
+The VSS figure is 0.28 points over that of "cluster, pin bands"; the
+trial above read 0.01 points for the six-row stacks, and the rest is not
+traced yet (r12 has 3,383 more top cells).
+The drop of a tile's own grid is counted at the
 tile's level from its pads (0.346% in the sign-off of run "tile, rail-end
 straps, ECO") and adds to the cluster's share, as the requirements' split of
 the limit between the levels intends.

@@ -577,3 +577,49 @@ moved them with the 2,707 new and resized cells (at most 8.4 um), and
 has to be given the time of a whole route, or the repairs made before the
 route stage (run r11 starts with the trunk's repeaters from its tree
 stage, so its hold repair at the tiles' inputs happens there).
+
+Wired tile views
+----------------
+
+Run "cluster, wired tile views" (r12) is run r11 again from synthesis on
+the tile views with wire parasitics (cluster-clock-tree.rst, The tile
+views' wires): the same netlist, floorplan and grid. Run r11's own
+detailed route was stopped after two passes for it. The route stage now
+stops after six passes (``logs/route.log``, 12 threads, 2 h 15 min):
+
+================ ======== ======== ======== ======== ======== ========
+Markers          pass 1   pass 2   pass 3   pass 4   pass 5   pass 6
+================ ======== ======== ======== ======== ======== ========
+pin bands (r8)   35,183   13,280   11,906   4,088    2,518    -
+r11              31,570   9,660    -        -        -        -
+r12              33,360   11,669   10,187   3,607    2,403    1,842
+minutes (r12)    23.8     26.6     23.1     27.5     19.3     15.2
+================ ======== ======== ======== ======== ======== ========
+
+Of the 1,842 markers left (``route_drc.rpt``), 1,269 lie within 10 um of
+the west edge, between y = 214.3 and 229.3 um, just north of the band
+where most west ports stand (206 to 218 um; 292 west pins on M4 and M6
+between 190.4 and 232.4 um); 160 of those name a port net
+(``grid_in_tdata`` most often). 400 lie at x = 200 to 250 um and 136 of
+all name a supply net (r8: 368 of 2,518). By type: 751 end-of-line
+keep-outs, 585 shorts, 177 spacing, 158 end-of-line spacing, 138 cut
+spacing. The spine's middle, where the r8 markers gathered, has almost
+none left; the knot is now the corner of rows beside the west ports, where
+their input buffers and the hold buffers of the tree stage stand.
+
+The final stage (``final_report.txt``)::
+
+    top cells 52093, area 7269.4 um2 (taps, fill and tiles left out)
+    setup worst slack -126.1 ps, total negative slack -10086.0 ps, extracted
+    hold worst slack -30.5 ps, extracted
+    tile landing: 992 M6 strips, every one with V6 cuts, 43648 cuts in all
+
+The worst setup paths run from the ``grid_in_tvalid`` port (350 ps of
+input delay after the registers' mean clock arrival) through an AND2 and
+a BUFx10 to a BUFx3 that drives 44 of the ``grid_broadcast.beat_data``
+enables, 290 ps on that one stage at SS; at global route the same path
+read -61.6 ps. The hold report at FF starts with ``rst_n`` into
+``config_decoder.spare_valid`` (-26.7 ps) and tile outputs into
+``atom_distributor.ready_q`` (-24.3 ps); -30.5 ps is the stage's worst
+over both corners. Both are for the ECO stage, which has not run on this
+layout.

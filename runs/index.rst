@@ -80,6 +80,9 @@ tile, views on wires       views        -            -          -          -    
 cluster, wired tile views  placement    -3.0         -5.5       +7.9 (SS)  not run  -     45,737 top cells, spine 31.8%; synthesis identical to r11's
 cluster, wired tile views  clock tree   -17.4        -128.1     -18.4 (FF) -        -     same database; nine BUFx12 stages on the registers' side, tiles -5.7 to -6.7 ps at FF, -31.1 to -32.2 ps at SS
 cluster, wired tile views  global route -74.6        -3,999     -32.9 (FF) 0        -     same database
+cluster, wired tile views  route        -            -          -          -        1,842 after six passes (33,360 after the first) in 2 h 15 min, 12 threads
+cluster, wired tile views  final, RC    -126.1       -10,086    -30.5      -        1,842 52,093 top cells, filled, every tile strip landed, GDS with the tile merged
+cluster, wired tile views  sign-off     -126.0       -10,070    -26.7      -        1,838 drop 1.71% / 1.88%, 368.2 mW; 23 groups passed, DRC 11 rule items fail (fge_cluster-signoff.txt)
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -124,7 +127,10 @@ Records:
 * Tile views: written with no wire parasitics until the views stage read
   its SPEF back; the tile's insertion at SS from 248.1 to 340.7 ps, and the
   top taken again from synthesis on the new views, run "cluster, wired tile
-  views" (r12) (cluster-clock-tree.rst, The tile views' wires).
+  views" (r12) (cluster-clock-tree.rst, The tile views' wires); its six
+  router passes, final stage and whole sign-off run (cluster-route.rst,
+  Wired tile views; fge_cluster-signoff.txt) and the project's checks on
+  it (fge_cluster-checks.txt).
 
 Overflow marked * is the router's after its first pass and one extra
 iteration; a number in parentheses gives the extra iterations instead. The

@@ -24,33 +24,34 @@ in both modes at every corner, drop, DRC and LVS among them
 (runs/fge_tile-signoff-eco.txt). The project's own tile checks passed but
 one: the tile clock skew is 62.7 ps against the project's bound of 44 ps
 (runs/fge_tile-checks.txt).
-The top of run "cluster, pin bands" is placed with bands kept half free
-along the tiles' pin edges, clock-tree built, globally routed with no
-overflow and routed in detail for five passes, which left 2,518 router
-markers in the spine's west half (runs/cluster-route.rst, Pin bands). Its
-final stage (setup -83.9 ps, hold -61.4 ps extracted) was streamed to GDS
-with the tile's GDS merged, and its whole sign-off run reads a drop of
-1.68% on VDD and 1.60% on VSS against the cluster's 2.0%, passes 21
-groups, and fails slack, electrical (slew), clocks (one port register's
-skew), routing, DRC and LVS (runs/fge_cluster-signoff.txt). The hold
-misses at the tile inputs and the worst slew came from one unbuffered
-clock net, the 268 um trunk from the west port to the tiles' branch
-(runs/cluster-clock-tree.rst, The trunk from the clock port); the DRC's
-M7 and M6 errors from the grid stage's via stacks. Both are fixed in the
-flow: run r11 ("cluster, trunk repeaters") balances the tiles to -5 ps at
-FF in its tree stage, reads global-route hold -12.6 ps (was -35.5 ps), and
-its grid, checked by sign-off's DRC alone on the same windows, has no
-judged DRC error (runs/fge_cluster-drc-grid.txt); it is not routed in
-detail yet. An ECO of the final stage with the same fixes routed to
-13,352 markers and stopped in its fill, so it left no database
-(runs/cluster-route.rst, ECO). The top is not signed off.
+The tile's timing views had no wire parasitics until this revision: the
+views stage extracted the routed tile but wrote the views before reading
+the SPEF back, and `extract_parasitics` alone annotates no timing, so the
+tile's clock insertion read 248.1 ps at SS where its wires give 340.7 ps
+(runs/cluster-clock-tree.rst, The tile views' wires). The views now read
+their SPEF back and stop on any loaded driver left without parasitics.
+Every run of the top before run r12 was balanced and timed on the old
+views. Run r12 ("cluster, wired tile views") took the top again from
+synthesis on the new views, with the grid fixes (landing-stack pads,
+six-row spine stacks) and the repeaters on the clock trunk: global route with no
+overflow, six router passes that left 1,842 markers, 1,269 of them within
+10 um of the west ports (runs/cluster-route.rst, Wired tile views), and a
+final stage with setup -126.1 ps and hold -30.5 ps extracted, streamed to
+GDS with the tile's GDS merged. Its whole sign-off run
+(runs/fge_cluster-signoff.txt) passes 23 groups, IR drop among them
+(1.71% on VDD and 1.88% on VSS against the cluster's 2.0%, 368.2 mW), and
+every clock item, the port-register skew that failed before among them;
+its clocks group failed only on a pending row with no failure left under
+it (the row is now removed). It leaves open slack, electrical (slew),
+routing, DRC and LVS, at the router's markers or for want of an ECO; no
+ECO has run on it. The top is not signed off.
 
 ![top, final stage](runs/fge_cluster_route.png)
 
-The top's final stage of run "cluster, pin bands": eight tiles (blue) in
-two rows, the spine between them filled with the top's wires (M6 green),
-almost none of them over the tiles, and a little logic spilled into the
-channels beside the spine; it still holds 2,518 router markers.
+The top's final stage of run "cluster, wired tile views" (r12): eight tiles
+(blue) in two rows, the spine between them filled with the top's wires (M6
+green), few of them over the tiles, and a little logic in the channels
+beside the spine; it still holds 1,842 router markers.
 
 ## Targets
 
@@ -67,7 +68,7 @@ rail-end straps, ECO" (runs/fge_tile-signoff-eco.txt).
 | Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 28/30, 18/20 and 27/30, 18/20 | `signoff --only mutants` |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff --only coverage` |
 | Tile cells | 26,000 planned, locked 52,000 | 44,814 synthesized, 49,244 routed, 49,263 after the ECO | run "tile, rail-end straps", ECO |
-| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,997 synthesized, 45,099 placed, 48,710 routed with fill left out | run "cluster, pin bands" |
+| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,997 synthesized, 45,737 placed, 52,093 routed with fill left out | run "cluster, wired tile views" (r12) |
 | Tile outline | about 1.6:1, 52% | 117.9 x 189.3 um, 1.61:1, 52.5% placed, 54.8% routed | run "tile, rail-end straps" |
 | Tile pins | all on the north edge | 442 on M3 and M5 | floorplan check |
 | Scan chains per tile | 4, within 10% | 1,469 to 1,470 flops | floorplan check |
@@ -80,10 +81,10 @@ rail-end straps, ECO" (runs/fge_tile-signoff-eco.txt).
 | Tile routing, LVS, DRC | clean | clean (0 markers) | sign-off |
 | SLVT share | at most 25% | 0% | `level-figures-tile` |
 | Cluster channels, spine | at most 12 um | 10.4 um, spine 44.1 um | `cluster-floorplan-check` on run "cluster, spine straps 5.4" |
-| Cluster setup and hold | met | setup -83.9 ps and hold -61.4 ps extracted on the final stage with 2,518 router markers (flat, with the tile netlists: setup -212.3 ps at SS, hold -88.0 ps at FF); not met | run "cluster, pin bands"; flat from `flat-timing` (runs/fge_cluster-checks.txt) |
+| Cluster setup and hold | met | setup -126.0 ps at SS, hold -30.5 ps at SS and -26.7 ps at FF, on the final stage with 1,842 router markers and no ECO (flat, with the tile netlists: setup -103.8 ps at SS, hold -113.5 ps at SS on port paths); not met | sign-off of run "cluster, wired tile views" (runs/fge_cluster-signoff.txt); flat from `flat-timing` (runs/fge_cluster-checks.txt) |
 | Tile static IR drop at workload power | 0.4% | 0.346% (2.42 mV worst, VDD 0.35%, VSS 0.34%) | sign-off |
 | Tile power at the workload | from the bench's workload, 4 mW an SRAM | 42.9 mW, of which SRAMs 32.0 mW and clock 4.4 mW | 42.9 mW in the sign-off; the split from run "tile, clock fixes" |
-| Cluster IR drop and power | 2.0% cluster | 1.68% VDD (11.7 mV), 1.60% VSS (11.2 mV), 367 mW | sign-off run of the final stage of run "cluster, pin bands" (runs/fge_cluster-signoff.txt) |
+| Cluster IR drop and power | 2.0% cluster | 1.71% VDD (11.9 mV), 1.88% VSS (13.2 mV), 368.2 mW | sign-off run of the final stage of run "cluster, wired tile views" (runs/fge_cluster-signoff.txt) |
 
 ## Using it
 
@@ -101,10 +102,10 @@ It runs the model's own checks,
 tile flow through global placement with its checks, the early sign-off of the
 placed tile and of the synthesized top, and the tile floorplan check, once on
 the placed tile and once on a copy with one SRAM turned, which it must reject.
-It ends with one line of totals. On a clean clone of commit `956d0e5`, with
+It ends with one line of totals. On a clean clone of commit `482e514`, with
 an empty HOME, it printed `ci: 8 passed, 0 failed` in about 25 minutes on
-this machine (the one later commit changes a comment of the top's ECO
-stage, which CI does not run).
+this machine (the later commits change documents, the sign-off's pending
+rows and one comment of the top's tree stage, none of which CI runs).
 
 Other targets:
 
@@ -167,48 +168,45 @@ reserved tracks over the tiles is reported without a bound.
 ## Open
 
 - The top is not signed off. No detailed route of the top has reached
-  zero markers: run "cluster, pin bands" left 2,518 after the route
-  stage's five passes (runs/cluster-route.rst, Pin bands), in the spine's
-  west half, where the distributor's logic fills 40% to 60% of the rows;
-  368 of them name a supply net, at the spine's V2 to V4 stacks from the
-  rails to the M5 straps. Moving that logic east by a placement blockage
-  cost 218 ps of setup at placement (run r10, not routed).
-- The ECO stage of that run (landing stacks redrawn, two repeaters on the
-  clock trunk, 511 slew and 325 hold buffers, setup -27.9 ps by its own
-  estimate) ran its router for four passes: the first pass works through
-  the whole layout again (59,694 markers), and the fourth left 13,352,
-  five times the 2,518 it started from. It then stopped in its fill on 57
-  overlaps of cells that the repairs had resized while they stood locked.
-  No ECO database exists and no sign-off ran on it. The ECO round now
-  frees resized cells for legalization (checked on that layout up to the
-  placement check) and the top's ECO writes its routed database before
-  fill. An ECO's router needs the time of a whole route.
-- Run r11 ("cluster, trunk repeaters"; same netlist and floorplan) carries
-  every fix of the grid and the tree through global route (0 overflow,
-  setup -49.3 ps, hold -12.6 ps at FF) and is the next one to route in
-  detail; sign-off's DRC on its unrouted layout, on the same 439 of 2,193
-  windows as the run before, judged no error (runs/fge_cluster-drc-grid.txt).
-- The whole sign-off run of the final stage of run "cluster, pin bands"
-  (runs/fge_cluster-signoff.txt) failed `slack` (setup -83.9 ps at SS,
-  hold -61.4 ps at FF, no ECO), `electrical` (slew over 320 ps on up to
-  1,716 pins, the worst 634 ps at the input of the tiles' clock branch
-  root, on the unbuffered trunk), `clocks` (port skew 44.9 ps against
-  44.4 ps on one of 724 port registers; no stage balances single port
-  registers yet), `routing` (the router's markers), `lvs` (226 shorts
-  between signal nets, none between the supplies) and `drc` (15 of 18 rule
-  items: 15,902 M7 bend and as many M7 spacing errors at the landing
-  stacks' M7 pads, 78 nm wide where the vias' M7 shapes need 110 nm, and
-  622 M6 width errors at the spine's 25-row M5-to-M8 stacks, both fixed in
-  the grid stage from run r11 on, and the router's markers).
-- The project's flat timing and cluster clock figures fail on the routed
-  levels (runs/fge_cluster-checks.txt): flat timing of the tile's and the
-  top's sign-off netlists and SPEFs reads func setup -212.3 ps at SS
-  (through the unbuffered trunk) and hold -88.0 ps at FF at a tile input;
-  the top's register tree spreads 612.4 to 690.7 ps (skew 78.3 ps against
-  the project's 44 ps, insertion 690.7 ps against its 400 ps). The flat
-  check first failed on the tree's open dummy loads (clkload*) and read its
-  SDC before the parasitics, with port budgets counted from an ideal edge;
-  both are fixed, and it still rejects a SPEF with one net cut.
+  zero markers: run r12 ("cluster, wired tile views") left 1,842 after the
+  route stage's six passes (run "cluster, pin bands": 2,518 after five);
+  1,269 lie within 10 um of the west edge, just north of the band where
+  most west ports stand, among their input buffers and the tree stage's
+  hold buffers, 400 at x = 200 to 250 um, and 136 name a supply net
+  (runs/cluster-route.rst, Wired tile views). Spreading the west ports and
+  their buffers over the spine's height is the next thing to try.
+- No ECO has run on run r12. Its final stage misses setup by 126.1 ps
+  (the `grid_in_tvalid` enable, 290 ps through one BUFx3 driving 44
+  loads) and hold by 30.5 ps. The ECO of run "cluster, pin bands" showed
+  that the ECO's router works through the whole layout again (59,694
+  markers after its first pass, 13,352 after four); it needs the time of
+  a whole route, and since then frees resized cells for legalization and
+  writes its routed database before fill.
+- The whole sign-off run of the final stage of run r12
+  (runs/fge_cluster-signoff.txt) printed SIGNOFF FAIL with 23 groups
+  passed. Open: `slack` (setup -126.0 ps at SS, hold -30.5 ps at SS and
+  -26.7 ps at FF, no ECO), `electrical` (slew over 320 ps on 1,379 pins at
+  SS, the worst 513 ps at the BUFx3 of the `grid_in_tvalid` enables),
+  `routing` (the router's markers), `lvs` (107 shorts, the router's short
+  markers) and `drc` (325 errors in 11 rule items of M4 to V6, 170 of them
+  within 10 um of the west edge; none of the M7 pad or M6 width errors of
+  the grid stacks that failed on run "cluster, pin bands"). `clocks`
+  failed on its pending row only: every port register now lies within
+  its bound, so the row is removed. The drop (1.71% VDD, 1.88% VSS) and
+  the power (368.2 mW) pass.
+- The project's flat timing and cluster clock figures fail on run r12
+  (runs/fge_cluster-checks.txt). Flat timing reads func setup -103.8 ps at
+  SS on a path inside the distributor (-212.3 ps on run "cluster, pin
+  bands", through the tiles, before the views had wires); no path across
+  a tile pin is among the worst. Its worst hold paths (-113.5 ps at SS,
+  -73.9 ps at FF) are port paths: in the flat design the SDC's reference
+  register for the port budgets is a tile register, 177 ps before the mean
+  of the top's own registers at SS, so the flat check holds the ports to
+  budgets other than the top's. That is a weakness of the check, not yet
+  mended. The top's register tree spreads 710.2 to 793.4 ps at SS (skew
+  83.2 ps against the project's 44 ps, insertion 793.4 ps against its 400
+  ps); with the tile's own registers 340.7 ps behind its pin at SS, the
+  insertion bound cannot be met by this tree.
 - The tile's abstract changed after its sign-off run (the supply strips
   written as pads and pieces, the same metal); the tile's sign-off reads
   its database and GDS, not the abstract.
@@ -228,21 +226,27 @@ reserved tracks over the tiles is reported without a bound.
   Liberty view only and no GDS (the tile's GDS holds its LEF pins, and LVS
   takes it as a black box). Each SRAM counts 4.0 mW at the workload, 3.16 mW
   from its Liberty and 0.84 mW added in the configuration.
-- On the routed final stage of run "cluster, pin bands" the cluster scan
-  flush (16 chains of 3,438 to 3,439 flops), the M6 reservation check (45
-  top M6 shapes over the tiles, all on reserved tracks) and the floorplan
-  check passed (runs/fge_cluster-checks.txt).
+- On the final stage of run r12 the M6 reservation check (23 top M6
+  shapes over the tiles, all on reserved tracks) and the floorplan check
+  passed, and so did the cluster scan flush on its netlist with the
+  tile's (16 chains of 3,438 to 3,439 flops)
+  (runs/fge_cluster-checks.txt).
 - The tile's final and ECO stage stamps are stale against
   `flow/finish.tcl` and `flow/eco_round.tcl` (a procedure split and an
   optional pass bound, which leave the tile's result as it was, and the
   freeing of resized cells in legalization, which the tile's ECO has not
-  run with), so a plain `make tile` runs those stages again.
-- The stages of run "cluster, pin bands" (r8) were made before the grid,
-  tree, final and ECO stages changed, and its ECO ran outside `make` from
-  the final stage with the commands of the stage; `make cluster RUN=r8`
-  would run it again from the grid stage. Run r11 ran through global route
-  under `make` (its grid stage before a procedure split that leaves the
-  stacks shape for shape as they were).
+  run with) and against `flow/final.tcl` and `flow/eco.tcl` (their stage
+  reports now read the SPEF back), so a plain `make tile` runs those
+  stages again.
+- The stages of run "cluster, pin bands" (r8) and run r11 were made on
+  the tile views without wires and before later flow changes; `make
+  cluster RUN=r8` or `RUN=r11` would run them again. Run r12 ran under
+  `make` from synthesis to GDS (`make cluster-final cluster-gds
+  cluster-route-image RUN=r12 CLUSTER_SIGN_STAGE=final` with the tile of
+  run r4); one comment of the tree stage changed after its run, so its
+  tree stage's stamp is stale. The tile's views of run r4 were written
+  again by the views stage's commands outside `make`, since the tile's
+  ECO stage's stamp is stale (below).
 - The tile and the top are 1.7 and 2.9 times their planned cell counts
   (doc/plan.rst, Column count). Both are under the synthesized-netlist
   ceiling of 1.5 times the locked figure.
