@@ -293,8 +293,10 @@ reserved tracks over the tiles is reported without a bound.
     writes back to back and writes that yield to atom reads, which only a
     bench on the tile's own ports could reach. The tile is tested in place.
 - Still open in doc/design_review.rst: S2 (shift-mode
-  timing behind the clock gates) waits for the top's sign-off in the shift
-  mode; the tile's sign-off timed the shift mode with every setup check met.
+  timing behind the clock gates) waits for a signed-off top in the shift
+  mode. The tile's sign-off timed the shift mode with every check met; the
+  top's sign-off of run r12 met every shift setup check and missed shift
+  hold by up to 30.5 ps (SS) before any ECO.
 
 Documents: doc/plan.rst (the specification), doc/interface.rst (ports,
 formats, ordering and reset), doc/design_review.rst (the review table).
