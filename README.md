@@ -42,7 +42,8 @@ GDS with the tile's GDS merged. Its whole sign-off run
 (1.71% on VDD and 1.88% on VSS against the cluster's 2.0%, 368.2 mW), and
 every clock item, the port-register skew that failed before among them;
 its clocks group failed only on a pending row with no failure left under
-it (the row is now removed). It leaves open slack, electrical (slew),
+it (the row is now removed; the clocks group alone, run again on the
+same layout without it, passed 10 of 10 items). It leaves open slack, electrical (slew),
 routing, DRC and LVS, at the router's markers or for want of an ECO; no
 ECO has run on it. The top is not signed off.
 
