@@ -19,7 +19,20 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# The flat timing check (scripts/flat_timing.tcl) reads this file twice:
+# first for the clocks alone (port_reference_measure set, where the reading
+# stops with the error below), then with the register that it names in
+# port_reference, the top's own register nearest the mean of the top's
+# registers, since flat the tiles' registers would outnumber the top's in
+# the mean. Sign-off names neither.
+if {[info exists ::port_reference_measure]} {
+    error "port budgets left out"
+}
+if {[info exists ::port_reference(clk)]} {
+    set outside [list -clock clk -reference_pin [get_pins $::port_reference(clk)]]
+} else {
+    set outside [at_mean_arrival clk]
+}
 
 # atom and configuration stream, from the charge-spread engine
 set atom_inputs [get_ports {atom_in_tdata[*] atom_in_tvalid}]

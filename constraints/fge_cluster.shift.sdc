@@ -20,7 +20,20 @@ set_load 10 [all_outputs]
 
 # tester budgets
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival scan_clk]
+# The flat timing check (scripts/flat_timing.tcl) reads this file twice:
+# first for the clocks alone (port_reference_measure set, where the reading
+# stops with the error below), then with the register that it names in
+# port_reference, the top's own register nearest the mean of the top's
+# registers, since flat the tiles' registers would outnumber the top's in
+# the mean. Sign-off names neither.
+if {[info exists ::port_reference_measure]} {
+    error "port budgets left out"
+}
+if {[info exists ::port_reference(scan_clk)]} {
+    set outside [list -clock scan_clk -reference_pin [get_pins $::port_reference(scan_clk)]]
+} else {
+    set outside [at_mean_arrival scan_clk]
+}
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs

@@ -103,7 +103,10 @@ repair_timing -setup -repair_tns 20 -max_passes 20
 # Inputs with no minimum delay reach registers that lie above the mean
 # arrival, and need the most hold buffers. Running out of buffers
 # (RSZ-0060) leaves the rest to the global route stage and the report.
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+# Hold repair takes the kit's hold buffer HB4xp67 (about 30 ps at FF, 7
+# sites) rather than BUFx2 (about 11 ps, 5 sites): on the BUFx2 each west
+# input took five or six of them (cluster_place.tcl, port corner).
+if {[catch {repair_hold_with_delay_cells -hold_margin 5 -max_buffer_percent 10} message]} {
   utl::warn FLW 42 "hold repair stopped: $message"
 }
 

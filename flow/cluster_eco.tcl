@@ -68,7 +68,7 @@ set changed [eco_round {
     puts "eco: [tile_offsets_line $corner]"
   }
   repair_design
-  repair_timing -hold -hold_margin 5 -allow_setup_violations
+  repair_hold_with_delay_cells -hold_margin 5 -allow_setup_violations
   repair_timing -setup -repair_tns 20 -max_passes 10
 } $build/eco_drc.rpt]
 

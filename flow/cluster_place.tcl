@@ -51,9 +51,32 @@ foreach tile [sorted_tiles] {
   lappend band_blockages $blockage
 }
 
+# Port corner. Every input takes 0 ps of minimum delay after the registers'
+# mean clock arrival, and the register that captures it sits late in the
+# tree with 5% OCV on its whole path, so hold repair needs about 60 to
+# 80 ps on each of the 291 west inputs. In run "cluster, wired tile views"
+# that came to five or six BUFx2 a port, 1,331 hold buffers and 242 input
+# buffers within 10 um of the west edge, where the rows between y = 200 and
+# 230 um stood full and the router left 1,269 of its 1,842 markers
+# (runs/cluster-route.rst, The port corner). The placer keeps the spine's
+# first west_room_width um at west_room_density percent, so that the port
+# logic settles further in and leaves the rows at the edge to the input
+# buffers and the tree stage's hold cells. The region serves the global
+# placer only, like the pin bands.
+set west_room_width 15
+set west_room_density 40
+lassign [spine_band] spine_low spine_high
+set blockage [odb::dbBlockage_create $block 0 $spine_low [expr {round($west_room_width * $dbu)}] $spine_high]
+$blockage setMaxDensity $west_room_density
+lappend band_blockages $blockage
+
 global_placement -skip_io -density 0.6 -bin_grid_count 128 {*}$padding
 constrain_pins
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 1 -min_distance_in_tracks
+# Pins at least four tracks apart. At one track, place_pins put the 123 west
+# M6 pins within 20 um of the 42 um band beside their registers, and the
+# router's markers gathered just north of them; four tracks spread the 170
+# M4 and 123 M6 west pins over about 33 um each.
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 4 -min_distance_in_tracks
 global_placement -timing_driven -routability_driven -density 0.6 -bin_grid_count 128 {*}$padding
 foreach blockage $band_blockages {
   odb::dbBlockage_destroy $blockage
@@ -199,6 +222,7 @@ dict for {tile targets} $targets_of_tile {
 }
 
 stitch_cluster_chains
+build_scan_enable_tree
 
 # slew, capacitance and fanout
 estimate_parasitics -placement

@@ -25,8 +25,11 @@ if {![grt::have_routes]} {
 # writes the database with the markers that are left, and says how many;
 # the ECO stage's detailed route starts from that database and goes on with
 # the router's own limit. The router's end iteration is the index of its
-# last pass, so 5 gives six passes.
-set last_pass 5
+# last pass. Run "cluster, wired tile views" took six passes (2 h 15 min)
+# to 1,842 markers, still falling by a quarter a pass, the last two passes
+# at 15 to 19 minutes; ten passes give the router room to finish within
+# about three hours, and it stops by itself when no marker is left.
+set last_pass 9
 detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $last_pass -verbose 1
 

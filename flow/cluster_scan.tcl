@@ -247,3 +247,94 @@ proc stitch_cluster_chains {} {
     }
   }
 }
+
+# Scan enable tree. scan_en reaches the SE pin of every top flop and the
+# tiles' scan_en pins, about 8,000 loads along the 500 um spine. Left to
+# repair_design, the net became one chain of 103 buffers along its Steiner
+# trunk in run "cluster, port corner" (7.66 ns at SS on global route
+# parasitics against the 6.22 ns of its multicycle budget), where the run
+# before got a tree of 12 stages from the same command. The tree is built
+# here instead: the loads in columns of leaf_fanout by x, a BUFx4 for each
+# column at its loads' centre, those in groups of branch_fanout under a
+# BUFx8, and so on up to the input buffer. repair_design then sizes the
+# stages and puts repeaters on the long upper nets.
+proc build_scan_enable_tree {{leaf_fanout 48} {branch_fanout 8}} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_en]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    utl::error FLW 71 "no net on port scan_en"
+  }
+  # the net after the port's input buffer
+  set net [$port getNet]
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $drivers] != 1 || ![string match BUF* [[[lindex $drivers 0] getMaster] getName]]} {
+    utl::error FLW 72 "scan_en does not meet one input buffer first"
+  }
+  set input_buffer [lindex $drivers 0]
+  # The timing-driven global placer keeps the buffers of its own repair, so
+  # the net arrives already buffered (23 loads on the root in the first
+  # try); those buffers go first, and the tree is built on the SE pins.
+  set buffers {}
+  set nets [list [[$input_buffer findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+  set root [[$input_buffer findITerm Y] getNet]
+
+  set nodes [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set masters [list BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
+  set level 0
+  set fanout $leaf_fanout
+  set counts {}
+  while {[llength $nodes] > $fanout} {
+    set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
+    set placed {}
+    foreach iterm $nodes {
+      lassign [$iterm getAvgXY] found x y
+      lappend placed [list $x $y $iterm]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set groups [expr {int(ceil(double([llength $placed]) / $fanout))}]
+    set size [expr {int(ceil(double([llength $placed]) / $groups))}]
+    set next {}
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set name scan_enable_${level}_$group
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm Y] connect $branch
+      [$buffer findITerm A] connect $root
+      lappend next [$buffer findITerm A]
+    }
+    lappend counts $groups
+    set nodes $next
+    set fanout $branch_fanout
+    incr level
+  }
+  puts "scan enable tree: [llength $buffers] buffers of the placer taken out, [llength [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] loads on the root, buffers by level from the loads: $counts"
+}

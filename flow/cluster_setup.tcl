@@ -38,6 +38,19 @@ proc use_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* *_ASAP7_75t_R}
 }
 
+# Hold repair with the hold buffer HB4xp67 allowed. The resizer takes the
+# buffer of the most hold delay per area, which is HB4xp67 once it may (a
+# trial on run "cluster, wired tile views" put in no BUFx2). The other
+# xp cells stay out; the hold buffer goes out of use again afterwards.
+proc repair_hold_with_delay_cells {args} {
+  unset_dont_use HB4xp67_ASAP7_75t_L
+  set failed [catch {repair_timing -hold {*}$args} message]
+  set_dont_use HB4xp67_ASAP7_75t_L
+  if {$failed} {
+    error $message
+  }
+}
+
 # The SDC must match every object it names, so any STA warning while it is
 # read stops the stage.
 proc read_constraints {} {

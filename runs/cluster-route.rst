@@ -623,3 +623,71 @@ read -61.6 ps. The hold report at FF starts with ``rst_n`` into
 ``atom_distributor.ready_q`` (-24.3 ps); -30.5 ps is the stage's worst
 over both corners. Both are for the ECO stage, which has not run on this
 layout.
+
+The port corner
+---------------
+
+The 1,269 markers beside the west ports of run "cluster, wired tile views"
+(r12) sat on rows that were full. Cell area within 5 um bins of the west
+edge, between y = 190 and 234 um (read from ``route.odb``): 100% of the
+rows at x = 0 to 5 um from y = 200 to 230 um, 78% over the spine's height
+at x = 0 to 5 um and 55% at 5 to 10 um after the tree stage. Within 10 um
+of the edge stood 1,331 hold buffers, 242 input buffers and the port logic.
+Followed from each of the 291 west input ports, 180 ports had five BUFx2
+hold buffers in series and 47 had six.
+
+The cause is the port budget. An input takes 0 ps of minimum delay after
+the registers' mean clock arrival (the SDC's ``at_mean_arrival``), the
+launch is that reference register's early arrival and the capture the
+register's own late arrival, with 5% OCV on each and no common path to
+credit. At FF on the final stage's extraction, ``grid_in_tdata[5]`` starts
+at 424.0 ps and its register ``grid_broadcast.beat_data[5]`` captures at
+491.6 ps; with 8 ps of uncertainty and 5.2 ps of hold time the path needs
+81 ps, which took six BUFx2 of about 11 ps each and the AO21 of the enable.
+The port registers lie about 10 ps after the mean (461.5 ps against 451.2
+ps for the 906 registers at x = 0 to 50 um, midway between early and late),
+so most of the need is the derate on about 450 ps of clock path.
+
+Three changes, in run "cluster, port corner" (r13, from placement on the
+same synthesis and grid):
+
+* Hold repair takes the kit's hold buffer HB4xp67 (7 sites, about 30 ps at
+  FF with a light load) in place of BUFx2 (5 sites, about 11 ps); the
+  resizer picks the buffer of the most hold delay per area, which is
+  HB4xp67 once it is allowed (``repair_hold_with_delay_cells`` in
+  ``flow/cluster_setup.tcl``; a trial on r12's tree stage put in HB4xp67
+  only). The other xp cells stay out of use.
+* The global placer keeps the spine's first 15 um from the west edge at
+  40% (a partial blockage like the pin bands'), so that the port logic
+  settles further in and leaves the edge rows to the input buffers and the
+  hold buffers.
+* Pins are placed at least four tracks apart (one before), which spreads
+  the 170 M4 and 123 M6 west pins over the band instead of the 20 um where
+  the M6 pins stood.
+
+Row use within 5 um bins of the west edge (spine height, y = 190 to 234 um):
+
+============== ========== ========== ========== ==========
+Bin (um)       r12 place  r13 place  r12 tree   r13 tree
+============== ========== ========== ========== ==========
+0 to 5         47%        25%        78%        41%
+5 to 10        39%        21%        55%        26%
+10 to 15       39%        23%        46%        26%
+15 to 20       37%        33%        41%        36%
+============== ========== ========== ========== ==========
+
+The tree stage of r13 put in 1,500 HB4xp67 where r12 had 4,812 BUFx2
+(398 within 10 um of the west edge, against 1,331), and its hold repair
+finished within its margin (+3.7 ps, against -18.4 ps on r12, which had
+run out of passes). Setup after the tree: -36.8 ps (r12: -17.4 ps).
+
+Its global route read -875.3 ps of setup on ``scan_en``: repair_design had
+made the scan enable net, about 8,000 loads along the spine, into one
+chain of 103 buffers along its Steiner trunk (57.5 ps of slack on the
+placement estimate, 7.66 ns of arrival on global route parasitics against
+its 6.22 ns multicycle budget); on r12 the same command had made a tree of
+12 stages. Run "cluster, scan enable tree" (r14) builds that tree in the
+placement stage (``build_scan_enable_tree`` in ``flow/cluster_scan.tcl``):
+the loads in columns of 48 by x under a BUFx4 at their centre, those in
+groups of eight under a BUFx8, and so on to the input buffer (167, 21 and 3
+buffers); repair_design then sizes it and puts repeaters on its long nets.

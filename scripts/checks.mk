@@ -211,6 +211,11 @@ flat-timing-rejects: $(TILE_NETLIST) $(CLUSTER_NETLIST)
 		TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF_SS) CLUSTER_NETLIST=$(CLUSTER_NETLIST) \
 		CLUSTER_SPEF=$(REJECTS)/cluster_cut.spef CLOCKS=propagated REPORT_DIR=$(REJECTS) sta -no_init -no_splash -exit scripts/flat_timing.tcl,\
 		CHECK FAILED: 1 drivers without parasitics)
+	# the flow's SDC, which does not stop for the port reference
+	$(call expect_rejection,flat_timing_reference,MODE=func CORNER=SS SDC=constraints/fge_cluster.flow.sdc \
+		TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(TILE_SPEF_SS) CLUSTER_NETLIST=$(CLUSTER_NETLIST) \
+		CLUSTER_SPEF=$(CLUSTER_SPEF_SS) CLOCKS=propagated REPORT_DIR=$(REJECTS) sta -no_init -no_splash -exit scripts/flat_timing.tcl,\
+		CHECK FAILED: the SDC's first reading did not stop before the port budgets)
 
 level-figures-rejects:
 	@mkdir -p $(REJECTS)

@@ -53,6 +53,73 @@ if {[llength $tiles] != 8} {
 foreach tile $tiles {
     read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
 }
+# Port budgets count from the register nearest the registers' mean clock
+# arrival (at_mean_arrival in the SDC). The top's sign-off times each tile
+# as one block, so that mean is the top's registers' alone. Flat, the tiles'
+# registers outnumber the top's, and the register nearest their mean stood
+# at 585.8 ps at SS on run "cluster, wired tile views", against 718.6 ps
+# for the mean of the top's own registers (runs/fge_cluster-checks.txt),
+# which made the port paths' hold that much worse than sign-off's. The SDC is therefore read first for its
+# clocks alone, and the check names the top's own register nearest the
+# mean of the top's registers, each taken midway between its early and late
+# arrival as at_mean_arrival takes it, for the second reading.
+proc top_reference {clock tiles} {
+    set prefixes [lmap tile $tiles { string cat [get_full_name $tile] / }]
+    set latencies [::clock_arrival::latencies]
+    if {![dict exists $latencies $clock]} {
+        check_failed "$clock reaches no register"
+    }
+    set own {}
+    set total 0.0
+    dict for {pin corners} [dict get $latencies $clock] {
+        set name [get_full_name $pin]
+        set inside 0
+        foreach prefix $prefixes {
+            if {[string first $prefix $name] == 0} {
+                set inside 1
+                break
+            }
+        }
+        if {$inside} continue
+        if {[dict size $corners] != 1} {
+            check_failed "register $name has [dict size $corners] corners, expected one"
+        }
+        lappend own $pin
+        set total [expr {$total + [lindex [dict values $corners] 0]}]
+    }
+    if {![llength $own]} {
+        check_failed "$clock reaches no register of the top"
+    }
+    set mean [expr {$total / [llength $own]}]
+    set ranked {}
+    foreach pin $own {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $clock]} continue
+        set time [lindex [dict values [dict get $rising $clock]] 0]
+        lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin]]
+    }
+    if {![llength $ranked]} {
+        check_failed "$clock reaches every register of the top inverted"
+    }
+    set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    puts [format "port reference for %s: %s, %.1f ps from the mean of %d top registers (%.1f ps)" \
+        $clock $chosen [sta::time_sta_ui [lindex [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] 0]] \
+        [llength $own] [sta::time_sta_ui $mean]]
+    return $chosen
+}
+
+if {$::env(CLOCKS) eq "propagated"} {
+    set ::port_reference_measure 1
+    if {![catch {read_sdc $::env(SDC)} message] || ![string match "*port budgets left out*" $message]} {
+        check_failed "the SDC's first reading did not stop before the port budgets: $message"
+    }
+    unset ::port_reference_measure
+    set_propagated_clock [all_clocks]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set ::port_reference($name) [top_reference $name $tiles]
+    }
+}
 read_sdc $::env(SDC)
 if {$::env(CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]

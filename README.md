@@ -82,7 +82,7 @@ rail-end straps, ECO" (runs/fge_tile-signoff-eco.txt).
 | Tile routing, LVS, DRC | clean | clean (0 markers) | sign-off |
 | SLVT share | at most 25% | 0% | `level-figures-tile` |
 | Cluster channels, spine | at most 12 um | 10.4 um, spine 44.1 um | `cluster-floorplan-check` on run "cluster, spine straps 5.4" |
-| Cluster setup and hold | met | setup -126.0 ps at SS, hold -30.5 ps at SS and -26.7 ps at FF, on the final stage with 1,842 router markers and no ECO (flat, with the tile netlists: setup -103.8 ps at SS, hold -113.5 ps at SS on port paths); not met | sign-off of run "cluster, wired tile views" (runs/fge_cluster-signoff.txt); flat from `flat-timing` (runs/fge_cluster-checks.txt) |
+| Cluster setup and hold | met | setup -126.0 ps at SS, hold -30.5 ps at SS and -26.7 ps at FF, on the final stage with 1,842 router markers and no ECO (flat, with the tile netlists: setup -126.0 ps at SS, hold -39.0 ps at SS and -26.7 ps at FF); not met | sign-off of run "cluster, wired tile views" (runs/fge_cluster-signoff.txt); flat from `flat-timing` (runs/fge_cluster-checks.txt) |
 | Tile static IR drop at workload power | 0.4% | 0.346% (2.42 mV worst, VDD 0.35%, VSS 0.34%) | sign-off |
 | Tile power at the workload | from the bench's workload, 4 mW an SRAM | 42.9 mW, of which SRAMs 32.0 mW and clock 4.4 mW | 42.9 mW in the sign-off; the split from run "tile, clock fixes" |
 | Cluster IR drop and power | 2.0% cluster | 1.71% VDD (11.9 mV), 1.88% VSS (13.2 mV), 368.2 mW | sign-off run of the final stage of run "cluster, wired tile views" (runs/fge_cluster-signoff.txt) |
@@ -196,18 +196,22 @@ reserved tracks over the tiles is reported without a bound.
   its bound, so the row is removed. The drop (1.71% VDD, 1.88% VSS) and
   the power (368.2 mW) pass.
 - The project's flat timing and cluster clock figures fail on run r12
-  (runs/fge_cluster-checks.txt). Flat timing reads func setup -103.8 ps at
-  SS on a path inside the distributor (-212.3 ps on run "cluster, pin
-  bands", through the tiles, before the views had wires); no path across
-  a tile pin is among the worst. Its worst hold paths (-113.5 ps at SS,
-  -73.9 ps at FF) are port paths: in the flat design the SDC's reference
-  register for the port budgets is a tile register, 177 ps before the mean
-  of the top's own registers at SS, so the flat check holds the ports to
-  budgets other than the top's. That is a weakness of the check, not yet
-  mended. The top's register tree spreads 710.2 to 793.4 ps at SS (skew
-  83.2 ps against the project's 44 ps, insertion 793.4 ps against its 400
-  ps); with the tile's own registers 340.7 ps behind its pin at SS, the
-  insertion bound cannot be met by this tree.
+  (runs/fge_cluster-checks.txt). Flat timing now counts the port budgets
+  from the top's own registers, as the top's sign-off does (before, from
+  the flat design's register nearest the mean of all its registers, most
+  of them the tiles', which held the ports to other budgets). On r12 it
+  reads func setup -126.0 ps at SS and hold -26.7 ps at FF, on the same
+  paths as the top's sign-off, and hold -39.0 ps at SS on the scan chain
+  from tile 6 into the top (the tile's last chain flop launches at 580.3 ps,
+  the top's captures at 759.1 ps), a path across a tile pin that the top's
+  sign-off read with less miss (its worst SS hold -30.5 ps). The top's
+  tree balances the tiles against their views' max_clock_tree_path, the
+  latest of the tile's registers, so the tile's registers stand earlier on
+  average than the top's; that choice is open. The top's register tree
+  spreads 710.2 to 793.4 ps at SS (skew 83.2 ps against the project's
+  44 ps, insertion 793.4 ps against its 400 ps); with the tile's own
+  registers 340.7 ps behind its pin at SS, the insertion bound cannot be
+  met by this tree.
 - The tile's abstract changed after its sign-off run (the supply strips
   written as pads and pieces, the same metal); the tile's sign-off reads
   its database and GDS, not the abstract.
