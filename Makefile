@@ -126,12 +126,12 @@ clean-tile:
 include flow/cluster.mk
 include scripts/checks.mk
 
-# model and cases
-.PHONY: cases model-check
+# reference model (Python) self-test and cases
+.PHONY: cases reference-model-test
 cases:
 	$(PYTHON) model/gen_cases.py
 
-model-check:
+reference-model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 	$(PYTHON) model/fge_model.py --check tests/cases/*.events.hex
 

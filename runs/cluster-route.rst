@@ -681,13 +681,37 @@ The tree stage of r13 put in 1,500 HB4xp67 where r12 had 4,812 BUFx2
 finished within its margin (+3.7 ps, against -18.4 ps on r12, which had
 run out of passes). Setup after the tree: -36.8 ps (r12: -17.4 ps).
 
-Its global route read -875.3 ps of setup on ``scan_en``: repair_design had
-made the scan enable net, about 8,000 loads along the spine, into one
-chain of 103 buffers along its Steiner trunk (57.5 ps of slack on the
-placement estimate, 7.66 ns of arrival on global route parasitics against
-its 6.22 ns multicycle budget); on r12 the same command had made a tree of
-12 stages. Run "cluster, scan enable tree" (r14) builds that tree in the
-placement stage (``build_scan_enable_tree`` in ``flow/cluster_scan.tcl``):
-the loads in columns of 48 by x under a BUFx4 at their centre, those in
-groups of eight under a BUFx8, and so on to the input buffer (167, 21 and 3
-buffers); repair_design then sizes it and puts repeaters on its long nets.
+Its global route read -875.3 ps of setup on ``scan_en``: the scan enable
+net, about 8,000 loads along the spine, had become one chain of 103
+buffers along its Steiner trunk (57.5 ps of slack on the placement
+estimate, 7.66 ns of arrival on global route parasitics against its
+6.22 ns multicycle budget); on r12 the same commands had made a tree of 12
+stages. The net reaches the placement stage's repair already buffered,
+since the timing-driven global placer keeps the buffers of its own repair.
+Run "cluster, scan enable tree" (r14) builds the tree in the placement
+stage (``build_scan_enable_tree`` in ``flow/cluster_scan.tcl``): the
+placer's buffers on the net go first (286), then the loads in columns of
+48 by x under a BUFx4 at their centre, those in groups of eight under a
+BUFx8, and so on to the input buffer (167, 21 and 3 buffers);
+repair_design then sizes it and puts repeaters on its long nets. On r14's
+placement the path from ``scan_en`` has five stages.
+
+The detailed route of r13 ran two passes on twelve threads before it was
+stopped for r14 (``logs/route.log``): 32,421 markers after the first
+(r12: 33,360) and 11,248 after the second (r12: 11,669). Of those, 46 lie
+within 10 um of the west edge (r12 after its second pass: 2,249) and 316
+at x = 0 to 50 um (r12: 2,488); most of the rest stand at x = 100 to
+250 um (7,781; r12: 5,856), where r12's later passes cleared most of
+theirs.
+
+Run r14, same grid and changes as r13 with the tree (placement, tree and
+global route reports of ``build/fge_cluster/r14``):
+
+* placement: 45,861 top cells, spine 31.8%, setup +1.5 ps at SS with ideal
+  clocks;
+* tree: 1,604 HB4xp67 hold cells (402 within 10 um of the west edge),
+  rows at x = 0 to 5 um 41% full, setup -16.3 ps, hold +3.5 ps; tile
+  registers -22.9 to -24.0 ps at SS and -1.6 to -2.7 ps at FF against the
+  top's mean;
+* global route: no congested cell, setup -32.4 ps at SS (r12: -74.6 ps),
+  hold -18.2 ps at FF (r12: -32.9 ps).

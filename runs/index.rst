@@ -83,6 +83,13 @@ cluster, wired tile views  global route -74.6        -3,999     -32.9 (FF) 0    
 cluster, wired tile views  route        -            -          -          -        1,842 after six passes (33,360 after the first) in 2 h 15 min, 12 threads
 cluster, wired tile views  final, RC    -126.1       -10,086    -30.5      -        1,842 52,093 top cells, filled, every tile strip landed, GDS with the tile merged
 cluster, wired tile views  sign-off     -126.0       -10,070    -26.7      -        1,838 drop 1.71% / 1.88%, 368.2 mW; 23 groups passed, DRC 11 rule items fail (fge_cluster-signoff.txt)
+cluster, port corner       placement    -24.1        -29.9      +7.6 (SS)  not run  -     45,978 top cells, spine 32.3%; west 15 um at 40% for the placer, pins four tracks apart
+cluster, port corner       clock tree   -36.8        -121.9     +3.7 (FF)  -        -     same database; hold on HB4xp67: 1,500 cells (r12: 4,812 BUFx2), west-edge rows 41% (r12: 78%)
+cluster, port corner       global route -875.3       -563,475   -23.8 (FF) 0        -     same database; scan_en a chain of 103 buffers (7.66 ns against 6.22 ns)
+cluster, port corner       route        -            -          -          -        -     markers: 32,421 and 11,248 after two passes, 46 within 10 um of the west edge (r12: 2,249); stopped for r14
+cluster, scan enable tree  placement    +1.5         0          +7.6 (SS)  not run  -     45,861 top cells, spine 31.8%; scan_en tree built (167, 21, 3 buffers)
+cluster, scan enable tree  clock tree   -16.3        -228.7     +3.5 (FF)  -        -     same database; 1,604 HB4xp67 hold cells, tiles -1.6 to -2.7 ps at FF
+cluster, scan enable tree  global route -32.4        -700.5     -18.2 (FF) 0        -     same database
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -131,6 +138,12 @@ Records:
   router passes, final stage and whole sign-off run (cluster-route.rst,
   Wired tile views; fge_cluster-signoff.txt) and the project's checks on
   it (fge_cluster-checks.txt).
+* Cluster: the port corner (the hold need of the west inputs under 5% OCV,
+  hold repair on HB4xp67, room at the west edge, pins four tracks apart),
+  run "cluster, port corner" (r13) and the scan enable tree of run
+  "cluster, scan enable tree" (r14) (cluster-route.rst, The port corner);
+  flat timing with the port budgets counted from the top's own registers
+  (fge_cluster-checks.txt).
 
 Overflow marked * is the router's after its first pass and one extra
 iteration; a number in parentheses gives the extra iterations instead. The

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-steps=(model-check function-tile function-cluster tile-global-place early-tile early-cluster floorplan-check floorplan-check-rejects)
+steps=(reference-model-test function-tile function-cluster tile-global-place early-tile early-cluster floorplan-check floorplan-check-rejects)
 passed=0
 failed=0
 for step in "${steps[@]}"; do
