@@ -715,3 +715,25 @@ global route reports of ``build/fge_cluster/r14``):
   top's mean;
 * global route: no congested cell, setup -32.4 ps at SS (r12: -74.6 ps),
   hold -18.2 ps at FF (r12: -32.9 ps).
+
+The route stage of r14 ran its ten passes on twelve threads in 2 h 1 min
+(``logs/route.log``):
+
+================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+Markers          1      2      3      4      5      6      7      8      9      10
+================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+r12              33,360 11,669 10,187 3,607  2,403  1,842  -      -      -      -
+r14              30,435 10,018 8,003  1,841  1,096  769    553    456    427    376
+minutes (r14)    18.7   23.2   15.9   17.2   10.5   8.5    8.3    7.7    6.9    4.5
+================ ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+None of the 376 markers left lies within 10 um of the west edge (r12:
+1,269 of 1,842). They stand in a few spots of the spine (``route_drc.rpt``,
+5 um bins): x = 110 to 130 um along the spine's south and north edges,
+beside the channel between tiles 0 and 1 where the distributor's
+coordinate arithmetic is densest (264), x = 215 to 225 um among the
+collector's port registers (93), and x = 350 um (8). By type: 133 shorts,
+133 end-of-line keep-outs, 54 spacing, 30 end-of-line spacing, 25 cut
+spacing; 211 of the 456 after the eighth pass were on M2, and 89 named a
+supply net. The router still took 6% to 28% off a pass over its last four
+passes when the stage's bound stopped it.

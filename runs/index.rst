@@ -90,6 +90,8 @@ cluster, port corner       route        -            -          -          -    
 cluster, scan enable tree  placement    +1.5         0          +7.6 (SS)  not run  -     45,861 top cells, spine 31.8%; scan_en tree built (167, 21, 3 buffers)
 cluster, scan enable tree  clock tree   -16.3        -228.7     +3.5 (FF)  -        -     same database; 1,604 HB4xp67 hold cells, tiles -1.6 to -2.7 ps at FF
 cluster, scan enable tree  global route -32.4        -700.5     -18.2 (FF) 0        -     same database
+cluster, scan enable tree  route        -            -          -          -        376   after ten passes (30,435 after the first) in 2 h 1 min, 12 threads; none beside the west ports
+cluster, scan enable tree  final, RC    -60.3        -2,062     -7.1       -        376   48,961 top cells, filled, every tile strip landed, GDS with the tile merged; no ECO
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:

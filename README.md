@@ -49,10 +49,10 @@ ECO has run on it. The top is not signed off.
 
 ![top, final stage](runs/fge_cluster_route.png)
 
-The top's final stage of run "cluster, wired tile views" (r12): eight tiles
+The top's final stage of run "cluster, scan enable tree" (r14): eight tiles
 (blue) in two rows, the spine between them filled with the top's wires (M6
 green), few of them over the tiles, and a little logic in the channels
-beside the spine; it still holds 1,842 router markers.
+beside the spine; it still holds 376 router markers.
 
 ## Targets
 
@@ -98,15 +98,15 @@ The test command, run by CI on every landing, is:
 
     make ci
 
-It runs the model's own checks,
+It runs the reference model's self-test,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 tile flow through global placement with its checks, the early sign-off of the
 placed tile and of the synthesized top, and the tile floorplan check, once on
 the placed tile and once on a copy with one SRAM turned, which it must reject.
-It ends with one line of totals. On a clean clone of commit `482e514`, with
-an empty HOME, it printed `ci: 8 passed, 0 failed` in about 25 minutes on
-this machine (the later commits change documents, the sign-off's pending
-rows and one comment of the top's tree stage, none of which CI runs).
+It ends with one line of totals. On a clean clone of commit `e221fdc`, with
+an empty HOME, it printed `ci: 8 passed, 0 failed` on this machine, beside
+a detailed route of the top (the later commits change documents and the
+sign-off's pending rows, which CI does not run).
 
 Other targets:
 
