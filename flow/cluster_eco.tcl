@@ -46,9 +46,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the router, unbounded, would spend hours on them here. Its first pass
 # works through the whole layout again, not only the changed nets (59,694
 # markers on run "cluster, pin bands", 13,352 after four passes), so the
-# bound must allow the passes of a whole route. Raise or drop it once the
-# route stage leaves no markers.
-set eco_route_last_pass 3
+# bound must allow the passes of a whole route: the route stage of run
+# "cluster, scan enable tree" took ten passes (2 h 1 min on twelve threads,
+# the last six 4.5 to 10.5 minutes each) to 376 markers, and four would
+# leave the ECO further from clean than the layout it starts from. Fifteen
+# passes give the router that route's ten and five more. Drop the bound
+# once the route stage leaves no markers.
+set eco_route_last_pass 14
 source flow/eco_round.tcl
 set changed [eco_round {
   # A trunk that the tree stage left unbuffered gets its repeaters here.

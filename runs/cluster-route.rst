@@ -737,3 +737,23 @@ collector's port registers (93), and x = 350 um (8). By type: 133 shorts,
 spacing; 211 of the 456 after the eighth pass were on M2, and 89 named a
 supply net. The router still took 6% to 28% off a pass over its last four
 passes when the stage's bound stopped it.
+
+The final stage of r14 (``final_report.txt``)::
+
+    top cells 48961, area 7084.6 um2 (taps, fill and tiles left out)
+    setup worst slack -60.3 ps, total negative slack -2062.2 ps, extracted
+    hold worst slack -7.1 ps, extracted
+    tile landing: 992 M6 strips, every one with V6 cuts, 43648 cuts in all
+
+Against r12's final stage: 3,132 fewer top cells, setup -60.3 ps against
+-126.1 ps (the worst path is now inside the distributor, from
+``read_pointer`` to ``idle``; the ``grid_in_tvalid`` enables no longer
+lead), hold -7.1 ps against -30.5 ps. The whole sign-off run of this final
+stage (runs/fge_cluster-signoff.txt, 3,905 s) printed SIGNOFF OPEN with 24
+groups passed, IR drop (1.70% VDD, 1.73% VSS) and power (367.6 mW) among
+them; open under their pending rows: routing (the 376 markers), DRC (118
+judged errors in 10 rule items of M4 to V4, all at the router's marker
+spots; r12: 325 in 11), LVS (48 shorts, the router's; r12: 107), slack
+(setup -60.3 ps on 214 endpoints, hold -6.3 ps at SS and -4.1 ps at FF on
+51 endpoints) and slew (1,447 pins over 320 ps at SS, the worst 521 ps),
+with no ECO.

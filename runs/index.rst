@@ -92,6 +92,7 @@ cluster, scan enable tree  clock tree   -16.3        -228.7     +3.5 (FF)  -    
 cluster, scan enable tree  global route -32.4        -700.5     -18.2 (FF) 0        -     same database
 cluster, scan enable tree  route        -            -          -          -        376   after ten passes (30,435 after the first) in 2 h 1 min, 12 threads; none beside the west ports
 cluster, scan enable tree  final, RC    -60.3        -2,062     -7.1       -        376   48,961 top cells, filled, every tile strip landed, GDS with the tile merged; no ECO
+cluster, scan enable tree  sign-off     -60.3        -2,059     -4.1       -        376   drop 1.70% / 1.73%, 367.6 mW; 24 groups passed, DRC 118 errors in 10 rule items, LVS 48 shorts (fge_cluster-signoff.txt)
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -143,8 +144,10 @@ Records:
 * Cluster: the port corner (the hold need of the west inputs under 5% OCV,
   hold repair on HB4xp67, room at the west edge, pins four tracks apart),
   run "cluster, port corner" (r13) and the scan enable tree of run
-  "cluster, scan enable tree" (r14) (cluster-route.rst, The port corner);
-  flat timing with the port budgets counted from the top's own registers
+  "cluster, scan enable tree" (r14) (cluster-route.rst, The port corner),
+  its ten router passes, final stage and whole sign-off run
+  (fge_cluster-signoff.txt); flat timing with the port budgets counted from
+  the top's own registers, and the project's checks on r14
   (fge_cluster-checks.txt).
 
 Overflow marked * is the router's after its first pass and one extra
