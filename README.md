@@ -24,7 +24,8 @@ in both modes at every corner, drop, DRC and LVS among them
 (runs/fge_tile-signoff-eco.txt). The project's own tile checks passed but
 one: the tile clock skew is 62.7 ps against the project's bound of 44 ps
 (runs/fge_tile-checks.txt).
-The tile's timing views had no wire parasitics until this revision: the
+The tile's timing views had no wire parasitics until the views of run r4
+were written again: the
 views stage extracted the routed tile but wrote the views before reading
 the SPEF back, and `extract_parasitics` alone annotates no timing, so the
 tile's clock insertion read 248.1 ps at SS where its wires give 340.7 ps
@@ -32,20 +33,26 @@ tile's clock insertion read 248.1 ps at SS where its wires give 340.7 ps
 their SPEF back and stop on any loaded driver left without parasitics.
 Every run of the top before run r12 was balanced and timed on the old
 views. Run r12 ("cluster, wired tile views") took the top again from
-synthesis on the new views, with the grid fixes (landing-stack pads,
-six-row spine stacks) and the repeaters on the clock trunk: global route with no
-overflow, six router passes that left 1,842 markers, 1,269 of them within
-10 um of the west ports (runs/cluster-route.rst, Wired tile views), and a
-final stage with setup -126.1 ps and hold -30.5 ps extracted, streamed to
-GDS with the tile's GDS merged. Its whole sign-off run
-(runs/fge_cluster-signoff.txt) passes 23 groups, IR drop among them
-(1.71% on VDD and 1.88% on VSS against the cluster's 2.0%, 368.2 mW), and
-every clock item, the port-register skew that failed before among them;
-its clocks group failed only on a pending row with no failure left under
-it (the row is now removed; the clocks group alone, run again on the
-same layout without it, passed 10 of 10 items). It leaves open slack, electrical (slew),
-routing, DRC and LVS, at the router's markers or for want of an ECO; no
-ECO has run on it. The top is not signed off.
+synthesis on the new views; its router left 1,842 markers after six
+passes, 1,269 of them within 10 um of the west ports, on rows that hold
+repair had filled: each west input needs 60 to 80 ps of hold delay under
+5% OCV against its port budget, which came to five or six BUFx2 a port.
+Run r14 ("cluster, scan enable tree") took the top from placement again on
+the same synthesis and grid with hold repair on the kit's hold buffer
+HB4xp67 (1,604 cells after the tree, against r12's 4,812 BUFx2), a 40%
+placement region on the spine's first 15 um, pins four tracks apart, and a
+scan enable tree built in the placement stage, since the placer had made
+that net a chain of 103 buffers in run r13 (runs/cluster-route.rst, The
+port corner). Its ten router passes left 376 markers, none beside the west
+ports; its final stage reads setup -60.3 ps and hold -7.1 ps extracted
+(r12: -126.1 ps and -30.5 ps), streamed to GDS with the tile's GDS merged.
+Its whole sign-off run (runs/fge_cluster-signoff.txt) printed SIGNOFF OPEN
+with 24 groups passed, IR drop among them (1.70% on VDD and 1.73% on VSS
+against the cluster's 2.0%, 367.6 mW) and every clock item; open under
+their pending rows are routing (the 376 markers), DRC (118 judged errors,
+r12: 325), LVS (48 shorts, the router's), slack and slew, for want of an
+ECO and of a route with no marker. No ECO has run on r14. The top is not
+signed off.
 
 ![top, final stage](runs/fge_cluster_route.png)
 
@@ -69,7 +76,7 @@ rail-end straps, ECO" (runs/fge_tile-signoff-eco.txt).
 | Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 28/30, 18/20 and 27/30, 18/20 | `signoff --only mutants` |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff --only coverage` |
 | Tile cells | 26,000 planned, locked 52,000 | 44,814 synthesized, 49,244 routed, 49,263 after the ECO | run "tile, rail-end straps", ECO |
-| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,997 synthesized, 45,737 placed, 52,093 routed with fill left out | run "cluster, wired tile views" (r12) |
+| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,997 synthesized, 45,861 placed, 48,961 routed with fill left out | run "cluster, scan enable tree" (r14) |
 | Tile outline | about 1.6:1, 52% | 117.9 x 189.3 um, 1.61:1, 52.5% placed, 54.8% routed | run "tile, rail-end straps" |
 | Tile pins | all on the north edge | 442 on M3 and M5 | floorplan check |
 | Scan chains per tile | 4, within 10% | 1,469 to 1,470 flops | floorplan check |
@@ -82,10 +89,10 @@ rail-end straps, ECO" (runs/fge_tile-signoff-eco.txt).
 | Tile routing, LVS, DRC | clean | clean (0 markers) | sign-off |
 | SLVT share | at most 25% | 0% | `level-figures-tile` |
 | Cluster channels, spine | at most 12 um | 10.4 um, spine 44.1 um | `cluster-floorplan-check` on run "cluster, spine straps 5.4" |
-| Cluster setup and hold | met | setup -126.0 ps at SS, hold -30.5 ps at SS and -26.7 ps at FF, on the final stage with 1,842 router markers and no ECO (flat, with the tile netlists: setup -126.0 ps at SS, hold -39.0 ps at SS and -26.7 ps at FF); not met | sign-off of run "cluster, wired tile views" (runs/fge_cluster-signoff.txt); flat from `flat-timing` (runs/fge_cluster-checks.txt) |
+| Cluster setup and hold | met | setup -60.3 ps at SS, hold -6.3 ps at SS and -4.1 ps at FF, on the final stage with 376 router markers and no ECO (flat, with the tile netlists: the same figures on the same paths); not met | sign-off of run "cluster, scan enable tree" (r14) (runs/fge_cluster-signoff.txt); flat from `flat-timing` (runs/fge_cluster-checks.txt) |
 | Tile static IR drop at workload power | 0.4% | 0.346% (2.42 mV worst, VDD 0.35%, VSS 0.34%) | sign-off |
 | Tile power at the workload | from the bench's workload, 4 mW an SRAM | 42.9 mW, of which SRAMs 32.0 mW and clock 4.4 mW | 42.9 mW in the sign-off; the split from run "tile, clock fixes" |
-| Cluster IR drop and power | 2.0% cluster | 1.71% VDD (11.9 mV), 1.88% VSS (13.2 mV), 368.2 mW | sign-off run of the final stage of run "cluster, wired tile views" (runs/fge_cluster-signoff.txt) |
+| Cluster IR drop and power | 2.0% cluster | 1.70% VDD (11.9 mV), 1.73% VSS (12.1 mV), 367.6 mW | sign-off run of the final stage of run "cluster, scan enable tree" (r14) (runs/fge_cluster-signoff.txt) |
 
 ## Using it
 
@@ -105,8 +112,9 @@ placed tile and of the synthesized top, and the tile floorplan check, once on
 the placed tile and once on a copy with one SRAM turned, which it must reject.
 It ends with one line of totals. On a clean clone of commit `e221fdc`, with
 an empty HOME, it printed `ci: 8 passed, 0 failed` on this machine, beside
-a detailed route of the top (the later commits change documents and the
-sign-off's pending rows, which CI does not run).
+a detailed route of the top (the later commits change documents, the
+sign-off's pending rows and the ECO stage's router bound, none of which
+CI runs).
 
 Other targets:
 
@@ -169,49 +177,50 @@ reserved tracks over the tiles is reported without a bound.
 ## Open
 
 - The top is not signed off. No detailed route of the top has reached
-  zero markers: run r12 ("cluster, wired tile views") left 1,842 after the
-  route stage's six passes (run "cluster, pin bands": 2,518 after five);
-  1,269 lie within 10 um of the west edge, just north of the band where
-  most west ports stand, among their input buffers and the tree stage's
-  hold buffers, 400 at x = 200 to 250 um, and 136 name a supply net
-  (runs/cluster-route.rst, Wired tile views). Spreading the west ports and
-  their buffers over the spine's height is the next thing to try.
-- No ECO has run on run r12. Its final stage misses setup by 126.1 ps
-  (the `grid_in_tvalid` enable, 290 ps through one BUFx3 driving 44
-  loads) and hold by 30.5 ps. The ECO of run "cluster, pin bands" showed
-  that the ECO's router works through the whole layout again (59,694
-  markers after its first pass, 13,352 after four); it needs the time of
-  a whole route, and since then frees resized cells for legalization and
-  writes its routed database before fill.
-- The whole sign-off run of the final stage of run r12
-  (runs/fge_cluster-signoff.txt) printed SIGNOFF FAIL with 23 groups
-  passed. Open: `slack` (setup -126.0 ps at SS, hold -30.5 ps at SS and
-  -26.7 ps at FF, no ECO), `electrical` (slew over 320 ps on 1,379 pins at
-  SS, the worst 513 ps at the BUFx3 of the `grid_in_tvalid` enables),
-  `routing` (the router's markers), `lvs` (107 shorts, the router's short
-  markers) and `drc` (325 errors in 11 rule items of M4 to V6, 170 of them
-  within 10 um of the west edge; none of the M7 pad or M6 width errors of
-  the grid stacks that failed on run "cluster, pin bands"). `clocks`
-  failed on its pending row only: every port register now lies within
-  its bound, so the row is removed. The drop (1.71% VDD, 1.88% VSS) and
-  the power (368.2 mW) pass.
-- The project's flat timing and cluster clock figures fail on run r12
+  zero markers: run r14 ("cluster, scan enable tree") left 376 after the
+  route stage's ten passes (r12: 1,842 after six), the router still taking
+  6% to 28% off a pass; none lie beside the west ports, 264 at x = 110 to
+  130 um along the spine's edges beside the channel between tiles 0 and 1,
+  where the distributor's coordinate arithmetic is densest, and 93 at
+  x = 215 to 225 um among the collector's port registers
+  (runs/cluster-route.rst, The port corner). Those two spots are the next
+  thing to relieve.
+- No ECO has run on run r14. Its final stage misses setup by 60.3 ps
+  (inside the distributor, 214 endpoints) and hold by 7.1 ps. The ECO of
+  run "cluster, pin bands" showed that the ECO's router works through the
+  whole layout again (59,694 markers after its first pass, 13,352 after
+  four); its pass bound is now fifteen, the route stage's ten and five
+  more, so it needs the time of a whole route (about two hours on twelve
+  threads), which this session did not have left after r14's sign-off.
+- The whole sign-off run of the final stage of run r14
+  (runs/fge_cluster-signoff.txt) printed SIGNOFF OPEN with 24 groups
+  passed. Open under their pending rows: `slack` (setup -60.3 ps at SS,
+  hold -6.3 ps at SS and -4.1 ps at FF, no ECO), `electrical` (slew over
+  320 ps on 1,447 pins at SS, the worst 521 ps), `routing` (the router's
+  376 markers), `lvs` (48 shorts, the router's short markers) and `drc`
+  (118 errors in 10 rule items of M4 to V4, all at the router's marker
+  spots; none of the grid-stack errors), and `record` (no row for the top
+  until it is signed off). The drop (1.70% VDD, 1.73% VSS), the power
+  (367.6 mW) and every clock item pass.
+- The hold buffer HB4xp67 is allowed for the top's hold repair only
+  (tree and ECO stages); no other xp cell is used. Its pin access was not
+  studied apart from the router's result on r14.
+- The project's flat timing and cluster clock figures fail on run r14
   (runs/fge_cluster-checks.txt). Flat timing now counts the port budgets
   from the top's own registers, as the top's sign-off does (before, from
   the flat design's register nearest the mean of all its registers, most
-  of them the tiles', which held the ports to other budgets). On r12 it
-  reads func setup -126.0 ps at SS and hold -26.7 ps at FF, on the same
-  paths as the top's sign-off, and hold -39.0 ps at SS on the scan chain
-  from tile 6 into the top (the tile's last chain flop launches at 580.3 ps,
-  the top's captures at 759.1 ps), a path across a tile pin that the top's
-  sign-off read with less miss (its worst SS hold -30.5 ps). The top's
-  tree balances the tiles against their views' max_clock_tree_path, the
-  latest of the tile's registers, so the tile's registers stand earlier on
-  average than the top's; that choice is open. The top's register tree
-  spreads 710.2 to 793.4 ps at SS (skew 83.2 ps against the project's
-  44 ps, insertion 793.4 ps against its 400 ps); with the tile's own
-  registers 340.7 ps behind its pin at SS, the insertion bound cannot be
-  met by this tree.
+  of them the tiles', which held the ports to other budgets). On r14 it
+  reads setup -60.3 ps at SS and hold -6.3 ps at SS and -4.1 ps at FF,
+  each on the same path and with the same figure as the top's sign-off.
+  On r12 it had read hold -39.0 ps at SS on the scan chain from tile 6
+  into the top, a path across a tile pin that the top's sign-off read with
+  less miss. The top's tree balances the tiles against their views'
+  max_clock_tree_path, the latest of the tile's registers, so the tile's
+  registers stand earlier on average than the top's; that choice is open.
+  The top's register tree spreads 710.3 to 796.3 ps at SS (skew 86.0 ps
+  against the project's 44 ps, insertion 796.3 ps against its 400 ps);
+  with the tile's own registers 340.7 ps behind its pin at SS, the
+  insertion bound cannot be met by this tree.
 - The tile's abstract changed after its sign-off run (the supply strips
   written as pads and pieces, the same metal); the tile's sign-off reads
   its database and GDS, not the abstract.
@@ -231,11 +240,12 @@ reserved tracks over the tiles is reported without a bound.
   Liberty view only and no GDS (the tile's GDS holds its LEF pins, and LVS
   takes it as a black box). Each SRAM counts 4.0 mW at the workload, 3.16 mW
   from its Liberty and 0.84 mW added in the configuration.
-- On the final stage of run r12 the M6 reservation check (23 top M6
+- On the final stage of run r14 the M6 reservation check (51 top M6
   shapes over the tiles, all on reserved tracks) and the floorplan check
-  passed, and so did the cluster scan flush on its netlist with the
-  tile's (16 chains of 3,438 to 3,439 flops)
-  (runs/fge_cluster-checks.txt).
+  passed (runs/fge_cluster-checks.txt). The cluster scan flush passed on
+  run r12's final netlist with the tile's (16 chains of 3,438 to 3,439
+  flops); on r14's it was still running in Icarus at landing, so it is
+  not claimed for r14.
 - The tile's final and ECO stage stamps are stale against
   `flow/finish.tcl` and `flow/eco_round.tcl` (a procedure split and an
   optional pass bound, which leave the tile's result as it was, and the
@@ -245,13 +255,14 @@ reserved tracks over the tiles is reported without a bound.
   stages again.
 - The stages of run "cluster, pin bands" (r8) and run r11 were made on
   the tile views without wires and before later flow changes; `make
-  cluster RUN=r8` or `RUN=r11` would run them again. Run r12 ran under
-  `make` from synthesis to GDS (`make cluster-final cluster-gds
-  cluster-route-image RUN=r12 CLUSTER_SIGN_STAGE=final` with the tile of
-  run r4); one comment of the tree stage changed after its run, so its
-  tree stage's stamp is stale. The tile's views of run r4 were written
-  again by the views stage's commands outside `make`, since the tile's
-  ECO stage's stamp is stale (below).
+  cluster RUN=r8` or `RUN=r11` would run them again; run r12 was made
+  before the port-corner changes and run r13 before the scan enable tree.
+  Run r14 ran under `make` from its floorplan to GDS (`make cluster-final
+  cluster-gds cluster-route-image RUN=r14 CLUSTER_SIGN_STAGE=final` with
+  the tile of run r4), on the synthesis output of r12's folder, whose
+  stage inputs are the same. Run r13's detailed route was stopped after
+  two passes and left no database. The tile's views of run r4 were written again by the views stage's commands
+  outside `make`, since the tile's ECO stage's stamp is stale (below).
 - The tile and the top are 1.7 and 2.9 times their planned cell counts
   (doc/plan.rst, Column count). Both are under the synthesized-netlist
   ceiling of 1.5 times the locked figure.
@@ -300,8 +311,8 @@ reserved tracks over the tiles is reported without a bound.
 - Still open in doc/design_review.rst: S2 (shift-mode
   timing behind the clock gates) waits for a signed-off top in the shift
   mode. The tile's sign-off timed the shift mode with every check met; the
-  top's sign-off of run r12 met every shift setup check and missed shift
-  hold by up to 30.5 ps (SS) before any ECO.
+  top's sign-off of run r14 met every shift setup check and missed shift
+  hold by up to 6.3 ps (SS) before any ECO (run r12: 30.5 ps).
 
 Documents: doc/plan.rst (the specification), doc/interface.rst (ports,
 formats, ordering and reset), doc/design_review.rst (the review table).
