@@ -41,7 +41,7 @@ Run r14 ("cluster, scan enable tree") took the top from placement again on
 the same synthesis and grid with hold repair on the kit's hold buffer
 HB4xp67 (1,604 cells after the tree, against r12's 4,812 BUFx2), a 40%
 placement region on the spine's first 15 um, pins four tracks apart, and a
-scan enable tree built in the placement stage, since the placer had made
+scan enable tree built in the placement stage, since placement had left
 that net a chain of 103 buffers in run r13 (runs/cluster-route.rst, The
 port corner). Its ten router passes left 376 markers, none beside the west
 ports; its final stage reads setup -60.3 ps and hold -7.1 ps extracted
