@@ -242,10 +242,9 @@ reserved tracks over the tiles is reported without a bound.
   from its Liberty and 0.84 mW added in the configuration.
 - On the final stage of run r14 the M6 reservation check (51 top M6
   shapes over the tiles, all on reserved tracks) and the floorplan check
-  passed (runs/fge_cluster-checks.txt). The cluster scan flush passed on
-  run r12's final netlist with the tile's (16 chains of 3,438 to 3,439
-  flops); on r14's it was still running in Icarus at landing, so it is
-  not claimed for r14.
+  passed, and so did the cluster scan flush on its netlist with the
+  tile's (16 chains of 3,438 to 3,439 flops, the scan enable tree in)
+  (runs/fge_cluster-checks.txt).
 - The tile's final and ECO stage stamps are stale against
   `flow/finish.tcl` and `flow/eco_round.tcl` (a procedure split and an
   optional pass bound, which leave the tile's result as it was, and the
