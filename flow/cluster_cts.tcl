@@ -4,6 +4,7 @@ read_db $build/place.odb
 read_constraints
 source $platform/setRC.tcl
 use_cells
+pad_legalizer
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 

@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_constraints
 source $platform/setRC.tcl
 use_cells
+pad_legalizer
 
 # A layout whose stacks were drawn before their M7 pads covered the vias'
 # M7 shapes gets them again (the same drawing as the supply stage's). This

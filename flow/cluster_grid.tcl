@@ -11,13 +11,11 @@ set m9_pitch 5.0
 set m8_width 2.0
 set m8_per_via_row 1
 
-# Spine straps under the mesh, on the platform's own M5 pitch. Every M5
-# strap takes a stack of V2 to V4 at each rail of its net, and at 2.16 um
-# those stacks stood on every M3 and M4 track crossing of the spine, where
-# the row buses run (runs/cluster-route.rst, Spine straps).
-set m5_width 0.12
-set m5_spacing 0.072
-set m5_pitch 5.4
+# Spine straps under the mesh: M5 pairs on the tile's own strap width,
+# spacing and pitch (tile_grid, flow/cluster_pdn.tcl). Every M5 strap takes
+# a stack of V2 to V4 at each rail of its net, and at 2.16 um those stacks
+# stood on every M3 and M4 track crossing of the spine, where the row buses
+# run (runs/cluster-route.rst, Spine straps).
 set m6_width 0.288
 
 # via stacks onto the tiles, V6 and V7 on the cut pitch of the deck

@@ -62,7 +62,32 @@ foreach {layer width pitch} [list M8 $m8_width $m8_pitch M9 $m9_width $m9_pitch]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.5
+# Spine M5 straps on the tile's own strap places. On one pitch over the
+# whole die they fell on the tiles' pins: 74 of the tiles' M5 pins on the
+# spine edges lay under a strap (which pdngen then cut short of the edge)
+# and 59 M3 pins beside a strap pair's stacks, and the router left its last
+# markers at three of those pairs on run "cluster, scan enable tree"
+# (runs/cluster-route.rst, Straps on the pin edge). The tile's pin placement
+# keeps its M5 pins clear of its own straps (flow/pins.tcl), so over each
+# tile column the spine's pairs stand where the tile's do, VDD first; each
+# channel between the columns keeps one pair in its middle.
+set tiles [sorted_tiles]
+set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set tile_columns [lsort -real -unique [lmap tile $tiles {expr {double([[$tile getBBox] xMin]) / $dbu}}]]
+set tile_width [expr {double([[[lindex $tiles 0] getBBox] getDX]) / $dbu}]
+set pairs_per_column [expr {int(floor(($tile_width - $tile_grid(m5_offset) - $tile_grid(m5_width) \
+  - $tile_grid(m5_spacing)) / $tile_grid(m5_pitch))) + 1}]
+foreach column_x $tile_columns {
+  add_pdn_stripe -grid core -layer M5 -width $tile_grid(m5_width) -spacing $tile_grid(m5_spacing) \
+    -pitch $tile_grid(m5_pitch) -offset [expr {$column_x + $tile_grid(m5_offset) - $core_x}] \
+    -number_of_straps $pairs_per_column -nets {VDD VSS}
+}
+foreach west [lrange $tile_columns 0 end-1] east [lrange $tile_columns 1 end] {
+  set middle [expr {($west + $tile_width + $east) / 2.0}]
+  add_pdn_stripe -grid core -layer M5 -width $tile_grid(m5_width) -spacing $tile_grid(m5_spacing) \
+    -pitch $tile_grid(m5_pitch) -offset [expr {$middle - ($tile_grid(m5_width) + $tile_grid(m5_spacing)) / 2.0 - $core_x}] \
+    -number_of_straps 1 -nets {VDD VSS}
+}
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m8_pitch / 2 - $m6_width}] \
   -pitch $m8_pitch -offset [expr {$m8_first + $m8_pitch / 4}] -starts_with $m8_net
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \

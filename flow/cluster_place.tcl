@@ -5,6 +5,7 @@ swap_scan_flops
 read_constraints
 source $platform/setRC.tcl
 use_cells
+pad_legalizer
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 

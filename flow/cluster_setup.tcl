@@ -38,6 +38,18 @@ proc use_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* *_ASAP7_75t_R}
 }
 
+# A site of padding on each side of every cell in legalization. The global
+# placer pads its cells the same way (cluster_place.tcl), but the legalizer
+# did not, and the resizer's upsized and new cells packed the distributor's
+# arithmetic and the collector's port logic to 100% of the rows in patches
+# of a few microns, over the spine's M5 strap pairs, where the router left
+# its last 376 markers on run "cluster, scan enable tree"
+# (runs/cluster-route.rst, Packed patches). Every stage that legalizes
+# calls this after reading its database.
+proc pad_legalizer {} {
+  set_placement_padding -global -left 1 -right 1
+}
+
 # Hold repair with the hold buffer HB4xp67 allowed. The resizer takes the
 # buffer of the most hold delay per area, which is HB4xp67 once it may (a
 # trial on run "cluster, wired tile views" put in no BUFx2). The other
