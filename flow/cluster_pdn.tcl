@@ -75,11 +75,16 @@ set tiles [sorted_tiles]
 set core_x [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set tile_columns [lsort -real -unique [lmap tile $tiles {expr {double([[$tile getBBox] xMin]) / $dbu}}]]
 set tile_width [expr {double([[[lindex $tiles 0] getBBox] getDX]) / $dbu}]
+# Every second place of the tile's: at 5.376 um the pairs' stacks stood
+# beside more than a third of the router's markers after its second pass
+# (runs/cluster-route.rst, Strap stacks).
+set spine_strap_step 2
+set spine_pitch [expr {$spine_strap_step * $tile_grid(m5_pitch)}]
 set pairs_per_column [expr {int(floor(($tile_width - $tile_grid(m5_offset) - $tile_grid(m5_width) \
-  - $tile_grid(m5_spacing)) / $tile_grid(m5_pitch))) + 1}]
+  - $tile_grid(m5_spacing)) / $spine_pitch)) + 1}]
 foreach column_x $tile_columns {
   add_pdn_stripe -grid core -layer M5 -width $tile_grid(m5_width) -spacing $tile_grid(m5_spacing) \
-    -pitch $tile_grid(m5_pitch) -offset [expr {$column_x + $tile_grid(m5_offset) - $core_x}] \
+    -pitch $spine_pitch -offset [expr {$column_x + $tile_grid(m5_offset) - $core_x}] \
     -number_of_straps $pairs_per_column -nets {VDD VSS}
 }
 foreach west [lrange $tile_columns 0 end-1] east [lrange $tile_columns 1 end] {
