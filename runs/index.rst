@@ -70,7 +70,7 @@ cluster, pin bands         route        -            -          -          -    
 cluster, pin bands         final, RC    -83.9        -14,142    -61.4 (FF) -        2,518 48,710 top cells, filled, every tile strip landed
 cluster, pin bands         sign-off     -83.9        -14,170    -61.4      -        2,518 drop 1.68% / 1.60%, 367.8 mW; 21 groups passed, DRC 15 rule items fail
 cluster, pin bands         ECO          -            -          -          -        -     stopped in its first router pass (38,547 at half); 11,786 hold buffers
-cluster, pin bands         ECO again    -27.9 (est.) -          -          -        13,352 stacks redrawn, trunk repeaters, 325 hold buffers; stopped in fill (57 overlaps), no database
+cluster, pin bands         ECO again    -27.9 est.   -          -          -        13352 stacks redrawn, trunk repeaters, 325 hold buffers; stopped in fill (57 overlaps), no database
 cluster, trunk repeaters   placement    -16.7        -19.5      +7.9 (SS)  not run  -     45,105 top cells, spine 31.6%; grid stage with 110 nm M7 pads, six-row spine stacks
 cluster, trunk repeaters   clock tree   -4.1         -13.4      -1.9 (FF)  -        -     same database; two trunk repeaters, tile registers -5.1 to -4.2 ps at FF
 cluster, trunk repeaters   global route -49.3        -3,174     -12.6 (FF) 0        -     same database; not routed in detail this session
@@ -92,7 +92,21 @@ cluster, scan enable tree  clock tree   -16.3        -228.7     +3.5 (FF)  -    
 cluster, scan enable tree  global route -32.4        -700.5     -18.2 (FF) 0        -     same database
 cluster, scan enable tree  route        -            -          -          -        376   after ten passes (30,435 after the first) in 2 h 1 min, 12 threads; none beside the west ports
 cluster, scan enable tree  final, RC    -60.3        -2,062     -7.1       -        376   48,961 top cells, filled, every tile strip landed, GDS with the tile merged; no ECO
-cluster, scan enable tree  sign-off     -60.3        -2,059     -4.1       -        376   drop 1.70% / 1.73%, 367.6 mW; 24 groups passed, DRC 118 errors in 10 rule items, LVS 48 shorts (fge_cluster-signoff.txt)
+cluster, scan enable tree  sign-off     -60.3        -2,059     -4.1       -        376   drop 1.70% / 1.73%, 367.6 mW; 24 groups passed, DRC 118 errors in 10 rule items, LVS 48 shorts (fge_cluster-signoff-r14.txt)
+cluster, scan enable tree  ECO          -56.1 est.   -          +5.0 est.  -        -     stopped after two router passes (52,471 and 16,682 markers) for r16
+cluster, padded legalizer  placement    -9.7         -15.2      +7.8 (SS)  not run  -     45,860 top cells, spine 31.8%; a site of padding on each side in legalization
+cluster, padded legalizer  clock tree   -18.9        -68.1      +3.9 (FF)  -        -     same database; tiles +0.7 to +1.8 ps at FF
+cluster, padded legalizer  global route -35.4        -691.0     -19.9 (FF) 0        -     same database; not routed, the padding goes on in r16
+cluster, pin-edge straps   placement    +3.8         0          +7.8 (SS)  not run  -     45,936 top cells, spine 31.8%; spine M5 pairs on the tile's strap places, padded legalizer
+cluster, pin-edge straps   clock tree   -28.4        -163.8     +3.0 (FF)  -        -     same database; tiles -2.5 to -3.8 ps at FF
+cluster, pin-edge straps   global route -57.8        -1,376     -26.8 (FF) 0        -     same database
+cluster, pin-edge straps   route        -            -          -          -        214   after ten passes (30,888 after the first) in 1 h 50 min, 12 threads; r14: 376
+cluster, pin-edge straps   final, RC    -89.6        -6,096     -11.6      -        214   49,015 top cells, filled, every tile strip landed, GDS with the tile merged; no ECO
+cluster, pin-edge straps   sign-off     -89.6        -6,089     -11.6      -        216   drop 1.79% / 1.64%, 367.8 mW; 24 groups passed, DRC 38 errors in 6 rule items, LVS 28 shorts (fge_cluster-signoff.txt)
+cluster, strap step 2      placement    -4.2         -4.8       +7.8 (SS)  not run  -     45,944 top cells, spine 31.8%; spine M5 pairs on every second tile strap place
+cluster, strap step 2      clock tree   -34.5        -114.9     -14.3 (FF) -        -     same database; tiles -2.6 to -3.6 ps at FF
+cluster, strap step 2      global route -65.6        -1,594     -25.1 (FF) 0        -     same database
+cluster, strap step 2      route        -            -          -          -        0     after ten passes (27,131 after the first) in 1 h 27 min, 12 threads
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -149,6 +163,14 @@ Records:
   (fge_cluster-signoff.txt); flat timing with the port budgets counted from
   the top's own registers, and the project's checks on r14
   (fge_cluster-checks.txt).
+* Cluster: the router's last markers on the spine's strap pairs; the
+  pairs on the tile's strap places and the padded legalizer, run "cluster,
+  pin-edge straps" (r16), with its route, final stage and whole sign-off
+  run (fge_cluster-signoff.txt); a pair on every second place, run
+  "cluster, strap step 2" (r17), the first route of the top with no marker
+  (cluster-route.rst, Packed patches, Straps on the pin edge, Strap
+  stacks); the ECO of r14 stopped for r16 (cluster-route.rst, ECO of r14,
+  stopped).
 
 Overflow marked * is the router's after its first pass and one extra
 iteration; a number in parentheses gives the extra iterations instead. The

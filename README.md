@@ -46,20 +46,32 @@ that net a chain of 103 buffers in run r13 (runs/cluster-route.rst, The
 port corner). Its ten router passes left 376 markers, none beside the west
 ports; its final stage reads setup -60.3 ps and hold -7.1 ps extracted
 (r12: -126.1 ps and -30.5 ps), streamed to GDS with the tile's GDS merged.
-Its whole sign-off run (runs/fge_cluster-signoff.txt) printed SIGNOFF OPEN
-with 24 groups passed, IR drop among them (1.70% on VDD and 1.73% on VSS
-against the cluster's 2.0%, 367.6 mW) and every clock item; open under
-their pending rows are routing (the 376 markers), DRC (118 judged errors,
-r12: 325), LVS (48 shorts, the router's), slack and slew, for want of an
-ECO and of a route with no marker. No ECO has run on r14. The top is not
-signed off.
+Its whole sign-off run printed SIGNOFF OPEN with 24 groups passed, IR
+drop among them (1.70% on VDD and 1.73% on VSS against the cluster's 2.0%,
+367.6 mW). Its ECO stage was started and stopped after two router passes.
+r14's last markers stood on spine M5 strap pairs, three of them where a
+pair crossed the tiles' force-data pins. Run r16 ("cluster, pin-edge
+straps") put the spine's pairs over each tile column on the tile's own
+strap places, which the tile's pins keep clear of, and pads every cell by a
+site in legalization: 214 markers after ten router passes (r14: 376).
+Still a third of the markers stood beside the pairs' stacks of V2 to V4,
+so run r17 ("cluster, strap step 2") keeps a pair on every second of
+those places: its ten router passes ended with no marker, the first route
+of the top to do so, with the own drop trial unchanged (1.43% VDD, 1.05%
+VSS) (runs/cluster-route.rst, Packed patches, Straps on the pin edge, Strap
+stacks). Its final stage reads setup -94.7 ps and hold -27.0 ps extracted;
+no ECO and no sign-off run have been made on it. The whole sign-off run of r16's final stage printed SIGNOFF OPEN with 24
+groups passed (drop 1.79% VDD, 1.64% VSS, 367.8 mW); open are routing,
+DRC (38 errors, r14: 118), LVS (28 shorts, r14: 48), slack and slew
+(runs/fge_cluster-signoff.txt). The top
+is not signed off.
 
 ![top, final stage](runs/fge_cluster_route.png)
 
-The top's final stage of run "cluster, scan enable tree" (r14): eight tiles
-(blue) in two rows, the spine between them filled with the top's wires (M6
-green), few of them over the tiles, and a little logic in the channels
-beside the spine; it still holds 376 router markers.
+The top's final stage of run "cluster, strap step 2" (r17), the first
+route of the top with no router marker: eight tiles (blue) in two rows, the
+spine between them filled with the top's wires (M6 green), few of them over
+the tiles, and a little logic in the channels beside the spine.
 
 ## Targets
 
@@ -76,7 +88,7 @@ rail-end straps, ECO" (runs/fge_tile-signoff-eco.txt).
 | Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 28/30, 18/20 and 27/30, 18/20 | `signoff --only mutants` |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff --only coverage` |
 | Tile cells | 26,000 planned, locked 52,000 | 44,814 synthesized, 49,244 routed, 49,263 after the ECO | run "tile, rail-end straps", ECO |
-| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,997 synthesized, 45,861 placed, 48,961 routed with fill left out | run "cluster, scan enable tree" (r14) |
+| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,997 synthesized, 45,944 placed, 49,046 routed with fill left out | run "cluster, strap step 2" (r17) |
 | Tile outline | about 1.6:1, 52% | 117.9 x 189.3 um, 1.61:1, 52.5% placed, 54.8% routed | run "tile, rail-end straps" |
 | Tile pins | all on the north edge | 442 on M3 and M5 | floorplan check |
 | Scan chains per tile | 4, within 10% | 1,469 to 1,470 flops | floorplan check |
@@ -89,10 +101,10 @@ rail-end straps, ECO" (runs/fge_tile-signoff-eco.txt).
 | Tile routing, LVS, DRC | clean | clean (0 markers) | sign-off |
 | SLVT share | at most 25% | 0% | `level-figures-tile` |
 | Cluster channels, spine | at most 12 um | 10.4 um, spine 44.1 um | `cluster-floorplan-check` on run "cluster, spine straps 5.4" |
-| Cluster setup and hold | met | setup -60.3 ps at SS, hold -6.3 ps at SS and -4.1 ps at FF, on the final stage with 376 router markers and no ECO (flat, with the tile netlists: the same figures on the same paths); not met | sign-off of run "cluster, scan enable tree" (r14) (runs/fge_cluster-signoff.txt); flat from `flat-timing` (runs/fge_cluster-checks.txt) |
+| Cluster setup and hold | met | setup -89.6 ps at SS, hold -11.3 ps at SS and -11.6 ps at FF, on the final stage of r16 with 214 router markers and no ECO; r17 (no marker) reads -94.7 ps and -27.0 ps in its final stage, no ECO; not met | sign-off of run "cluster, pin-edge straps" (r16) (runs/fge_cluster-signoff.txt); r17 from its `final_report.txt` (runs/cluster-route.rst, Strap stacks); flat timing last on r14 (runs/fge_cluster-checks.txt) |
 | Tile static IR drop at workload power | 0.4% | 0.346% (2.42 mV worst, VDD 0.35%, VSS 0.34%) | sign-off |
 | Tile power at the workload | from the bench's workload, 4 mW an SRAM | 42.9 mW, of which SRAMs 32.0 mW and clock 4.4 mW | 42.9 mW in the sign-off; the split from run "tile, clock fixes" |
-| Cluster IR drop and power | 2.0% cluster | 1.70% VDD (11.9 mV), 1.73% VSS (12.1 mV), 367.6 mW | sign-off run of the final stage of run "cluster, scan enable tree" (r14) (runs/fge_cluster-signoff.txt) |
+| Cluster IR drop and power | 2.0% cluster | 1.79% VDD (12.5 mV), 1.64% VSS (11.5 mV), 367.8 mW | sign-off run of the final stage of run "cluster, pin-edge straps" (r16) (runs/fge_cluster-signoff.txt); r14: 1.70% / 1.73% |
 
 ## Using it
 
@@ -110,11 +122,10 @@ It runs the reference model's self-test,
 tile flow through global placement with its checks, the early sign-off of the
 placed tile and of the synthesized top, and the tile floorplan check, once on
 the placed tile and once on a copy with one SRAM turned, which it must reject.
-It ends with one line of totals. On a clean clone of commit `e221fdc`, with
+It ends with one line of totals. On a clean clone of commit `fc29986`, with
 an empty HOME, it printed `ci: 8 passed, 0 failed` on this machine, beside
 a detailed route of the top (the later commits change documents, the
-sign-off's pending rows and the ECO stage's router bound, none of which
-CI runs).
+sign-off's pending rows and the top's grid stage, none of which CI runs).
 
 Other targets:
 
@@ -176,32 +187,31 @@ reserved tracks over the tiles is reported without a bound.
 
 ## Open
 
-- The top is not signed off. No detailed route of the top has reached
-  zero markers: run r14 ("cluster, scan enable tree") left 376 after the
-  route stage's ten passes (r12: 1,842 after six), the router still taking
-  6% to 28% off a pass; none lie beside the west ports, 264 at x = 110 to
-  130 um along the spine's edges beside the channel between tiles 0 and 1,
-  where the distributor's coordinate arithmetic is densest, and 93 at
-  x = 215 to 225 um among the collector's port registers
-  (runs/cluster-route.rst, The port corner). Those two spots are the next
-  thing to relieve.
-- No ECO has run on run r14. Its final stage misses setup by 60.3 ps
-  (inside the distributor, 214 endpoints) and hold by 7.1 ps. The ECO of
-  run "cluster, pin bands" showed that the ECO's router works through the
-  whole layout again (59,694 markers after its first pass, 13,352 after
-  four); its pass bound is now fifteen, the route stage's ten and five
-  more, so it needs the time of a whole route (about two hours on twelve
-  threads), which this session did not have left after r14's sign-off.
-- The whole sign-off run of the final stage of run r14
-  (runs/fge_cluster-signoff.txt) printed SIGNOFF OPEN with 24 groups
-  passed. Open under their pending rows: `slack` (setup -60.3 ps at SS,
-  hold -6.3 ps at SS and -4.1 ps at FF, no ECO), `electrical` (slew over
-  320 ps on 1,447 pins at SS, the worst 521 ps), `routing` (the router's
-  376 markers), `lvs` (48 shorts, the router's short markers) and `drc`
-  (118 errors in 10 rule items of M4 to V4, all at the router's marker
-  spots; none of the grid-stack errors), and `record` (no row for the top
-  until it is signed off). The drop (1.70% VDD, 1.73% VSS), the power
-  (367.6 mW) and every clock item pass.
+- The top is not signed off. The route stage of run r17 ("cluster, strap
+  step 2") ended with no marker after ten passes (runs/cluster-route.rst,
+  Strap stacks), but no ECO and no sign-off run have been made on r17. Its
+  final stage reads setup -94.7 ps (the distributor's paths, as on r14 and
+  r16) and hold -27.0 ps extracted; the tree stage's hold repair stopped
+  at its margin (-14.3 ps, `rst_n` into `config_decoder`). Next: the ECO
+  stage on r17 (its router's first pass works through the whole layout
+  again, about two hours on twelve threads), GDS, the whole sign-off with
+  `-D cluster_stage=eco`, flat timing, clock figures and scan flush.
+- The stages of run r16 ("cluster, pin-edge straps") are stale against
+  the grid stage's script since r17's grid became the flow's. Its final stage's
+  whole sign-off run (runs/fge_cluster-signoff.txt, 6,814 s on four jobs)
+  printed SIGNOFF OPEN with 24 groups passed, drop (1.79% VDD, 1.64% VSS)
+  and power (367.8 mW) among them; open: `routing` (216 markers), `drc`
+  (38 errors in 6 rule items of M4 to V4, at the router's spots), `lvs` (28
+  shorts), `slack` (setup -89.6 ps on 359 endpoints, hold -11.3 ps at SS
+  and -11.6 ps at FF), `electrical` (slew over 320 ps on 1,374 pins at SS,
+  the worst 481 ps) and `record`. Its scan flush passed (16 chains of
+  3,438 to 3,439 flops); flat timing and clock figures were not run on it.
+- The ECO stage was started on run r14 and stopped after its router's
+  second pass (52,471 and 16,682 markers) to route r16. Before its router
+  it had added two trunk repeaters and five balance stages on an estimate
+  that read the tile registers +62.7 ps late at FF, where the run "cluster,
+  pin bands" read -19.9 ps at the same step; whether that step helps on
+  extraction is open (runs/cluster-route.rst, ECO of r14, stopped).
 - The hold buffer HB4xp67 is allowed for the top's hold repair only
   (tree and ECO stages); no other xp cell is used. Its pin access was not
   studied apart from the router's result on r14.
