@@ -51,14 +51,33 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # "cluster, scan enable tree" took ten passes (2 h 1 min on twelve threads,
 # the last six 4.5 to 10.5 minutes each) to 376 markers, and four would
 # leave the ECO further from clean than the layout it starts from. Fifteen
-# passes give the router that route's ten and five more. Drop the bound
-# once the route stage leaves no markers.
+# passes give the router that route's ten and five more; the route stage
+# of run r17 reached no marker in ten.
 set eco_route_last_pass 14
+# Every signal net is routed again. The first ECO of run r17 kept the route
+# stage's wires on all nets that the repairs left alone, and its router
+# stopped in the first pass with DRT-1231 on force_collector.head_data[821]
+# pin SE: a piece of the kept scan enable wire on the pin's M2 strip ends
+# at x = 215.460 um, a worker edge, and the pin's access point is 9 nm east
+# of it. The router builds a pin from kept wires that touch its shape and
+# then finds none of its access points in the worker. Routed from no wires,
+# as in the route stage, no worker takes a pin without its access point,
+# and the first pass works through the whole layout in either case.
+set eco_reroute_all 1
 source flow/eco_round.tcl
 set changed [eco_round {
-  # A trunk that the tree stage left unbuffered gets its repeaters here.
-  set feeds [buffer_tile_trunk 100 BUFx16f_ASAP7_75t_L]
-  puts "eco: $feeds repeaters on the tiles' clock trunk"
+  # A trunk that the tree stage left unbuffered gets its repeaters here;
+  # one that has them from the tree stage (tile_clock_feed*) keeps its
+  # tree. The first ECO of run r17 put two more on a buffered trunk and
+  # four balance stages, on the placement estimate that reads the trunk
+  # short (see below), which moved the top's registers' mean arrival at SS
+  # from 728.5 ps to 808.7 ps (final stage's parasitics, estimate on the
+  # new nets) and spread the tiles' offsets against it to -27 to -51 ps.
+  set feeds 0
+  if {[llength [get_cells -quiet tile_clock_feed*]] == 0} {
+    set feeds [buffer_tile_trunk 100 BUFx16f_ASAP7_75t_L]
+  }
+  puts "eco: $feeds repeaters put on the tiles' clock trunk"
   # The new stretches take the placement estimate, which read the
   # unbuffered trunk 55 ps short at FF against extraction (run "cluster,
   # pin bands"); cut in three, about 15 ps of that stays. The balance
@@ -68,6 +87,8 @@ set changed [eco_round {
   if {$feeds > 0} {
     lassign [balance_tile_clock {tile_offset ff} -10.0] initial offset stages
     puts "eco: tile registers [format %+.1f $initial] ps against the spine's at FF (estimate), [format %+.1f $offset] ps after $stages stages"
+    # the port budgets follow the registers' new mean clock arrival
+    read_constraints
   }
   foreach corner {ss ff} {
     puts "eco: [tile_offsets_line $corner]"

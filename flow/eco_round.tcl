@@ -17,6 +17,7 @@ proc eco_net_pins {net} {
 }
 
 # repairs: a Tcl script run between the lock and detailed placement
+# Returns the number of nets whose wires were taken off.
 # drc_report: the detailed router's marker file
 proc eco_round {repairs drc_report} {
     set block [ord::get_db_block]
@@ -54,11 +55,16 @@ proc eco_round {repairs drc_report} {
         [lindex $entry 0] setPlacementStatus PLACED
     }
 
+    # A caller may route every signal net again (::eco_reroute_all): with
+    # the route stage's wires kept, the router's first pass can meet a kept
+    # wire that ends on a pin shape inside one worker while the pin's access
+    # points lie in the next, and stops with DRT-1231 (run r17 of the top).
     set changed 0
+    set reroute_all [expr {[info exists ::eco_reroute_all] && $::eco_reroute_all}]
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [eco_net_pins $net]} continue
+        if {!$reroute_all && [dict exists $before $name] && [dict get $before $name] eq [eco_net_pins $net]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
