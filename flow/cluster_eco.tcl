@@ -62,7 +62,10 @@ set eco_route_last_pass 14
 # of it. The router builds a pin from kept wires that touch its shape and
 # then finds none of its access points in the worker. Routed from no wires,
 # as in the route stage, no worker takes a pin without its access point,
-# and the first pass works through the whole layout in either case.
+# and the first pass works through the whole layout in either case. The
+# kept nets' wires go after the incremental global route (eco_round): taken
+# off before it, the global route had not ended after 48 minutes on one
+# thread (the changed nets alone took about 25).
 set eco_reroute_all 1
 source flow/eco_round.tcl
 set changed [eco_round {
@@ -115,7 +118,7 @@ write_def $build/eco.def
 write_verilog $build/eco.v
 source flow/cluster_report.tcl
 extracted_report eco [list "eco $before" \
-  "eco: $changed nets routed again, $violations router markers left" \
+  "eco: $changed nets changed, every signal net routed again, $violations router markers left" \
   "tile landing: $strips M6 strips, every one with V6 cuts, $landed cuts in all, $stacks stacks drawn again"]
 # the tiles' clock against the registers', before and after, both extracted
 set report [open $build/eco_report.txt a]

@@ -55,16 +55,15 @@ proc eco_round {repairs drc_report} {
         [lindex $entry 0] setPlacementStatus PLACED
     }
 
-    # A caller may route every signal net again (::eco_reroute_all): with
-    # the route stage's wires kept, the router's first pass can meet a kept
-    # wire that ends on a pin shape inside one worker while the pin's access
-    # points lie in the next, and stops with DRT-1231 (run r17 of the top).
     set changed 0
-    set reroute_all [expr {[info exists ::eco_reroute_all] && $::eco_reroute_all}]
+    set kept {}
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
-        if {!$reroute_all && [dict exists $before $name] && [dict get $before $name] eq [eco_net_pins $net]} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq [eco_net_pins $net]} {
+            lappend kept $net
+            continue
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -74,6 +73,22 @@ proc eco_round {repairs drc_report} {
     puts "eco: $changed nets to route again"
 
     global_route -end_incremental
+    # A caller may route every signal net again (::eco_reroute_all): with
+    # the route stage's wires kept, the router's first pass can meet a kept
+    # wire that ends on a pin shape inside one worker while the pin's access
+    # points lie in the next, and stops with DRT-1231 (run r17 of the top).
+    # The kept nets' wires go after the incremental global route, so that it
+    # works on the changed nets only; the kept nets keep the guides that
+    # the database holds.
+    if {[info exists ::eco_reroute_all] && $::eco_reroute_all} {
+        foreach net $kept {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts "eco: the wires of [llength $kept] kept nets taken off as well"
+    }
     # A caller that routes a layout with markers left may bound the
     # router's passes (::eco_route_last_pass, the index of the last pass);
     # otherwise the router runs to its own limit.
