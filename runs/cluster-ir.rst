@@ -75,3 +75,39 @@ The drop of a tile's own grid is counted at the
 tile's level from its pads (0.346% in the sign-off of run "tile, rail-end
 straps, ECO") and adds to the cluster's share, as the requirements' split of
 the limit between the levels intends.
+
+Strap pairs on every second place
+---------------------------------
+
+Run "cluster, strap step 2" (r17) keeps the spine's M5 pairs on every
+second of the tile's strap places (10.752 um pitch against r16's 5.376 um),
+which took the router from 214 markers to none (runs/cluster-route.rst,
+Strap stacks). The project's own trial read the same drop on r17's
+placement as on r16's (1.43% VDD, 1.05% VSS). The sign-off run of r17's
+final stage reads more (``build/signoff/fge_cluster_r17/ir/*.log``):
+
+================ ============ ============ ========================================
+Final stage      VDD          VSS          Worst nodes
+================ ============ ============ ========================================
+r16, every place 1.79%, 12.5  1.64%, 11.5  VDD ``clkbuf_6_44__f_clk`` (376.92, 206.55);
+                 mV; mean     mV; mean     VSS ``clkbuf_6_29__f_clk`` (203.63, 230.58)
+                 8.36 mV      5.75 mV
+r17, every       2.14%, 15.0  2.34%, 16.4  VDD ``clock_balance010318`` (72.09, 210.87);
+second place     mV; mean     mV; mean     VSS ``clkbuf_leaf_243_clk`` (232.04, 230.58)
+                 8.87 mV      6.50 mV
+================ ============ ============ ========================================
+
+Both fail the cluster's 2.0% on r17. The mean rises by 0.5 to 0.75 mV and
+the worst by 2.5 and 4.9 mV: the worst nodes lie on the M1 rails midway
+between two pairs of their net, now 10.75 um apart, at the spots where
+the top's clock buffers draw the most current, the nine balance stages of
+the top's register tree, placed side by side at x = 71 to 74 um, and the
+leaf buffers and flops of the collector's ``tail_data`` along the spine's
+top row (y = 230.58 um, x = 229 to 234 um). The own trial, which takes r14's
+power table (runs/cluster-ir.rst, Trials), does not see this rise; its
+figures under-read the sign-off's by 0.36 to 0.71 points on VDD and 0.60
+to 1.29 points on VSS on r16 and r17, so it cannot decide between grids of
+this kind. A grid that both routes and holds the drop is open: the pair
+density of r16 where the current is drawn, and the stacks' markers where
+the router is busy, point to the spine's clock spots and the collector's
+top rows.

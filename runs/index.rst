@@ -102,11 +102,15 @@ cluster, pin-edge straps   clock tree   -28.4        -163.8     +3.0 (FF)  -    
 cluster, pin-edge straps   global route -57.8        -1,376     -26.8 (FF) 0        -     same database
 cluster, pin-edge straps   route        -            -          -          -        214   after ten passes (30,888 after the first) in 1 h 50 min, 12 threads; r14: 376
 cluster, pin-edge straps   final, RC    -89.6        -6,096     -11.6      -        214   49,015 top cells, filled, every tile strip landed, GDS with the tile merged; no ECO
-cluster, pin-edge straps   sign-off     -89.6        -6,089     -11.6      -        216   drop 1.79% / 1.64%, 367.8 mW; 24 groups passed, DRC 38 errors in 6 rule items, LVS 28 shorts (fge_cluster-signoff.txt)
+cluster, pin-edge straps   sign-off     -89.6        -6,089     -11.6      -        216   drop 1.79% / 1.64%, 367.8 mW; 24 groups passed, DRC 38 errors in 6 rule items, LVS 28 shorts (fge_cluster-signoff-r16.txt)
 cluster, strap step 2      placement    -4.2         -4.8       +7.8 (SS)  not run  -     45,944 top cells, spine 31.8%; spine M5 pairs on every second tile strap place
 cluster, strap step 2      clock tree   -34.5        -114.9     -14.3 (FF) -        -     same database; tiles -2.6 to -3.6 ps at FF
 cluster, strap step 2      global route -65.6        -1,594     -25.1 (FF) 0        -     same database
 cluster, strap step 2      route        -            -          -          -        0     after ten passes (27,131 after the first) in 1 h 27 min, 12 threads
+cluster, strap step 2      final, RC    -94.7        -8,804     -27.0      -        0     49,046 top cells, filled, every tile strip landed, GDS with the tile merged; no ECO
+cluster, strap step 2      sign-off     -94.7        -8,803     -27.0      -        0     routing, DRC (no judged error) and LVS clean; drop 2.14% / 2.34% fails, 367.6 mW; slew 1,507 pins (fge_cluster-signoff.txt)
+cluster, strap step 2      ECO          -54.4 est.   -          +5.0 est.  -        -     router stopped in its first pass, DRT-1231 on a kept wire (cluster-route.rst, ECO of r17)
+cluster, strap step 2      ECO again    -46.8 est.   -          +5.0 est.  -        -     no trunk step; all wires off before the incremental global route, stopped in it after 48 min
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -166,7 +170,7 @@ Records:
 * Cluster: the router's last markers on the spine's strap pairs; the
   pairs on the tile's strap places and the padded legalizer, run "cluster,
   pin-edge straps" (r16), with its route, final stage and whole sign-off
-  run (fge_cluster-signoff.txt); a pair on every second place, run
+  run (fge_cluster-signoff-r16.txt); a pair on every second place, run
   "cluster, strap step 2" (r17), the first route of the top with no marker
   (cluster-route.rst, Packed patches, Straps on the pin edge, Strap
   stacks); the ECO of r14 stopped for r16 (cluster-route.rst, ECO of r14,

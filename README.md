@@ -63,7 +63,7 @@ stacks). Its final stage reads setup -94.7 ps and hold -27.0 ps extracted;
 no ECO and no sign-off run have been made on it. The whole sign-off run of r16's final stage printed SIGNOFF OPEN with 24
 groups passed (drop 1.79% VDD, 1.64% VSS, 367.8 mW); open are routing,
 DRC (38 errors, r14: 118), LVS (28 shorts, r14: 48), slack and slew
-(runs/fge_cluster-signoff.txt). The top
+(runs/fge_cluster-signoff-r16.txt). The top
 is not signed off.
 
 ![top, final stage](runs/fge_cluster_route.png)
@@ -198,7 +198,7 @@ reserved tracks over the tiles is reported without a bound.
   `-D cluster_stage=eco`, flat timing, clock figures and scan flush.
 - The stages of run r16 ("cluster, pin-edge straps") are stale against
   the grid stage's script since r17's grid became the flow's. Its final stage's
-  whole sign-off run (runs/fge_cluster-signoff.txt, 6,814 s on four jobs)
+  whole sign-off run (runs/fge_cluster-signoff-r16.txt, 6,814 s on four jobs)
   printed SIGNOFF OPEN with 24 groups passed, drop (1.79% VDD, 1.64% VSS)
   and power (367.8 mW) among them; open: `routing` (216 markers), `drc`
   (38 errors in 6 rule items of M4 to V4, at the router's spots), `lvs` (28
