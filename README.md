@@ -37,34 +37,24 @@ synthesis on the new views; its router left 1,842 markers after six
 passes, 1,269 of them within 10 um of the west ports, on rows that hold
 repair had filled: each west input needs 60 to 80 ps of hold delay under
 5% OCV against its port budget, which came to five or six BUFx2 a port.
-Run r14 ("cluster, scan enable tree") took the top from placement again on
-the same synthesis and grid with hold repair on the kit's hold buffer
-HB4xp67 (1,604 cells after the tree, against r12's 4,812 BUFx2), a 40%
-placement region on the spine's first 15 um, pins four tracks apart, and a
-scan enable tree built in the placement stage, since placement had left
-that net a chain of 103 buffers in run r13 (runs/cluster-route.rst, The
-port corner). Its ten router passes left 376 markers, none beside the west
-ports; its final stage reads setup -60.3 ps and hold -7.1 ps extracted
-(r12: -126.1 ps and -30.5 ps), streamed to GDS with the tile's GDS merged.
-Its whole sign-off run printed SIGNOFF OPEN with 24 groups passed, IR
-drop among them (1.70% on VDD and 1.73% on VSS against the cluster's 2.0%,
-367.6 mW). Its ECO stage was started and stopped after two router passes.
-r14's last markers stood on spine M5 strap pairs, three of them where a
-pair crossed the tiles' force-data pins. Run r16 ("cluster, pin-edge
-straps") put the spine's pairs over each tile column on the tile's own
-strap places, which the tile's pins keep clear of, and pads every cell by a
-site in legalization: 214 markers after ten router passes (r14: 376).
-Still a third of the markers stood beside the pairs' stacks of V2 to V4,
-so run r17 ("cluster, strap step 2") keeps a pair on every second of
-those places: its ten router passes ended with no marker, the first route
-of the top to do so, with the own drop trial unchanged (1.43% VDD, 1.05%
-VSS) (runs/cluster-route.rst, Packed patches, Straps on the pin edge, Strap
-stacks). Its final stage reads setup -94.7 ps and hold -27.0 ps extracted;
-no ECO and no sign-off run have been made on it. The whole sign-off run of r16's final stage printed SIGNOFF OPEN with 24
-groups passed (drop 1.79% VDD, 1.64% VSS, 367.8 mW); open are routing,
-DRC (38 errors, r14: 118), LVS (28 shorts, r14: 48), slack and slew
-(runs/fge_cluster-signoff-r16.txt). The top
-is not signed off.
+Runs r14 to r17 took the top from placement again on the same synthesis:
+r14 ("cluster, scan enable tree") with hold repair on the kit's hold
+buffer and a scan enable tree (376 router markers after ten passes), r16
+("cluster, pin-edge straps") with the spine's M5 pairs on the tile's own
+strap places and a padded legalizer (214), and r17 ("cluster, strap step
+2") with a pair on every second of those places: its ten router passes
+ended with no marker (runs/cluster-route.rst, Packed patches, Straps on the
+pin edge, Strap stacks). The whole sign-off run of r17's final stage (no
+ECO) found the layout clean in routing, DRC (on the 439 of the die's 2,193
+windows that the deck draws) and LVS, and printed SIGNOFF FAIL
+on four counts (runs/fge_cluster-signoff.txt): the drop, 2.14% on VDD and
+2.34% on VSS against the cluster's 2.0% (r16's grid: 1.79% and 1.64%),
+worst midway between the halved pairs where the top's clock buffers draw
+most (runs/cluster-ir.rst, Strap pairs on every second place), and three
+pending rows that no longer fail and must go; open are setup (-94.7 ps),
+hold (-27.0 ps), slew (1,507 pins) and the record. The ECO stage on r17
+is described in runs/cluster-route.rst, ECO of r17. The top is not signed
+off.
 
 ![top, final stage](runs/fge_cluster_route.png)
 
@@ -101,10 +91,11 @@ rail-end straps, ECO" (runs/fge_tile-signoff-eco.txt).
 | Tile routing, LVS, DRC | clean | clean (0 markers) | sign-off |
 | SLVT share | at most 25% | 0% | `level-figures-tile` |
 | Cluster channels, spine | at most 12 um | 10.4 um, spine 44.1 um | `cluster-floorplan-check` on run "cluster, spine straps 5.4" |
-| Cluster setup and hold | met | setup -89.6 ps at SS, hold -11.3 ps at SS and -11.6 ps at FF, on the final stage of r16 with 214 router markers and no ECO; r17 (no marker) reads -94.7 ps and -27.0 ps in its final stage, no ECO; not met | sign-off of run "cluster, pin-edge straps" (r16) (runs/fge_cluster-signoff.txt); r17 from its `final_report.txt` (runs/cluster-route.rst, Strap stacks); flat timing last on r14 (runs/fge_cluster-checks.txt) |
+| Cluster setup and hold | met | setup -94.7 ps at SS (396 endpoints), hold -27.0 ps at FF (134 endpoints), on the final stage of r17 with no router marker and no ECO; not met | sign-off of run "cluster, strap step 2" (r17) (runs/fge_cluster-signoff.txt); flat timing last on r14 (runs/fge_cluster-checks.txt) |
+| Cluster routing, LVS, DRC | clean | clean: no router marker, no short, no judged DRC error on the deck's 439 of 2,193 windows | sign-off of the final stage of run "cluster, strap step 2" (r17) (runs/fge_cluster-signoff.txt) |
 | Tile static IR drop at workload power | 0.4% | 0.346% (2.42 mV worst, VDD 0.35%, VSS 0.34%) | sign-off |
 | Tile power at the workload | from the bench's workload, 4 mW an SRAM | 42.9 mW, of which SRAMs 32.0 mW and clock 4.4 mW | 42.9 mW in the sign-off; the split from run "tile, clock fixes" |
-| Cluster IR drop and power | 2.0% cluster | 1.79% VDD (12.5 mV), 1.64% VSS (11.5 mV), 367.8 mW | sign-off run of the final stage of run "cluster, pin-edge straps" (r16) (runs/fge_cluster-signoff.txt); r14: 1.70% / 1.73% |
+| Cluster IR drop and power | 2.0% cluster | 2.14% VDD (15.0 mV), 2.34% VSS (16.4 mV), 367.6 mW; not met. r16's grid, every tile strap place: 1.79% / 1.64% | sign-off of the final stage of run "cluster, strap step 2" (r17) (runs/fge_cluster-signoff.txt); r16: runs/fge_cluster-signoff-r16.txt |
 
 ## Using it
 
@@ -187,31 +178,40 @@ reserved tracks over the tiles is reported without a bound.
 
 ## Open
 
-- The top is not signed off. The route stage of run r17 ("cluster, strap
-  step 2") ended with no marker after ten passes (runs/cluster-route.rst,
-  Strap stacks), but no ECO and no sign-off run have been made on r17. Its
-  final stage reads setup -94.7 ps (the distributor's paths, as on r14 and
-  r16) and hold -27.0 ps extracted; the tree stage's hold repair stopped
-  at its margin (-14.3 ps, `rst_n` into `config_decoder`). Next: the ECO
-  stage on r17 (its router's first pass works through the whole layout
-  again, about two hours on twelve threads), GDS, the whole sign-off with
-  `-D cluster_stage=eco`, flat timing, clock figures and scan flush.
+- The top is not signed off. The whole sign-off run of r17's final stage
+  (runs/fge_cluster-signoff.txt, 8,663 s on three jobs) printed SIGNOFF
+  FAIL: `ir` fails (2.14% VDD, 2.34% VSS against 2.0%) with no pending row
+  for it when it ran, and `routing`, `drc` and `lvs` failed only on their
+  pending rows, under which nothing failed any more; open: `slack` (setup
+  -94.7 ps on 396 endpoints, the distributor's `grid_sum2` paths; hold
+  -27.0 ps at FF, `rst_n` into `config_decoder`, 134 endpoints),
+  `electrical` (slew over 320 ps on 1,507 pins at SS, the worst 512 ps) and
+  `record`. Power 367.6 mW.
+- The drop: r17's grid (spine pairs on every second tile strap place)
+  routes clean and fails the drop; r16's (every place) held the drop
+  (1.79% / 1.64%) and left 214 router markers at the pairs' stacks. The
+  worst nodes stand midway between pairs at the top's clock spots: the
+  nine balance stages of the register tree side by side at x = 71 to
+  74 um, and the collector's `tail_data` leaf buffers and flops on the
+  spine's top row (runs/cluster-ir.rst, Strap pairs on every second place).
+  The sign-off's drop needs a routed database (on r17's placed database it
+  stopped: "extraction found no routed net"), and the project's own trial
+  under-reads it by 0.36 to 1.29 points, so a grid change is judged only
+  after a route. Not tried yet: the balance stages spread along the trunk
+  instead of side by side, and pairs on every place only over the spine's
+  clock spots and top and bottom rows.
+- The ECO stage on r17 (runs/cluster-route.rst, ECO of r17): the first run
+  stopped in its router's first pass with DRT-1231, where a wire kept from
+  the route stage ended on a scan flop's pin strip at a worker edge, 9 nm
+  from the pin's access point; the stage now routes every signal net again.
+  It also put two more repeaters and four balance stages on the tiles'
+  clock trunk, which the tree stage had already buffered; it now leaves a
+  buffered trunk alone. ECO_RESULT
 - The stages of run r16 ("cluster, pin-edge straps") are stale against
-  the grid stage's script since r17's grid became the flow's. Its final stage's
-  whole sign-off run (runs/fge_cluster-signoff-r16.txt, 6,814 s on four jobs)
-  printed SIGNOFF OPEN with 24 groups passed, drop (1.79% VDD, 1.64% VSS)
-  and power (367.8 mW) among them; open: `routing` (216 markers), `drc`
-  (38 errors in 6 rule items of M4 to V4, at the router's spots), `lvs` (28
-  shorts), `slack` (setup -89.6 ps on 359 endpoints, hold -11.3 ps at SS
-  and -11.6 ps at FF), `electrical` (slew over 320 ps on 1,374 pins at SS,
-  the worst 481 ps) and `record`. Its scan flush passed (16 chains of
-  3,438 to 3,439 flops); flat timing and clock figures were not run on it.
-- The ECO stage was started on run r14 and stopped after its router's
-  second pass (52,471 and 16,682 markers) to route r16. Before its router
-  it had added two trunk repeaters and five balance stages on an estimate
-  that read the tile registers +62.7 ps late at FF, where the run "cluster,
-  pin bands" read -19.9 ps at the same step; whether that step helps on
-  extraction is open (runs/cluster-route.rst, ECO of r14, stopped).
+  the grid stage's script since r17's grid became the flow's. Its final
+  stage's whole sign-off run (runs/fge_cluster-signoff-r16.txt) printed
+  SIGNOFF OPEN with 24 groups passed; open: `routing` (216 markers), `drc`
+  (38 errors), `lvs` (28 shorts), `slack`, `electrical` and `record`.
 - The hold buffer HB4xp67 is allowed for the top's hold repair only
   (tree and ECO stages); no other xp cell is used. Its pin access was not
   studied apart from the router's result on r14.
