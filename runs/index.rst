@@ -108,9 +108,10 @@ cluster, strap step 2      clock tree   -34.5        -114.9     -14.3 (FF) -    
 cluster, strap step 2      global route -65.6        -1,594     -25.1 (FF) 0        -     same database
 cluster, strap step 2      route        -            -          -          -        0     after ten passes (27,131 after the first) in 1 h 27 min, 12 threads
 cluster, strap step 2      final, RC    -94.7        -8,804     -27.0      -        0     49,046 top cells, filled, every tile strip landed, GDS with the tile merged; no ECO
-cluster, strap step 2      sign-off     -94.7        -8,803     -27.0      -        0     routing, DRC (no judged error) and LVS clean; drop 2.14% / 2.34% fails, 367.6 mW; slew 1,507 pins (fge_cluster-signoff.txt)
+cluster, strap step 2      sign-off     -94.7        -8,803     -27.0      -        0     routing, DRC (no judged error, 439 of 2,193 windows) and LVS clean; drop 2.14% / 2.34% fails, 367.6 mW; slew 1,507 pins (fge_cluster-signoff.txt)
 cluster, strap step 2      ECO          -54.4 est.   -          +5.0 est.  -        -     router stopped in its first pass, DRT-1231 on a kept wire (cluster-route.rst, ECO of r17)
 cluster, strap step 2      ECO again    -46.8 est.   -          +5.0 est.  -        -     no trunk step; all wires off before the incremental global route, stopped in it after 48 min
+cluster, strap step 2      ECO, third   -46.8 est.   -          +5.0 est.  -        4,216 every net routed from the guides; stopped after six router passes (45,899 after the first), no database
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -175,6 +176,11 @@ Records:
   (cluster-route.rst, Packed patches, Straps on the pin edge, Strap
   stacks); the ECO of r14 stopped for r16 (cluster-route.rst, ECO of r14,
   stopped).
+* Cluster: the whole sign-off of r17's final stage, clean in routing, DRC
+  and LVS, with the drop over the limit on the halved strap pairs
+  (fge_cluster-signoff.txt, cluster-ir.rst, Strap pairs on every second
+  place); the ECO stage's DRT-1231 on a kept wire, its trunk step on a
+  buffered trunk, and its stopped route (cluster-route.rst, ECO of r17).
 
 Overflow marked * is the router's after its first pass and one extra
 iteration; a number in parentheses gives the extra iterations instead. The

@@ -113,10 +113,10 @@ It runs the reference model's self-test,
 tile flow through global placement with its checks, the early sign-off of the
 placed tile and of the synthesized top, and the tile floorplan check, once on
 the placed tile and once on a copy with one SRAM turned, which it must reject.
-It ends with one line of totals. On a clean clone of commit `fc29986`, with
+It ends with one line of totals. On a clean clone of commit `3b96413`, with
 an empty HOME, it printed `ci: 8 passed, 0 failed` on this machine, beside
-a detailed route of the top (the later commits change documents, the
-sign-off's pending rows and the top's grid stage, none of which CI runs).
+the top's ECO stage (the later commits change documents and the sign-off's
+pending rows, which CI does not run).
 
 Other targets:
 
@@ -186,7 +186,10 @@ reserved tracks over the tiles is reported without a bound.
   -94.7 ps on 396 endpoints, the distributor's `grid_sum2` paths; hold
   -27.0 ps at FF, `rst_n` into `config_decoder`, 134 endpoints),
   `electrical` (slew over 320 ps on 1,507 pins at SS, the worst 512 ps) and
-  `record`. Power 367.6 mW.
+  `record`. Power 367.6 mW. Of the project's own checks, the M6
+  reservation and the floorplan check passed on r17's final stage
+  (runs/fge_cluster-checks.txt); flat timing, clock figures and the scan
+  flush were not run on r17.
 - The drop: r17's grid (spine pairs on every second tile strap place)
   routes clean and fails the drop; r16's (every place) held the drop
   (1.79% / 1.64%) and left 214 router markers at the pairs' stacks. The
@@ -206,7 +209,12 @@ reserved tracks over the tiles is reported without a bound.
   from the pin's access point; the stage now routes every signal net again.
   It also put two more repeaters and four balance stages on the tiles'
   clock trunk, which the tree stage had already buffered; it now leaves a
-  buffered trunk alone. ECO_RESULT
+  buffered trunk alone. Its third run routed every net from the
+  database's guides and was stopped after six router passes (45,899 to
+  4,216 markers, 25 minutes a pass, most markers on M2), with no
+  database: r17 has no ECO stage, GDS of one or sign-off of one. The
+  repairs' estimate before routing: 935 buffers, hold +5.0 ps, setup
+  -46.8 ps.
 - The stages of run r16 ("cluster, pin-edge straps") are stale against
   the grid stage's script since r17's grid became the flow's. Its final
   stage's whole sign-off run (runs/fge_cluster-signoff-r16.txt) printed
