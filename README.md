@@ -187,9 +187,9 @@ reserved tracks over the tiles is reported without a bound.
   -27.0 ps at FF, `rst_n` into `config_decoder`, 134 endpoints),
   `electrical` (slew over 320 ps on 1,507 pins at SS, the worst 512 ps) and
   `record`. Power 367.6 mW. Of the project's own checks, the M6
-  reservation and the floorplan check passed on r17's final stage
-  (runs/fge_cluster-checks.txt); flat timing, clock figures and the scan
-  flush were not run on r17.
+  reservation and the floorplan check passed on r17's final stage, flat
+  timing and the clock figures failed on it (below;
+  runs/fge_cluster-checks.txt); the scan flush was not run on r17.
 - The drop: r17's grid (spine pairs on every second tile strap place)
   routes clean and fails the drop; r16's (every place) held the drop
   (1.79% / 1.64%) and left 214 router markers at the pairs' stacks. The
@@ -223,22 +223,18 @@ reserved tracks over the tiles is reported without a bound.
 - The hold buffer HB4xp67 is allowed for the top's hold repair only
   (tree and ECO stages); no other xp cell is used. Its pin access was not
   studied apart from the router's result on r14.
-- The project's flat timing and cluster clock figures fail on run r14
-  (runs/fge_cluster-checks.txt). Flat timing now counts the port budgets
-  from the top's own registers, as the top's sign-off does (before, from
-  the flat design's register nearest the mean of all its registers, most
-  of them the tiles', which held the ports to other budgets). On r14 it
-  reads setup -60.3 ps at SS and hold -6.3 ps at SS and -4.1 ps at FF,
-  each on the same path and with the same figure as the top's sign-off.
-  On r12 it had read hold -39.0 ps at SS on the scan chain from tile 6
-  into the top, a path across a tile pin that the top's sign-off read with
-  less miss. The top's tree balances the tiles against their views'
-  max_clock_tree_path, the latest of the tile's registers, so the tile's
-  registers stand earlier on average than the top's; that choice is open.
-  The top's register tree spreads 710.3 to 796.3 ps at SS (skew 86.0 ps
-  against the project's 44 ps, insertion 796.3 ps against its 400 ps);
-  with the tile's own registers 340.7 ps behind its pin at SS, the
-  insertion bound cannot be met by this tree.
+- The project's flat timing and cluster clock figures fail on r17's final
+  stage (runs/fge_cluster-checks.txt). Flat timing counts the port budgets
+  from the top's own registers, as the top's sign-off does, and reads setup
+  -94.7 ps at SS and hold -25.9 ps at SS and -27.0 ps at FF, each on the
+  same path and with the same figure as the top's sign-off. The top's tree
+  balances the tiles against their views' max_clock_tree_path, the latest
+  of the tile's registers, so the tile's registers stand earlier on
+  average than the top's; that choice is open. The top's register tree
+  spreads 738.6 to 822.1 ps at SS (skew 83.5 ps against the project's
+  44 ps, insertion 822.1 ps against its 400 ps; r14: 86.0 ps and
+  796.3 ps); with the tile's own registers 340.7 ps behind its pin at SS,
+  the insertion bound cannot be met by this tree.
 - The tile's abstract changed after its sign-off run (the supply strips
   written as pads and pieces, the same metal); the tile's sign-off reads
   its database and GDS, not the abstract.
