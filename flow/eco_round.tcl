@@ -96,6 +96,9 @@ proc eco_round {repairs drc_report} {
     if {[info exists ::eco_route_last_pass]} {
         set passes [list -droute_end_iter $::eco_route_last_pass]
     }
-    detailed_route -output_drc $drc_report -verbose 1 {*}$passes
+    # markers after every pass but the first (<drc_report>-<pass>.rpt), so
+    # that where they stand can be read while the router runs; the third
+    # ECO run of r17 wrote none and was stopped at 4,216 markers unread
+    detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$passes
     return $changed
 }
