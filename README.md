@@ -115,8 +115,8 @@ placed tile and of the synthesized top, and the tile floorplan check, once on
 the placed tile and once on a copy with one SRAM turned, which it must reject.
 It ends with one line of totals. On a clean clone of commit `3b96413`, with
 an empty HOME, it printed `ci: 8 passed, 0 failed` on this machine, beside
-the top's ECO stage (the later commits change documents and the sign-off's
-pending rows, which CI does not run).
+the top's ECO stage (the later commits change documents, the sign-off's
+pending rows and the ECO stage's router reports, none of which CI runs).
 
 Other targets:
 
