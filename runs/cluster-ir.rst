@@ -111,3 +111,66 @@ this kind. A grid that both routes and holds the drop is open: the pair
 density of r16 where the current is drawn, and the stacks' markers where
 the router is busy, point to the spine's clock spots and the collector's
 top rows.
+
+The M9 straps
+-------------
+
+The project's trial (``make cluster-ir-trial``) on the sign-off's own
+database and power table of r17's final stage
+(``build/signoff/fge_cluster_r17/layout/final.odb`` and
+``power/instances.tsv``) reads what the sign-off read: 2.14% on VDD and
+2.34% on VSS. Its earlier under-read came from its inputs, placed
+databases with r14's power table: a placed database has no clock tree, and
+the clock buffers draw the current at every worst node above. The trial
+on the sign-off's database then took each layer's sheet or cut resistance
+at half, one group at a time:
+
+==================================== =========== ===========
+Halved on r17's final stage          VDD         VSS
+==================================== =========== ===========
+nothing (the sign-off's figures)     2.14%       2.34%
+M1, M2 and V1 (the rails)            1.90%       2.13%
+V2 to V4 (the rails' stacks)         2.10%       2.28%
+M5 (the spine's straps)              2.01%       1.96%
+M6, M7 and V5 to V7                  1.98%       2.07%
+V7 and V8                            2.06%       2.24%
+M8                                   2.01%       2.23%
+M9                                   1.67%       2.01%
+M8, M9 and V8                        1.57%       1.93%
+==================================== =========== ===========
+
+M9 sets most of the drop. A bump feeds the M9 straps under its pad, and
+each strap carries the current up to 50 um along the column to the
+M8 straps that spread it sideways; at 1.5 um on a 5 um pitch the straps
+held 30% of the width for each net. The spine's top rows add the rest on
+VSS: the spine's VSS straps on M5 (0.12 um wide) end at the spine's top
+edge, 7 um above their last VSS strap on M8, and the median drop of the
+spine's cells on VSS rises from about 5 mV in its middle rows to 13.2 mV
+on its top row.
+
+The same trial then took r17's database with its supply wires taken off
+and the supply stage run again on it with a changed grid, fed at the
+points that ``flow/bump_sources.py`` gives for that grid, each a square as
+wide as the M9 strap under it, as the sign-off takes them (the grids'
+scripts and logs are not kept in the repository; the figures come from
+their logs):
+
+===================================================== =========== ===========
+Grid on r17's final stage, r17's power                VDD         VSS
+===================================================== =========== ===========
+D: M9 2.0 um on a 6.25 um pitch (three straps a pad)  1.36%       1.72%
+F: M8 three straps of 1.0 um to a via row pitch,      1.23%       1.18%
+   stacks to the spine's M5 of two cut rows
+G: D and F                                            1.18%       1.12%
+===================================================== =========== ===========
+
+A first try of 4 um M9 straps on a 10 um pitch read 1.51% and 1.69%, but
+the kit's deck allows M9 no wider than 2 um (M9.W.5), and wide M9 needs
+1 um of spacing, so D's straps are the widest the rules allow. Halving
+M9's sheet resistance gained less (1.67% on VDD), so most of D's gain comes
+from its wider feed squares and the third more strap width under each
+pad. M9 carries no signal, so D costs the router nothing, and it is the
+grid of run r18 ("cluster, wide M9"). F puts three times as many stacks
+from the spine's M5 straps up to M8, each with an M6 pad across the row
+buses' layer, and stays in reserve should the sign-off read more on r18
+than the trial.
