@@ -99,7 +99,7 @@ read_constraints
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout, setup at SS, then hold at FF.
-repair_design
+repair_design_margins
 repair_timing -setup -repair_tns 20 -max_passes 20
 # Inputs with no minimum delay reach registers that lie above the mean
 # arrival, and need the most hold buffers. Running out of buffers
@@ -107,6 +107,12 @@ repair_timing -setup -repair_tns 20 -max_passes 20
 # Hold repair takes the kit's hold buffer HB4xp67 (about 30 ps at FF, 7
 # sites) rather than BUFx2 (about 11 ps, 5 sites): on the BUFx2 each west
 # input took five or six of them (cluster_place.tcl, port corner).
+# The inputs first, behind their port buffers (cluster_setup.tcl,
+# port_hold_delays), with 20 ps to spare: the placement estimate read the
+# worst input path, rst_n to config_decoder, at -15.0 ps on run r17 and the
+# sign-off at -27.0 ps.
+set port_buffers [port_hold_delays 20 100 {estimate_parasitics -placement}]
+puts "hold buffers behind $port_buffers input ports"
 if {[catch {repair_hold_with_delay_cells -hold_margin 5 -max_buffer_percent 10} message]} {
   utl::warn FLW 42 "hold repair stopped: $message"
 }

@@ -96,8 +96,12 @@ set changed [eco_round {
   foreach corner {ss ff} {
     puts "eco: [tile_offsets_line $corner]"
   }
-  repair_design
-  repair_hold_with_delay_cells -hold_margin 5 -allow_setup_violations
+  repair_design_margins
+  # the inputs' hold behind their port buffers first; the resizer, allowed
+  # to break setup, put its buffers at D pins that other paths share
+  # (cluster_setup.tcl, port_hold_delays)
+  puts "eco: hold buffers behind [port_hold_delays 10 100 {}] input ports"
+  repair_hold_with_delay_cells -hold_margin 5
   repair_timing -setup -repair_tns 20 -max_passes 10
 } $build/eco_drc.rpt]
 

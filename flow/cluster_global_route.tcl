@@ -6,6 +6,7 @@ read_constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 use_cells
+pad_legalizer
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -105,12 +106,42 @@ if {$first_overflow > $congested_allowed} {
   utl::error FLW 52 "global route left $first_overflow congested cells ($build/route_congestion.rpt)"
 }
 
-# No repair here. Hold repair on global route parasitics ran 20 minutes on
-# 1,584 endpoints without finishing its first pass, and the incremental
-# route after repair on placement parasitics crashed in detailed_placement
-# (GRouteDbCbk::instItermsDirty). Slew, capacitance and hold were repaired
-# after the tree.
+# Repairs on the global route's parasitics, with the route kept up to date
+# incrementally. On run r17, repaired only on the placement estimate (the
+# tree stage), the sign-off of the final stage read setup -94.7 ps (the
+# estimate had said -34.5 ps), 1,507 pins over the slew limit and hold
+# -27.0 ps at FF; the ECO stage's repairs then changed 2,113 nets and its
+# router did not converge in six passes (runs/cluster-route.rst, ECO of
+# r17). An earlier hold repair here ran 20 minutes on 1,584 endpoints
+# without ending its first pass; the inputs' hold now goes behind their
+# port buffers first (port_hold_delays), which leaves the resizer the few
+# paths between registers and tiles. The tiles keep the copy of their
+# master until the incremental route has ended.
+estimate_parasitics -global_routing
+set before_repair [format "before repair: setup %s ps, hold %s ps" \
+  [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
+puts $before_repair
+global_route -start_incremental
+# Margins against the extraction: on run r17 the global route's estimate
+# read setup -65.6 ps and hold -25.1 ps at FF, the final stage's extraction
+# -94.7 ps and -27.0 ps.
+repair_design_margins
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 30
+set port_buffers [port_hold_delays 15 100 {estimate_parasitics -global_routing}]
+puts "hold buffers behind $port_buffers input ports"
+if {[catch {repair_hold_with_delay_cells -hold_margin 10 -max_buffer_percent 2} message]} {
+  utl::warn FLW 53 "hold repair stopped: $message"
+}
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $build/route_congestion_incremental.rpt
+set incremental_overflow 0
+if {[file exists $build/route_congestion_incremental.rpt]} {
+  set incremental_overflow [regexp -all -line {^violation type:} [read [open $build/route_congestion_incremental.rpt]]]
+}
+if {$incremental_overflow > $congested_allowed} {
+  utl::error FLW 54 "incremental global route left $incremental_overflow congested cells"
+}
 
 # the tiles' own master again
 foreach inst $tiles {
@@ -129,7 +160,9 @@ set global_hold [sta::format_time [sta::worst_slack_cmd min] 1]
 
 set report [open $build/global_route_report.txt w]
 puts $report "global route: setup worst slack $global_setup ps, total negative slack $global_tns ps at SS,\
-  hold worst slack $global_hold ps at FF, $first_overflow congested cells"
+  hold worst slack $global_hold ps at FF, $first_overflow congested cells ($incremental_overflow after the repairs)"
+puts $report $before_repair
+puts $report "hold buffers behind $port_buffers input ports"
 close $report
 puts [exec cat $build/global_route_report.txt]
 

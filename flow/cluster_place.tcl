@@ -227,7 +227,7 @@ build_scan_enable_tree
 
 # slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design_margins
 
 # With the scan flops in, the default window of 500 sites by 100 rows (27 um
 # each way) left two cells without a site (DPL-0036). The window in microns

@@ -272,3 +272,88 @@ proc check_pins {} {
     }
   }
 }
+
+# Hold delay at the inputs. An input port's minimum delay (0 ps from the
+# registers' mean clock arrival) meets registers whose clock comes up to
+# 90 ps after that mean, and the resizer puts its hold buffer at the
+# register's D pin, where it delays the other paths into that pin as well:
+# on the tree stage of run r17, allowed to break setup, its 33 buffers took
+# hold from -15.0 ps to +5.0 ps and setup from -34.5 ps to -130.5 ps; not
+# allowed, it left rst_n to config_decoder at -14.6 ps, and the sign-off
+# read -27.0 ps at FF. An input whose paths all keep setup slack to spare
+# therefore gets its delay behind its port buffer, where it delays that
+# input alone. Hold is read at FF and setup at SS; in up to four rounds,
+# each input that starts a path with less than margin ps of hold slack, and
+# whose paths keep more than setup_reserve ps of setup slack, gets one more
+# hold buffer (HB4xp67). estimate brings the parasitics up to date after
+# each round. Returns the number inserted.
+proc port_hold_delays {margin setup_reserve estimate} {
+  set block [ord::get_db_block]
+  set inputs [dict create]
+  foreach port [get_ports -quiet [all_inputs -no_clocks]] {
+    dict set inputs [get_full_name $port] 1
+  }
+  set inserted 0
+  unset_dont_use HB4xp67_ASAP7_75t_L
+  for {set round 0} {$round < 4} {incr round} {
+    # inputs that start a path under the margin, each path read before the
+    # next search, which frees it
+    set short {}
+    foreach path_end [find_timing_paths -path_delay min -corner ff -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set start [get_full_name [get_property $path_end startpoint]]
+      if {[dict exists $inputs $start] && $start ni $short} {
+        lappend short $start
+      }
+    }
+    set delayed 0
+    foreach name $short {
+      set setup_path [find_timing_paths -from [get_ports $name] -path_delay max -corner ss]
+      if {![llength $setup_path] || [sta::time_sta_ui [[lindex $setup_path 0] slack]] < $setup_reserve} {
+        continue
+      }
+      # behind the port buffer, or on the port's own net without one
+      set net [[$block findBTerm $name] getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] == 1} {
+        set first [[lindex $loads 0] getInst]
+        if {[regexp {^BUF} [[$first getMaster] getName]]} {
+          foreach iterm [$first getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set net [$iterm getNet]
+            }
+          }
+          set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        }
+      }
+      set tag [regsub -all {[^A-Za-z0-9_]} $name _]
+      lassign [[[lindex $loads 0] getInst] getLocation] x y
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L \
+        -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+        -location [list [microns $x] [microns $y]] -buffer_name port_hold_$tag -net_name port_hold_$tag
+      incr delayed
+    }
+    if {$delayed == 0} {
+      break
+    }
+    incr inserted $delayed
+    uplevel #0 $estimate
+  }
+  set_dont_use HB4xp67_ASAP7_75t_L
+  return $inserted
+}
+
+# Slew, capacitance and fanout repair with margins. The sign-off of run
+# r17's final stage found 1,507 pins over the 320 ps slew limit at SS, the
+# worst 512 ps. Of the 1,572 pins that the project's own slew report read
+# on the same netlist and parasitics, 459 lay on ten nets of 70 to 121
+# loads, each driven by a buffer of the placement stage's repair (the worst,
+# 90 pins, by a BUFx10 over 34 um), which the placement estimate had read
+# within the limit; most others lay on register outputs and inverters that
+# drive nets 70 to 120 um long. The flow holds fanout to 24 (the sign-off's
+# constraints set no fanout limit) and aims 20% under the slew and
+# capacitance limits.
+proc repair_design_margins {} {
+  set_max_fanout 24 [current_design]
+  repair_design -slew_margin 20 -cap_margin 20
+}
