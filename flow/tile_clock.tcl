@@ -122,11 +122,17 @@ proc buffer_tile_trunk {max_length cell} {
   return $count
 }
 
-# Balance at one corner: whichever side is early gets BUFx12 stages at its
-# root, placed beside the load so they add no wire, until the offset is
-# within half a stage of target. measure is a command that gives the offset
-# (tile registers after the top's) at that corner, with parasitics brought
-# up to date. Returns {initial final stages}.
+# Balance at one corner: whichever side is early gets stages at its root
+# until the offset is within half a stage of target. measure is a command
+# that gives the offset (tile registers after the top's) at that corner,
+# with parasitics brought up to date. Returns {initial final stages}.
+# The stages were BUFx12 side by side beside the load; the nine of run r17
+# drew 70 uW at one spot of the spine (x = 71 to 74 um), where the sign-off
+# read the worst drop on VDD, 15.0 mV (runs/cluster-ir.rst). They are now
+# BUFx4, about a third of the BUFx12's internal power for a stage that
+# drives only the next one, and once counted they are laid out in a row
+# stage_pitch um apart, westward of the load towards the clock port, the
+# last stage nearest the load.
 proc balance_tile_clock {measure {target 0.0}} {
   set root_input [[tile_branch_root] findITerm A]
   set tap [tile_trunk_tap]
@@ -151,14 +157,39 @@ proc balance_tile_clock {measure {target 0.0}} {
   while {[$block findInst clock_balance$first] ne "NULL"} {
     incr first
   }
-  while {abs($offset) > $stage_delay / 2 && $stages < 20} {
+  set stage_cell BUFx4_ASAP7_75t_L
+  set stage_pitch 3.0
+  set stage_insts {}
+  while {abs($offset) > $stage_delay / 2 && $stages < 24} {
     set name clock_balance[expr {$first + $stages}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $load_pins -location $location \
+    insert_buffer -buffer_cell $stage_cell -load_pins $load_pins -location $location \
       -buffer_name $name -net_name $name
+    # insert_buffer puts a number after the name given, so the stage is
+    # found as the new driver of the loads
+    set stage ""
+    foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set stage [$iterm getInst]
+      }
+    }
+    if {$stage eq "" || ![string match $name* [$stage getName]]} {
+      utl::error FLW 46 "balance stage $name was not inserted"
+    }
+    lappend stage_insts $stage
     set next [expr {[uplevel #0 $measure] - $target}]
     set stage_delay [expr {abs($offset - $next)}]
     set offset $next
     incr stages
+  }
+  # the chain in a row: the first stage inserted is the furthest upstream
+  set index 0
+  foreach stage $stage_insts {
+    set stage_x [expr {$x - round(($stages - $index) * $stage_pitch * [$block getDbUnitsPerMicron])}]
+    $stage setLocation [expr {max($stage_x, 0)}] $y
+    incr index
+  }
+  if {$stages > 0} {
+    set offset [expr {[uplevel #0 $measure] - $target}]
   }
   return [list $initial [expr {$offset + $target}] $stages]
 }
