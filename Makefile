@@ -214,3 +214,29 @@ cluster-ir-trial:
 	PLATFORM_DIR=$(PLATFORM_DIR) TRIAL_ODB=$(CLUSTER_TRIAL_ODB) TRIAL_POWER=$(CLUSTER_TRIAL_POWER) TILE_MW=$(TILE_MW) \
 		TRIAL_OUT=build/ir_trial/$(or $(TRIAL_NAME),cluster) openroad -no_init -exit flow/cluster_ir_trial.tcl 2>&1 \
 		| tee build/ir_trial/$(or $(TRIAL_NAME),cluster).log | grep -E "TRIAL|Percentage"
+
+# The same trial on a changed grid (runs/cluster-ir.rst, The M9 straps):
+# the supply wires of CLUSTER_TRIAL_ODB are taken off, the supply stage
+# draws the grid of TRIAL_CLUSTER_GRID (a copy of flow/cluster_grid.tcl with
+# other settings) on the same cells, its supply points are generated, and
+# the trial solves it. The supply stage's script is taken with its grid
+# settings file swapped for the trial's, and nothing else changed.
+TRIAL_CLUSTER_GRID ?= flow/cluster_grid.tcl
+.PHONY: cluster-grid-trial
+cluster-grid-trial:
+	@test -f $(CLUSTER_TRIAL_ODB) || { echo "cluster-grid-trial: no database $(CLUSTER_TRIAL_ODB)"; exit 1; }
+	@test -f $(TRIAL_CLUSTER_GRID) || { echo "cluster-grid-trial: no grid settings $(TRIAL_CLUSTER_GRID)"; exit 1; }
+	@rm -rf build/ir_trial/$(or $(TRIAL_NAME),grid) && mkdir -p build/ir_trial/$(or $(TRIAL_NAME),grid)
+	STRIP_IN=$(CLUSTER_TRIAL_ODB) STRIP_OUT=build/ir_trial/$(or $(TRIAL_NAME),grid)/floorplan.odb \
+		openroad -no_init -no_splash -exit flow/strip_supply.tcl > build/ir_trial/$(or $(TRIAL_NAME),grid)/strip.log 2>&1
+	sed 's|^source flow/cluster_grid.tcl$$|source $(TRIAL_CLUSTER_GRID)|' flow/cluster_pdn.tcl > build/ir_trial/$(or $(TRIAL_NAME),grid)/pdn.tcl
+	@grep -q '^source $(TRIAL_CLUSTER_GRID)$$' build/ir_trial/$(or $(TRIAL_NAME),grid)/pdn.tcl || \
+		{ echo "cluster-grid-trial: flow/cluster_pdn.tcl does not source flow/cluster_grid.tcl on a line of its own"; exit 1; }
+	$(CLUSTER_ENV) CLUSTER_BUILD=build/ir_trial/$(or $(TRIAL_NAME),grid) openroad -no_init -no_splash -exit \
+		build/ir_trial/$(or $(TRIAL_NAME),grid)/pdn.tcl > build/ir_trial/$(or $(TRIAL_NAME),grid)/pdn.log 2>&1
+	$(PYTHON) flow/bump_sources.py --grid $(TRIAL_CLUSTER_GRID) --def build/ir_trial/$(or $(TRIAL_NAME),grid)/pdn.def \
+		--output build/ir_trial/$(or $(TRIAL_NAME),grid)/sources.toml
+	PLATFORM_DIR=$(PLATFORM_DIR) TRIAL_ODB=build/ir_trial/$(or $(TRIAL_NAME),grid)/pdn.odb TRIAL_POWER=$(CLUSTER_TRIAL_POWER) \
+		TILE_MW=$(TILE_MW) TRIAL_CLUSTER_GRID=$(TRIAL_CLUSTER_GRID) TRIAL_SOURCES=build/ir_trial/$(or $(TRIAL_NAME),grid)/sources.toml \
+		TRIAL_OUT=build/ir_trial/$(or $(TRIAL_NAME),grid) openroad -no_init -exit flow/cluster_ir_trial.tcl 2>&1 \
+		| tee build/ir_trial/$(or $(TRIAL_NAME),grid)/trial.log | grep -E "TRIAL|Percentage"

@@ -11,7 +11,10 @@
 #   TILE_MW       each tile's power in mW (default 42.914, the tile's
 #                 sign-off power at the workload)
 #   TRIAL_OUT     folder for the voltage tables
-source flow/cluster_grid.tcl
+#   TRIAL_CLUSTER_GRID, TRIAL_SOURCES  grid settings and supply points of a
+#                 trial grid (make cluster-grid-trial)
+source [expr {[info exists ::env(TRIAL_CLUSTER_GRID)] && $::env(TRIAL_CLUSTER_GRID) ne "" ? \
+    $::env(TRIAL_CLUSTER_GRID) : "flow/cluster_grid.tcl"}]
 source flow/ir_common.tcl
 set_thread_count 4
 
@@ -43,7 +46,11 @@ puts [format "TRIAL power %.2f mW on 8 tiles and %d other instances" [expr {$tot
 # sources: a box of the M9 strap width on each point of the generated table
 set sources [dict create VDD {} VSS {}]
 set net_name ""
-foreach line [split [exec cat flow/cluster_power_sources.toml] "\n"] {
+# TRIAL_SOURCES, the supply points generated for a trial grid, else the
+# project's own
+set sources_file [expr {[info exists ::env(TRIAL_SOURCES)] && $::env(TRIAL_SOURCES) ne "" ? \
+    $::env(TRIAL_SOURCES) : "flow/cluster_power_sources.toml"}]
+foreach line [split [exec cat $sources_file] "\n"] {
     if {[regexp {^sources\.(\w+)} $line -> net_name]} {
         continue
     }
@@ -56,7 +63,7 @@ set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach name {VDD VSS} {
     if {![llength [dict get $sources $name]]} {
-        fail "no sources of $name in flow/cluster_power_sources.toml"
+        fail "no sources of $name in $sources_file"
     }
     set net [$block findNet $name]
     set bterm [$block findBTerm $name]

@@ -151,26 +151,27 @@ on its top row.
 The same trial then took r17's database with its supply wires taken off
 and the supply stage run again on it with a changed grid, fed at the
 points that ``flow/bump_sources.py`` gives for that grid, each a square as
-wide as the M9 strap under it, as the sign-off takes them (the grids'
-scripts and logs are not kept in the repository; the figures come from
-their logs):
+wide as the M9 strap under it, as the sign-off takes them
+(``make cluster-grid-trial``, which swaps the supply stage's grid settings
+for a copy with other values):
 
 ===================================================== =========== ===========
 Grid on r17's final stage, r17's power                VDD         VSS
 ===================================================== =========== ===========
-D: M9 2.0 um on a 6.25 um pitch (three straps a pad)  1.36%       1.72%
-F: M8 three straps of 1.0 um to a via row pitch,      1.23%       1.18%
-   stacks to the spine's M5 of two cut rows
-G: D and F                                            1.18%       1.12%
+D: M9 2.0 um on a 6.25 um pitch (three straps a pad)  1.85%       1.83%
 ===================================================== =========== ===========
 
-A first try of 4 um M9 straps on a 10 um pitch read 1.51% and 1.69%, but
-the kit's deck allows M9 no wider than 2 um (M9.W.5), and wide M9 needs
-1 um of spacing, so D's straps are the widest the rules allow. Halving
-M9's sheet resistance gained less (1.67% on VDD), so most of D's gain comes
-from its wider feed squares and the third more strap width under each
-pad. M9 carries no signal, so D costs the router nothing, and it is the
-grid of run r18 ("cluster, wide M9"). F puts three times as many stacks
-from the spine's M5 straps up to M8, each with an M6 pad across the row
-buses' layer, and stays in reserve should the sign-off read more on r18
-than the trial.
+D's straps are the widest the rules allow: the kit's deck allows M9 no
+wider than 2 um (M9.W.5), and wide M9 needs 1 um of spacing. M9 carries
+no signal, so D costs the router nothing, and it is the grid of run r18
+("cluster, wide M9"), with a margin of about 8% on each rail.
+
+The first trials of this kind, run by hand before the make target
+existed, took their feed squares from the project's grid settings file of
+the moment rather than from the trial grid's, 4 um squares on straps of
+1.5 and 2.0 um, and read too little: 1.36% and 1.72% for D, which the
+commit of D and its comment in ``flow/cluster_grid.tcl`` quote, and 1.23%
+and 1.18% with three 1.0 um M8 straps to a via row pitch (F). Only the
+figures above, from the make target, stand; F's are read again below. A
+first try of 4 um M9 straps on a 10 um pitch (1.51% and 1.69%, with 4 um
+squares on 4 um straps) breaks M9.W.5.
