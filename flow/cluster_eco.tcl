@@ -54,19 +54,20 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # passes give the router that route's ten and five more; the route stage
 # of run r17 reached no marker in ten.
 set eco_route_last_pass 14
-# Every signal net is routed again. The first ECO of run r17 kept the route
-# stage's wires on all nets that the repairs left alone, and its router
-# stopped in the first pass with DRT-1231 on force_collector.head_data[821]
-# pin SE: a piece of the kept scan enable wire on the pin's M2 strip ends
-# at x = 215.460 um, a worker edge, and the pin's access point is 9 nm east
-# of it. The router builds a pin from kept wires that touch its shape and
-# then finds none of its access points in the worker. Routed from no wires,
-# as in the route stage, no worker takes a pin without its access point,
-# and the first pass works through the whole layout in either case. The
-# kept nets' wires go after the incremental global route (eco_round): taken
-# off before it, the global route had not ended after 48 minutes on one
-# thread (the changed nets alone took about 25).
-set eco_reroute_all 1
+# The route stage's wires stay on the nets that the repairs leave alone.
+# The first ECO of run r17 kept them and its router stopped in the first
+# pass with DRT-1231 on force_collector.head_data[821] pin SE: a piece of
+# the kept scan enable wire on the pin's M2 strip ends at x = 215.460 um, a
+# worker edge, and the pin's access point is 9 nm east of it; the router
+# builds a pin from kept wires that touch its shape and then finds none of
+# its access points in the worker. The third ECO of r17 therefore routed
+# every signal net again (eco_reroute_all), and its router, starting at
+# 45,899 markers, had 4,216 left after six passes of 17 to 29 minutes and
+# was stopped (runs/cluster-route.rst, ECO of r17): a whole route in the
+# ECO takes longer than the route stage. Since r18 the repairs before the
+# route leave the ECO few nets to change, and the wires are kept again; a
+# DRT-1231 stops the stage, and eco_reroute_all 1 routes every net again.
+set eco_reroute_all 0
 source flow/eco_round.tcl
 set changed [eco_round {
   # A trunk that the tree stage left unbuffered gets its repeaters here;
@@ -97,12 +98,14 @@ set changed [eco_round {
     puts "eco: [tile_offsets_line $corner]"
   }
   repair_design_margins
-  # the inputs' hold behind their port buffers first; the resizer, allowed
-  # to break setup, put its buffers at D pins that other paths share
-  # (cluster_setup.tcl, port_hold_delays)
-  puts "eco: hold buffers behind [port_hold_delays 10 100 {}] input ports"
+  # every violating endpoint, with 5 ps to spare for the route of the changes
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+  # Hold last, so that no later move undoes it: the inputs' behind their
+  # port buffers first, then the resizer, which may not break setup (when
+  # it could, on r17, it put its buffers at D pins that other paths share;
+  # cluster_setup.tcl, port_hold_delays).
+  puts "eco: [port_hold_delays 10 100 {}] hold buffers behind input ports"
   repair_hold_with_delay_cells -hold_margin 5
-  repair_timing -setup -repair_tns 20 -max_passes 10
 } $build/eco_drc.rpt]
 
 # the routed database before fill and checks, so that a failure there
