@@ -108,9 +108,9 @@ cluster-final: cluster-route
 # ECO round on the routed top (hold and setup repair, changed nets routed
 # again); the GDS and the sign-off take its database.
 cluster-eco: cluster-final
-	$(call cluster_stage,eco,$(CLUSTER_OUT)/final.odb $(CLUSTER_OUT)/final.spef $(CLUSTER_BOTH_CORNERS) \
-		flow/cluster_eco.tcl flow/eco_round.tcl flow/finish.tcl flow/cluster_report.tcl flow/cluster_grid.tcl \
-		flow/landing_stacks.tcl flow/tile_clock.tcl,\
+	$(call cluster_stage,eco,$(CLUSTER_OUT)/final.odb $(CLUSTER_OUT)/final.spef $(CLUSTER_OUT)/final.def \
+		$(CLUSTER_BOTH_CORNERS) flow/cluster_eco.tcl flow/eco_round.tcl flow/finish.tcl flow/cluster_report.tcl \
+		flow/cluster_grid.tcl flow/landing_stacks.tcl flow/tile_clock.tcl flow/spine_jumpers.tcl flow/def_layer_shapes.py,\
 		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_eco.tcl)
 	@cat $(CLUSTER_OUT)/eco_report.txt
 

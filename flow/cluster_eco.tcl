@@ -1,5 +1,6 @@
-# ECO round on the routed top: the landing stacks drawn again, repeaters on
-# the tiles' clock trunk, then slew, hold and setup repair on the final
+# ECO round on the routed top: the landing stacks drawn again, M7 jumpers
+# from the spine's M6 supply straps to M8, repeaters on the tiles' clock
+# trunk, then slew, hold and setup repair on the final
 # stage's extracted parasitics, and the changed nets routed again
 # (flow/eco_round.tcl).
 set cluster_corners {ss ff}
@@ -7,6 +8,7 @@ source flow/cluster_setup.tcl
 source flow/cluster_grid.tcl
 source flow/landing_stacks.tcl
 source flow/tile_clock.tcl
+source flow/spine_jumpers.tcl
 set_thread_count 12
 read_db $build/final.odb
 set ::clock_tree_built 1
@@ -21,6 +23,18 @@ pad_legalizer
 # (an edit after the estimate stops the repairs with EST-0104).
 lassign [draw_landing_stacks [sorted_tiles]] straps via_rows stacks
 puts "eco: $stacks landing stacks drawn on $via_rows via rows"
+# Jumpers from the spine's M6 supply straps to M8 where M7 is clear of the
+# signal wires (flow/spine_jumpers.tcl). The project's drop trial on r18's
+# global route database, every cell tied and the rows filled, read 1.74%
+# on VDD and 1.91% on VSS against the cluster's 2.0%, and 1.61% and 1.47%
+# with jumpers every 2.688 um (runs/cluster-ir.rst, Spine jumpers).
+# draw_landing_stacks takes off every special wire of M7 pads and V6 and V7
+# cuts alone, the jumpers' too, so they are drawn after it.
+set jumper_pitch 2.688
+puts [exec $::env(PYTHON) flow/def_layer_shapes.py --def $build/final.def --layer M7 --half 32 \
+  --output $build/final_m7_shapes.txt]
+lassign [draw_spine_jumpers $jumper_pitch $build/final_m7_shapes.txt] jumpers jumpers_left_out
+puts "eco: $jumpers spine jumpers drawn, $jumpers_left_out places left out beside M7 shapes"
 # Taking the fill out edits the supply nets as well; eco_round's own
 # remove_fillers then finds none.
 remove_fillers

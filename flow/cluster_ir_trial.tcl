@@ -32,6 +32,27 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 ir_set_resistances $tech
+# Cells that the stages after the supply stage put in (the tree's buffers,
+# the repairs' buffers) are tied to the supply nets only by the final
+# stage's global_connect, and the solver puts a cell's current on the
+# nearest node of its net's rails, which without fill lies further off.
+# Solved on r17's global route and route databases, the trial read 0.64%
+# on VDD untied and 1.55% and 1.86% tied, against the final stage's 2.14%
+# and 2.34% (runs/cluster-ir.rst, The M9 straps). A database without fill
+# is therefore filled as the final stage fills it, and every cell tied.
+set filled 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+        set filled 1
+        break
+    }
+}
+if {!$filled} {
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 set watts [dict create]
 if {[info exists ::env(TRIAL_POWER)] && $::env(TRIAL_POWER) ne ""} {
     set watts [ir_read_power $::env(TRIAL_POWER)]
