@@ -34,11 +34,12 @@ set dbu [$block getDbUnitsPerMicron]
 ir_set_resistances $tech
 # Cells that the stages after the supply stage put in (the tree's buffers,
 # the repairs' buffers) are tied to the supply nets only by the final
-# stage's global_connect, and the solver puts a cell's current on the
-# nearest node of its net's rails, which without fill lies further off.
-# Solved on r17's global route and route databases, the trial read 0.64%
-# on VDD untied and 1.55% and 1.86% tied, against the final stage's 2.14%
-# and 2.34% (runs/cluster-ir.rst, The M9 straps). A database without fill
+# stage's global_connect, and fill comes only there. On placement databases
+# of r16 and r17, untied and unfilled and with r14's power table, the trial
+# read 0.36 to 1.29 points
+# under the sign-off; tied and filled, r17's global route database reads
+# 2.14% and 2.34%, what the sign-off read on r17's final stage
+# (runs/cluster-ir.rst, Trials on earlier stages). A database without fill
 # is therefore filled as the final stage fills it, and every cell tied.
 set filled 0
 foreach inst [[ord::get_db_block] getInsts] {

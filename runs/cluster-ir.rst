@@ -175,3 +175,50 @@ and 1.18% with three 1.0 um M8 straps to a via row pitch (F). Only the
 figures above, from the make target, stand; F's are read again below. A
 first try of 4 um M9 straps on a 10 um pitch (1.51% and 1.69%, with 4 um
 squares on 4 um straps) breaks M9.W.5.
+
+Trials on earlier stages
+------------------------
+
+The trial now ties every cell to the supply nets and fills a database
+that has no fill, as the final stage does. Cells that the stages after the
+supply stage put in are tied only by the final stage's global_connect, and
+the fill comes there too. Tied and filled, r17's global route database,
+with r17's grid settings, supply points and power table, reads 2.14% on
+VDD and 2.34% on VSS, the sign-off's figures on r17's final stage
+(``build/ir_trial/r17_gr_ok.log``). The trial can therefore judge a grid on
+the global route database, before the router's hours. Trials run in this
+session between the generation of r18's supply points and this finding
+read r17's databases with r18's points and are not quoted.
+
+On r18's global route database, with the power of r17's cells taken by
+name and that of the cells new in r18 (about 6,000) as the mean of r17's
+cells of the same master, the trial reads 1.74% on VDD and 1.91% on VSS
+(``build/ir_trial/r18_gr_ok.log``), VSS within 0.09 points of the limit.
+The worst VSS nodes lie on the spine's top row (y = 230.04 to 230.58 um),
+at leaf clock buffers and the collector's ``tail_data`` flops, as on r17.
+
+Spine jumpers
+-------------
+
+The spine's M6 supply straps (0.288 um, one every 6.144 um, each net
+alternating) reach the M8 straps only through the spine's M5 straps, whose
+stacks up to M8 stand 12.288 um apart for each net. The top row's VSS
+current runs up to 7 um along 0.12 um M5 straps to the VSS M8 strap below
+it. An M7 jumper from an M6 strap to the M8 strap of its net, 3.072 um
+away, with two V6 and two V7 cuts and the landing stacks' M7 pad, gives
+that current a way up every few microns. M7 carries almost no signal in
+the spine (193 of the 1.29 million units of r18's global route demand).
+
+=================================================== =========== ===========
+r18's global route database, estimated power        VDD         VSS
+=================================================== =========== ===========
+as routed                                           1.74%       1.91%
+jumpers every 2.688 um (1,411 drawn, 85 left out)   1.61%       1.47%
+=================================================== =========== ===========
+
+The ECO stage draws them (``flow/spine_jumpers.tcl``) after the landing
+stacks, where the pad stays 0.2 um clear of every M7 shape, the signal
+wires' read from the final stage's DEF. On r17's final stage it drew 1,388
+and left 108 places out, and the router's checker found the same 79
+markers with and without them in a window of 40 x 47 um of the spine.
+Runs after r18 should draw them in the supply stage, before the router.
