@@ -185,7 +185,7 @@ supply stage put in are tied only by the final stage's global_connect, and
 the fill comes there too. Tied and filled, r17's global route database,
 with r17's grid settings, supply points and power table, reads 2.14% on
 VDD and 2.34% on VSS, the sign-off's figures on r17's final stage
-(``build/ir_trial/r17_gr_ok.log``). The trial can therefore judge a grid on
+(runs/fge_cluster-ir-trials.txt, r17_gr_ok). The trial can therefore judge a grid on
 the global route database, before the router's hours. Trials run in this
 session between the generation of r18's supply points and this finding
 read r17's databases with r18's points and are not quoted.
@@ -193,7 +193,7 @@ read r17's databases with r18's points and are not quoted.
 On r18's global route database, with the power of r17's cells taken by
 name and that of the cells new in r18 (about 6,000) as the mean of r17's
 cells of the same master, the trial reads 1.74% on VDD and 1.91% on VSS
-(``build/ir_trial/r18_gr_ok.log``), VSS within 0.09 points of the limit.
+(runs/fge_cluster-ir-trials.txt, r18_gr_ok), VSS within 0.09 points of the limit.
 The worst VSS nodes lie on the spine's top row (y = 230.04 to 230.58 um),
 at leaf clock buffers and the collector's ``tail_data`` flops, as on r17.
 
