@@ -172,7 +172,13 @@ the moment rather than from the trial grid's, 4 um squares on straps of
 1.5 and 2.0 um, and read too little: 1.36% and 1.72% for D, which the
 commit of D and its comment in ``flow/cluster_grid.tcl`` quote, and 1.23%
 and 1.18% with three 1.0 um M8 straps to a via row pitch (F). Only the
-figures above, from the make target, stand; F's are read again below. A
+figures above, from the make target, stand. Read again with their own
+grid settings and points (by hand: F's supply stage sets the M6 straps on
+a pitch of their own, which the make target's swap of the settings file
+does not give), F reads 1.38% and 1.45% on r17's final stage, and D and F
+together 1.28% and 1.21%. F puts three times as many stacks from the
+spine's M5 straps up to M8, each with an M6 pad across the row buses'
+layer, and was not taken for r18. A
 first try of 4 um M9 straps on a 10 um pitch (1.51% and 1.69%, with 4 um
 squares on 4 um straps) breaks M9.W.5.
 
