@@ -112,6 +112,10 @@ cluster, strap step 2      sign-off     -94.7        -8,803     -27.0      -    
 cluster, strap step 2      ECO          -54.4 est.   -          +5.0 est.  -        -     router stopped in its first pass, DRT-1231 on a kept wire (cluster-route.rst, ECO of r17)
 cluster, strap step 2      ECO again    -46.8 est.   -          +5.0 est.  -        -     no trunk step; all wires off before the incremental global route, stopped in it after 48 min
 cluster, strap step 2      ECO, third   -46.8 est.   -          +5.0 est.  -        4,216 every net routed from the guides; stopped after six router passes (45,899 after the first), no database
+cluster, wide M9           placement    -46.5        -933.9     +7.8 (SS)  not run  -     48,027 top cells, spine 32.9%; M9 2.0 um on 6.25 um, fanout 24 and 20% slew margin (2,910 buffers)
+cluster, wide M9           clock tree   -37.6        -862.4     +3.9 (FF)  -        -     same database; eight BUFx4 balance stages in a row, 526 hold buffers behind inputs, 119 more
+cluster, wide M9           global route -0.9         -0.9       -0.2 (FF)  0        -     same database, repaired on the global route (from -75.0 / -12.9), routed incrementally
+cluster, wide M9           route        -            -          -          -        238   after ten passes (30,510 after the first) in 1 h 37 min, 12 threads; 99 of them at x 220-240, y 220-230 um
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
