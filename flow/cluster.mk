@@ -62,7 +62,7 @@ cluster-floorplan: cluster-synth $(CLUSTER_TILE_DEP)
 
 cluster-pdn: cluster-floorplan
 	$(call cluster_stage,pdn,$(CLUSTER_OUT)/floorplan.odb $(CLUSTER_COMMON) flow/cluster_grid.tcl \
-		flow/cluster_pdn.tcl flow/landing_stacks.tcl,\
+		flow/cluster_pdn.tcl flow/landing_stacks.tcl flow/spine_jumpers.tcl,\
 		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_pdn.tcl)
 
 # the sign-off supply sources, a generated file kept in the repository

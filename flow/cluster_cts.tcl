@@ -112,7 +112,7 @@ repair_timing -setup -repair_tns 20 -max_passes 20
 # worst input path, rst_n to config_decoder, at -15.0 ps on run r17 and the
 # sign-off at -27.0 ps.
 set port_buffers [port_hold_delays 20 100 {estimate_parasitics -placement}]
-puts "hold buffers behind $port_buffers input ports"
+puts "$port_buffers hold buffers behind input ports"
 if {[catch {repair_hold_with_delay_cells -hold_margin 5 -max_buffer_percent 10} message]} {
   utl::warn FLW 42 "hold repair stopped: $message"
 }

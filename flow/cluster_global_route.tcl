@@ -128,7 +128,7 @@ global_route -start_incremental
 repair_design_margins
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 30
 set port_buffers [port_hold_delays 15 100 {estimate_parasitics -global_routing}]
-puts "hold buffers behind $port_buffers input ports"
+puts "$port_buffers hold buffers behind input ports"
 if {[catch {repair_hold_with_delay_cells -hold_margin 10 -max_buffer_percent 2} message]} {
   utl::warn FLW 53 "hold repair stopped: $message"
 }
@@ -162,7 +162,7 @@ set report [open $build/global_route_report.txt w]
 puts $report "global route: setup worst slack $global_setup ps, total negative slack $global_tns ps at SS,\
   hold worst slack $global_hold ps at FF, $first_overflow congested cells ($incremental_overflow after the repairs)"
 puts $report $before_repair
-puts $report "hold buffers behind $port_buffers input ports"
+puts $report "$port_buffers hold buffers behind input ports"
 close $report
 puts [exec cat $build/global_route_report.txt]
 

@@ -6,8 +6,8 @@ set bump_pad 16.0
 # to the M8 straps, and on 1.5 um straps every 5 um it set most of the
 # drop: the project's trial on the sign-off's own database and power of run
 # r17 read 2.14% on VDD and 2.34% on VSS (the sign-off's figures), 1.67% on
-# VDD with M9's sheet resistance halved and 2.01% with M8's, and 1.36% and
-# 1.72% with these straps (runs/cluster-ir.rst, The M9 straps). 2.0 um is
+# VDD with M9's sheet resistance halved and 2.01% with M8's, and 1.85% and
+# 1.83% with these straps (runs/cluster-ir.rst, The M9 straps). 2.0 um is
 # the kit's widest M9 (deck rule M9.W.5), 1.125 um apart at a 6.25 um pitch
 # (wide M9 takes 1 um), and 50 um holds eight pitches.
 set m9_width 2.0

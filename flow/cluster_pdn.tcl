@@ -113,6 +113,13 @@ pdngen
 # Via stacks from the M8 straps onto the tiles' landing strips
 source flow/landing_stacks.tcl
 lassign [draw_landing_stacks $tiles] straps via_rows stacks
+# M7 jumpers from the spine's M6 straps to M8 (flow/spine_jumpers.tcl),
+# drawn before any signal wire; the ECO stage draws them again after its
+# landing stacks
+source flow/spine_jumpers.tcl
+set no_signal_wires [file join $build no_m7_shapes.txt]
+close [open $no_signal_wires w]
+lassign [draw_spine_jumpers 2.688 $no_signal_wires] jumpers jumpers_left_out
 
 check_supply_grids
 
@@ -122,6 +129,7 @@ puts $report "M9: $m9_width um straps, $m9_pitch um pitch per net, first at x $m
 puts $report "M8: $m8_width um straps, [format %.3f $m8_pitch] um pitch per net, first at y $m8_first um,\
   [llength $straps] straps"
 puts $report "tiles: $via_rows via rows, $stacks stacks of V6, M7 and V7"
+puts $report "spine: $jumpers M7 jumpers from M6 to M8, $jumpers_left_out places left out"
 close $report
 puts [exec cat $build/pdn_report.txt]
 
