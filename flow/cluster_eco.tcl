@@ -139,7 +139,7 @@ write_def $build/eco.def
 write_verilog $build/eco.v
 source flow/cluster_report.tcl
 extracted_report eco [list "eco $before" \
-  "eco: $changed nets changed, every signal net routed again, $violations router markers left" \
+  "eco: $changed nets changed, [expr {$eco_reroute_all ? {every signal net} : {those nets}}] routed again, $violations router markers left" \
   "tile landing: $strips M6 strips, every one with V6 cuts, $landed cuts in all, $stacks stacks drawn again"]
 # the tiles' clock against the registers', before and after, both extracted
 set report [open $build/eco_report.txt a]
