@@ -228,3 +228,15 @@ wires' read from the final stage's DEF. On r17's final stage it drew 1,388
 and left 108 places out, and the router's checker found the same 79
 markers with and without them in a window of 40 x 47 um of the spine.
 Runs after r18 should draw them in the supply stage, before the router.
+
+Sign-off on r18
+---------------
+
+The sign-off read what the trial read. The partial sign-off run of r18's
+final stage (no jumpers) gave 1.73% on VDD and 1.91% on VSS
+(runs/fge_cluster-signoff-r18-final.txt; the trial on r18's global route
+database: 1.74% and 1.91%), and that of its ECO stage, with 1,372
+jumpers, 1.60% (11.2 mV, at ``clkbuf_leaf_453_clk``, 371.63, 198.99) and
+1.47% (10.3 mV, at ``clkbuf_6_29__f_clk``, 190.73, 230.04), both
+passed (runs/fge_cluster-signoff-r18-eco.txt; the trial: 1.61% and
+1.47%). Power 367.7 mW.

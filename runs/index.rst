@@ -118,6 +118,7 @@ cluster, wide M9           global route -0.9         -0.9       -0.2 (FF)  0    
 cluster, wide M9           route        -            -          -          -        238   after ten passes (30,510 after the first) in 1 h 37 min, 12 threads; 99 of them at x 220-240, y 220-230 um
 cluster, wide M9           final, RC    -31.4        -60.7      -3.4 (FF)  -        238   52,218 top cells, filled; partial sign-off: drop 1.73% / 1.91% (passed), slew 49 pins (worst 368 ps), setup -31.3 ps on 11 endpoints
 cluster, wide M9           ECO          -87.3        -7,139     +4.6 (FF)  -        0     wires kept, 1,372 spine jumpers, 574 nets routed again in 12 passes (1 h 6 min); one hold buffer on a shared net broke setup (cluster-route.rst, ECO of r18)
+cluster, wide M9           ECO, part    -87.5        -7,142     +4.6       -        0     partial sign-off: routing, LVS, power (367.7 mW) and drop 1.60% / 1.47% passed; setup (366 endpoints) and slew (12 pins) failed
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:

@@ -31,37 +31,46 @@ the SPEF back, and `extract_parasitics` alone annotates no timing, so the
 tile's clock insertion read 248.1 ps at SS where its wires give 340.7 ps
 (runs/cluster-clock-tree.rst, The tile views' wires). The views now read
 their SPEF back and stop on any loaded driver left without parasitics.
-Every run of the top before run r12 was balanced and timed on the old
-views. Run r12 ("cluster, wired tile views") took the top again from
-synthesis on the new views; its router left 1,842 markers after six
-passes, 1,269 of them within 10 um of the west ports, on rows that hold
-repair had filled: each west input needs 60 to 80 ps of hold delay under
-5% OCV against its port budget, which came to five or six BUFx2 a port.
-Runs r14 to r17 took the top from placement again on the same synthesis:
-r14 ("cluster, scan enable tree") with hold repair on the kit's hold
-buffer and a scan enable tree (376 router markers after ten passes), r16
-("cluster, pin-edge straps") with the spine's M5 pairs on the tile's own
-strap places and a padded legalizer (214), and r17 ("cluster, strap step
-2") with a pair on every second of those places: its ten router passes
-ended with no marker (runs/cluster-route.rst, Packed patches, Straps on the
-pin edge, Strap stacks). The whole sign-off run of r17's final stage (no
-ECO) found the layout clean in routing, DRC (on the 439 of the die's 2,193
-windows that the deck draws) and LVS, and printed SIGNOFF FAIL
-on four counts (runs/fge_cluster-signoff.txt): the drop, 2.14% on VDD and
-2.34% on VSS against the cluster's 2.0% (r16's grid: 1.79% and 1.64%),
-worst midway between the halved pairs where the top's clock buffers draw
-most (runs/cluster-ir.rst, Strap pairs on every second place), and three
-pending rows that no longer fail and must go; open are setup (-94.7 ps),
-hold (-27.0 ps), slew (1,507 pins) and the record. The ECO stage on r17
-is described in runs/cluster-route.rst, ECO of r17. The top is not signed
-off.
+Runs r12 to r17 of the top are described in runs/cluster-route.rst and
+runs/index.rst; r17 ("cluster, strap step 2") was the first route with no
+router marker, and the whole sign-off of its final stage
+(runs/fge_cluster-signoff.txt) found routing, DRC (on the 439 of the die's
+2,193 windows that the deck draws) and LVS clean and failed the drop
+(2.14% on VDD, 2.34% on VSS against the cluster's 2.0%), setup (-94.7 ps),
+hold (-27.0 ps at FF) and slew (1,507 pins).
 
-![top, final stage](runs/fge_cluster_route.png)
+Run r18 ("cluster, wide M9") took the top from the supply stage again on
+the same synthesis and floorplan:
+M9 straps at the kit's widest (2.0 um on a 6.25 um pitch), chosen with the
+project's drop trial, which now reads on a global route database what the
+sign-off reads on the final stage (runs/cluster-ir.rst); slew and fanout
+repair with margins at every stage; the inputs' hold delay behind their
+port buffers; repairs on the global route's parasitics; and BUFx4 balance
+stages in a row. Its final stage, before any ECO, read the drop at 1.73%
+on VDD and 1.91% on VSS in a partial sign-off run (passed), slew over the
+limit on 49 pins (1,507 on r17), setup -31.3 ps on 11 endpoints and hold
+-3.3 ps on one (runs/fge_cluster-signoff-r18-final.txt), with 238 router
+markers left by the route stage's ten passes. Its ECO stage kept the
+route's wires, drew M7 jumpers from the spine's M6 supply straps up to M8
+(1,372; the trial reads them as taking the drop on VSS from 1.91% to
+1.47%), repaired slew, setup and hold, and its router reached no marker
+after twelve passes; but one of the resizer's four hold buffers sits on a
+net that setup-critical paths share and takes 87.7 ps at SS, and the
+ECO's extraction reads setup -87.3 ps (total -7,139 ps) with hold +4.6 ps
+(runs/cluster-route.rst, ECO of r18). A partial sign-off run of the ECO
+stage (routing, slack, electrical, ir, lvs, power;
+runs/fge_cluster-signoff-r18-eco.txt) passed routing, LVS, power
+(367.7 mW) and the drop (1.60% on VDD, 1.47% on VSS, as the trial read),
+and failed setup (-87.5 ps at SS, 366 endpoints; hold met at every
+corner) and slew (12 pins, the worst 463 ps). The top is not
+signed off.
 
-The top's final stage of run "cluster, strap step 2" (r17), the first
-route of the top with no router marker: eight tiles (blue) in two rows, the
-spine between them filled with the top's wires (M6 green), few of them over
-the tiles, and a little logic in the channels beside the spine.
+![top, ECO stage](runs/fge_cluster_route.png)
+
+The top's ECO stage of run "cluster, wide M9" (r18), routed with no router
+marker: eight tiles (blue) in two rows, the spine between them filled with
+the top's wires (M6 green), few of them over the tiles, and a little logic
+in the channels beside the spine.
 
 ## Targets
 
@@ -78,7 +87,7 @@ rail-end straps, ECO" (runs/fge_tile-signoff-eco.txt).
 | Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 28/30, 18/20 and 27/30, 18/20 | `signoff --only mutants` |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff --only coverage` |
 | Tile cells | 26,000 planned, locked 52,000 | 44,814 synthesized, 49,244 routed, 49,263 after the ECO | run "tile, rail-end straps", ECO |
-| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,997 synthesized, 45,944 placed, 49,046 routed with fill left out | run "cluster, strap step 2" (r17) |
+| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,997 synthesized, 48,027 placed, 52,487 after the ECO with fill left out | run "cluster, wide M9" (r18) |
 | Tile outline | about 1.6:1, 52% | 117.9 x 189.3 um, 1.61:1, 52.5% placed, 54.8% routed | run "tile, rail-end straps" |
 | Tile pins | all on the north edge | 442 on M3 and M5 | floorplan check |
 | Scan chains per tile | 4, within 10% | 1,469 to 1,470 flops | floorplan check |
@@ -91,11 +100,11 @@ rail-end straps, ECO" (runs/fge_tile-signoff-eco.txt).
 | Tile routing, LVS, DRC | clean | clean (0 markers) | sign-off |
 | SLVT share | at most 25% | 0% | `level-figures-tile` |
 | Cluster channels, spine | at most 12 um | 10.4 um, spine 44.1 um | `cluster-floorplan-check` on run "cluster, spine straps 5.4" |
-| Cluster setup and hold | met | setup -94.7 ps at SS (396 endpoints), hold -27.0 ps at FF (134 endpoints), on the final stage of r17 with no router marker and no ECO; not met | sign-off of run "cluster, strap step 2" (r17) (runs/fge_cluster-signoff.txt); flat timing last on r14 (runs/fge_cluster-checks.txt) |
-| Cluster routing, LVS, DRC | clean | clean: no router marker, no short, no judged DRC error on the deck's 439 of 2,193 windows | sign-off of the final stage of run "cluster, strap step 2" (r17) (runs/fge_cluster-signoff.txt) |
+| Cluster setup and hold | met | setup -87.5 ps at SS (366 endpoints), hold met at every corner, on the ECO stage of r18; its final stage before the ECO: -31.3 ps and -3.3 ps (r17: -94.7 ps and -27.0 ps); not met | partial sign-off of run "cluster, wide M9" (r18) (runs/fge_cluster-signoff-r18-eco.txt, runs/fge_cluster-signoff-r18-final.txt); flat timing last on r17 (runs/fge_cluster-checks.txt) |
+| Cluster routing, LVS, DRC | clean | routing and LVS clean on the ECO stage of r18 (no router marker, no short or open); DRC not run on r18; r17's final stage clean in all three (no judged DRC error on the deck's 439 of 2,193 windows) | partial sign-off of r18 (runs/fge_cluster-signoff-r18-eco.txt); sign-off of r17 (runs/fge_cluster-signoff.txt) |
 | Tile static IR drop at workload power | 0.4% | 0.346% (2.42 mV worst, VDD 0.35%, VSS 0.34%) | sign-off |
 | Tile power at the workload | from the bench's workload, 4 mW an SRAM | 42.9 mW, of which SRAMs 32.0 mW and clock 4.4 mW | 42.9 mW in the sign-off; the split from run "tile, clock fixes" |
-| Cluster IR drop and power | 2.0% cluster | 2.14% VDD (15.0 mV), 2.34% VSS (16.4 mV), 367.6 mW; not met. r16's grid, every tile strap place: 1.79% / 1.64% | sign-off of the final stage of run "cluster, strap step 2" (r17) (runs/fge_cluster-signoff.txt); r16: runs/fge_cluster-signoff-r16.txt |
+| Cluster IR drop and power | 2.0% cluster | 1.60% VDD (11.2 mV), 1.47% VSS (10.3 mV), 367.7 mW on the ECO stage of r18, with the spine jumpers; met. r18's final stage, no jumpers: 1.73% VDD, 1.91% VSS; r17's grid: 2.14% / 2.34% | partial sign-off of r18 (runs/fge_cluster-signoff-r18-eco.txt, runs/fge_cluster-signoff-r18-final.txt); r17: runs/fge_cluster-signoff.txt |
 
 ## Using it
 
@@ -125,7 +134,8 @@ Other targets:
 | `make tile` | tile synthesis, floorplan, grid, placement, clock tree, routing, fill, ECO, GDS, picture |
 | `make views` | the tile's hand-off views: abstract LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF, SDC of both modes, GDS |
 | `make tile-ir-trial` | the project's own static-drop trial of a tile grid on the placed tile (runs/tile-ir-trial.rst) |
-| `make cluster-ir-trial` | the project's own static-drop trial of the cluster grid on a cluster database, tiles at their sign-off power (runs/cluster-ir.rst) |
+| `make cluster-ir-trial` | the project's own static-drop trial of the cluster grid on a cluster database, every cell tied and the rows filled, tiles at their sign-off power (runs/cluster-ir.rst) |
+| `make cluster-grid-trial` | the same trial on a grid of other settings (TRIAL_CLUSTER_GRID) drawn on a database's cells in place of its own |
 | `make cluster` | top synthesis, floorplan with eight tiles, grid, supply sources, placement with scan, clock tree, routing, fill, ECO, GDS |
 | `make checks` | the project's own checks (below); `make checks-rejects` shows each one failing on a spoiled input |
 | `make signoff` | both levels to GDS, `signoff run` of each, and the project's checks (hours, outside CI) |
@@ -178,43 +188,40 @@ reserved tracks over the tiles is reported without a bound.
 
 ## Open
 
-- The top is not signed off. The whole sign-off run of r17's final stage
-  (runs/fge_cluster-signoff.txt, 8,663 s on three jobs) printed SIGNOFF
-  FAIL: `ir` fails (2.14% VDD, 2.34% VSS against 2.0%) with no pending row
-  for it when it ran, and `routing`, `drc` and `lvs` failed only on their
-  pending rows, under which nothing failed any more; open: `slack` (setup
-  -94.7 ps on 396 endpoints, the distributor's `grid_sum2` paths; hold
-  -27.0 ps at FF, `rst_n` into `config_decoder`, 134 endpoints),
-  `electrical` (slew over 320 ps on 1,507 pins at SS, the worst 512 ps) and
-  `record`. Power 367.6 mW. Of the project's own checks, the M6
-  reservation and the floorplan check passed on r17's final stage, flat
-  timing and the clock figures failed on it (below;
-  runs/fge_cluster-checks.txt); the scan flush was not run on r17.
-- The drop: r17's grid (spine pairs on every second tile strap place)
-  routes clean and fails the drop; r16's (every place) held the drop
-  (1.79% / 1.64%) and left 214 router markers at the pairs' stacks. The
-  worst nodes stand midway between pairs at the top's clock spots: the
-  nine balance stages of the register tree side by side at x = 71 to
-  74 um, and the collector's `tail_data` leaf buffers and flops on the
-  spine's top row (runs/cluster-ir.rst, Strap pairs on every second place).
-  The sign-off's drop needs a routed database (on r17's placed database it
-  stopped: "extraction found no routed net"), and the project's own trial
-  under-reads it by 0.36 to 1.29 points, so a grid change is judged only
-  after a route. Not tried yet: the balance stages spread along the trunk
-  instead of side by side, and pairs on every place only over the spine's
-  clock spots and top and bottom rows.
-- The ECO stage on r17 (runs/cluster-route.rst, ECO of r17): the first run
-  stopped in its router's first pass with DRT-1231, where a wire kept from
-  the route stage ended on a scan flop's pin strip at a worker edge, 9 nm
-  from the pin's access point; the stage now routes every signal net again.
-  It also put two more repeaters and four balance stages on the tiles'
-  clock trunk, which the tree stage had already buffered; it now leaves a
-  buffered trunk alone. Its third run routed every net from the
-  database's guides and was stopped after six router passes (45,899 to
-  4,216 markers, 25 minutes a pass, most markers on M2), with no
-  database: r17 has no ECO stage, GDS of one or sign-off of one. The
-  repairs' estimate before routing: 935 buffers, hold +5.0 ps, setup
-  -46.8 ps.
+- The top is not signed off. No whole sign-off run was made on r18: its
+  ECO stage's own extraction reads setup -87.3 ps, so the run would fail
+  on timing, and a partial run (routing, slack, electrical, ir, lvs, power) was made instead
+  (runs/fge_cluster-signoff-r18-eco.txt). The last whole run, on r17's
+  final stage (runs/fge_cluster-signoff.txt), printed SIGNOFF FAIL on the
+  drop, setup, hold and slew, with routing, DRC and LVS clean. The record
+  row of the top waits for a signed-off run.
+- Setup after the ECO of r18: the resizer's hold repair, told not to break
+  setup, put an HB4xp67 (87.7 ps at SS) on a net that the paths from
+  `atom_distributor.idle` to `config_decoder.spare_data[*]` and from rst_n
+  to `force_out_tvalid` share; the hold it fixed (rst_n into
+  `config_decoder.beat_valid`, -24.2 ps after the setup repair) needed
+  delay on rst_n's branch to that register alone. Next: hold repair with
+  a setup margin as wide as a hold buffer's delay at SS, or the inputs'
+  delay on the branches that feed hold-critical registers; then the ECO
+  again and a whole sign-off run.
+- The route stage of r18 left 238 markers after its ten passes (r17:
+  none), in five patches where the collector's registers and their hold
+  buffers (HB4xp67) and the repairs' buffer trees crowd the spine's top
+  and bottom rows; the ECO's router cleared them in twelve passes
+  (runs/cluster-route.rst). The HB4xp67's pin access was not studied.
+- The drop: r18's final stage passed it in the partial run (1.73% VDD,
+  1.91% VSS), VSS with 0.09 points to spare, worst on the spine's top row,
+  up to 7 um of 0.12 um M5 strap from its VSS strap on M8. The ECO draws
+  M7 jumpers from the spine's M6 straps up to M8 (the trial: 1.61% and
+  1.47% on r18's global route database); runs after r18 draw them in the
+  supply stage. Grid F (three 1.0 um M8 straps to a via row pitch) reads
+  1.38% and 1.45% on r17 in the trial and stays in reserve
+  (runs/cluster-ir.rst).
+- The project's own trials before this session under-read the sign-off:
+  they ran on placed databases, untied and unfilled, with r14's power
+  table. The trial now ties and fills (runs/cluster-ir.rst, Trials on
+  earlier stages). The hand-run grid trials whose feed squares came from
+  the wrong settings file are listed there and not used.
 - The stages of run r16 ("cluster, pin-edge straps") are stale against
   the grid stage's script since r17's grid became the flow's. Its final
   stage's whole sign-off run (runs/fge_cluster-signoff-r16.txt) printed
