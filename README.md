@@ -201,10 +201,12 @@ reserved tracks over the tiles is reported without a bound.
   `atom_distributor.idle` to `config_decoder.spare_data[*]` and from rst_n
   to `force_out_tvalid` share; the hold it fixed (rst_n into
   `config_decoder.beat_valid`, -24.2 ps after the setup repair) needed
-  delay on rst_n's branch to that register alone. Next: hold repair with
-  a setup margin as wide as a hold buffer's delay at SS, or the inputs'
-  delay on the branches that feed hold-critical registers; then the ECO
-  again and a whole sign-off run.
+  delay on rst_n's branch to that register alone. A replay of the ECO's
+  repairs (STA only) read that path at -1.8 ps after the hold repair, 85
+  ps above the extraction after the route, and `-setup_margin` did not
+  change the hold repair's choices. Next: the cause of that gap, the
+  inputs' delay on the branches that feed hold-critical registers, then
+  the ECO again and a whole sign-off run.
 - The route stage of r18 left 238 markers after its ten passes (r17:
   none), in five patches where the collector's registers and their hold
   buffers (HB4xp67) and the repairs' buffer trees crowd the spine's top
