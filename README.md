@@ -202,11 +202,12 @@ reserved tracks over the tiles is reported without a bound.
   to `force_out_tvalid` share; the hold it fixed (rst_n into
   `config_decoder.beat_valid`, -24.2 ps after the setup repair) needed
   delay on rst_n's branch to that register alone. A replay of the ECO's
-  repairs (STA only) read that path at -1.8 ps after the hold repair, 85
-  ps above the extraction after the route, and `-setup_margin` did not
-  change the hold repair's choices. Next: the cause of that gap, the
-  inputs' delay on the branches that feed hold-critical registers, then
-  the ECO again and a whole sign-off run.
+  repairs (STA only) read that path at -1.8 ps after the hold repair; the
+  other 85 ps came with the ECO's route, which, clearing the route stage's
+  markers, routed the path's first net (`_17554_`, unchanged by the
+  repairs) again at twice its capacitance (14.8 to 28.9 fF). Next: time
+  and repair again after the ECO's route, or a route stage that ends with
+  no marker; then a whole sign-off run.
 - The route stage of r18 left 238 markers after its ten passes (r17:
   none), in five patches where the collector's registers and their hold
   buffers (HB4xp67) and the repairs' buffer trees crowd the spine's top
