@@ -42,7 +42,7 @@ define cluster_stage
 	fi
 endef
 
-.PHONY: cluster cluster-synth cluster-floorplan cluster-pdn cluster-sources cluster-place cluster-image \
+.PHONY: cluster cluster-synth cluster-floorplan cluster-pdn cluster-sources cluster-place cluster-image cluster-eco2 \
 	cluster-cts cluster-global-route cluster-route cluster-final cluster-eco cluster-gds cluster-route-image clean-cluster
 
 cluster: cluster-gds cluster-image cluster-route-image cluster-sources
@@ -113,6 +113,17 @@ cluster-eco: cluster-final
 		flow/cluster_grid.tcl flow/landing_stacks.tcl flow/tile_clock.tcl flow/spine_jumpers.tcl flow/def_layer_shapes.py,\
 		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_eco.tcl)
 	@cat $(CLUSTER_OUT)/eco_report.txt
+
+# A second ECO round on the ECO stage's routed layout (cluster_eco.tcl with
+# ECO_FROM=eco, ECO_NAME=eco2): the first round's router can route kept
+# nets again while it clears the route stage's markers, and r18's did so
+# at twice one net's capacitance, which broke setup after its repairs.
+cluster-eco2: cluster-eco
+	$(call cluster_stage,eco2,$(CLUSTER_OUT)/eco.odb $(CLUSTER_OUT)/eco.spef $(CLUSTER_OUT)/eco.def \
+		$(CLUSTER_BOTH_CORNERS) flow/cluster_eco.tcl flow/eco_round.tcl flow/finish.tcl flow/cluster_report.tcl \
+		flow/cluster_grid.tcl flow/landing_stacks.tcl flow/tile_clock.tcl flow/spine_jumpers.tcl flow/def_layer_shapes.py,\
+		$(CLUSTER_ENV) ECO_FROM=eco ECO_NAME=eco2 openroad -no_init -no_splash -exit flow/cluster_eco.tcl)
+	@cat $(CLUSTER_OUT)/eco2_report.txt
 
 # The stage whose layout is streamed, drawn and signed: the ECO stage, or
 # the final stage (CLUSTER_SIGN_STAGE=final, with signoff's -D

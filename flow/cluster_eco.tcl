@@ -10,7 +10,16 @@ source flow/landing_stacks.tcl
 source flow/tile_clock.tcl
 source flow/spine_jumpers.tcl
 set_thread_count 12
-read_db $build/final.odb
+# The stage that the round starts from and the name of the round: the
+# final stage and eco, or for a second round after an ECO's route (make
+# cluster-eco2) the ECO stage and eco2. The ECO of r18 routed a net that
+# its repairs left alone again at twice its capacitance, while clearing
+# the route stage's markers, and broke setup by 85 ps on that net's paths
+# (runs/cluster-route.rst, ECO of r18); a second round times and repairs
+# the layout that the first one routed.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "final"}]
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+read_db $build/$eco_from.odb
 set ::clock_tree_built 1
 read_constraints
 source $platform/setRC.tcl
@@ -31,9 +40,9 @@ puts "eco: $stacks landing stacks drawn on $via_rows via rows"
 # draw_landing_stacks takes off every special wire of M7 pads and V6 and V7
 # cuts alone, the jumpers' too, so they are drawn after it.
 set jumper_pitch 2.688
-puts [exec $::env(PYTHON) flow/def_layer_shapes.py --def $build/final.def --layer M7 --half 32 \
-  --output $build/final_m7_shapes.txt]
-lassign [draw_spine_jumpers $jumper_pitch $build/final_m7_shapes.txt] jumpers jumpers_left_out
+puts [exec $::env(PYTHON) flow/def_layer_shapes.py --def $build/$eco_from.def --layer M7 --half 32 \
+  --output $build/${eco_from}_m7_shapes.txt]
+lassign [draw_spine_jumpers $jumper_pitch $build/${eco_from}_m7_shapes.txt] jumpers jumpers_left_out
 puts "eco: $jumpers spine jumpers drawn, $jumpers_left_out places left out beside M7 shapes"
 # Taking the fill out edits the supply nets as well; eco_round's own
 # remove_fillers then finds none.
@@ -45,7 +54,7 @@ remove_fillers
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/final.spef
+  read_spef -corner $corner $build/$eco_from.spef
 }
 # the port budgets start at the registers' mean clock arrival, measured
 # when the SDC is read: read again on the extracted parasitics, as sign-off
@@ -120,13 +129,13 @@ set changed [eco_round {
   # cluster_setup.tcl, port_hold_delays).
   puts "eco: [port_hold_delays 10 100 {}] hold buffers behind input ports"
   repair_hold_with_delay_cells -hold_margin 5
-} $build/eco_drc.rpt]
+} $build/${eco_name}_drc.rpt]
 
 # the routed database before fill and checks, so that a failure there
 # keeps the hours of routing
-write_db $build/eco_route.odb
+write_db $build/${eco_name}_route.odb
 
-set handle [open $build/eco_drc.rpt]
+set handle [open $build/${eco_name}_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 
@@ -134,16 +143,16 @@ source flow/finish.tcl
 finish_layout
 lassign [check_landing] strips landed
 check_supply_grids
-write_db $build/eco.odb
-write_def $build/eco.def
-write_verilog $build/eco.v
+write_db $build/$eco_name.odb
+write_def $build/$eco_name.def
+write_verilog $build/$eco_name.v
 source flow/cluster_report.tcl
-extracted_report eco [list "eco $before" \
+extracted_report $eco_name [list "eco $before" \
   "eco: $changed nets changed, [expr {$eco_reroute_all ? {every signal net} : {those nets}}] routed again, $violations router markers left" \
   "tile landing: $strips M6 strips, every one with V6 cuts, $landed cuts in all, $stacks stacks drawn again"]
 # the tiles' clock against the registers', before and after, both extracted
-set report [open $build/eco_report.txt a]
+set report [open $build/${eco_name}_report.txt a]
 puts $report "clock before the ECO:\n[join $clock_before \n]"
 puts $report "clock after the ECO:\n[join [lmap corner {ss ff} {tile_offsets_line $corner}] \n]"
 close $report
-puts [exec cat $build/eco_report.txt]
+puts [exec cat $build/${eco_name}_report.txt]
