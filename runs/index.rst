@@ -119,6 +119,7 @@ cluster, wide M9           route        -            -          -          -    
 cluster, wide M9           final, RC    -31.4        -60.7      -3.4 (FF)  -        238   52,218 top cells, filled; partial sign-off: drop 1.73% / 1.91% (passed), slew 49 pins (worst 368 ps), setup -31.3 ps on 11 endpoints
 cluster, wide M9           ECO          -87.3        -7,139     +4.6 (FF)  -        0     wires kept, 1,372 spine jumpers, 574 nets routed again in 12 passes (1 h 6 min); one hold buffer on a shared net broke setup (cluster-route.rst, ECO of r18)
 cluster, wide M9           ECO, part    -87.5        -7,142     +4.6       -        0     partial sign-off: routing, LVS, power (367.7 mW) and drop 1.60% / 1.47% passed; setup (366 endpoints) and slew (12 pins) failed
+cluster, wide M9           ECO, second  -80.2        -170.6     +5.1 (FF)  -        0     make cluster-eco2 on the ECO stage: 62 nets routed again in six passes; rst_n's east paths through a net routed long by the first round
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:

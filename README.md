@@ -62,8 +62,17 @@ stage (routing, slack, electrical, ir, lvs, power;
 runs/fge_cluster-signoff-r18-eco.txt) passed routing, LVS, power
 (367.7 mW) and the drop (1.60% on VDD, 1.47% on VSS, as the trial read),
 and failed setup (-87.5 ps at SS, 366 endpoints; hold met at every
-corner) and slew (12 pins, the worst 463 ps). The top is not
-signed off.
+corner) and slew (12 pins, the worst 463 ps). A second ECO round on that
+layout (`make cluster-eco2`) took the total negative slack from -7,139 ps
+to -170.6 ps with hold +5.1 ps and no router marker, but its extraction
+still reads setup -80.2 ps on rst_n's paths to the east end, through a
+net that the first round's router had routed long and that the repairs
+time on its placement estimate (runs/cluster-route.rst, Second ECO round
+of r18). A partial sign-off run of it (slack, electrical;
+runs/fge_cluster-signoff-r18-eco2.txt) reads setup -80.3 ps on 3
+endpoints, hold met at every corner, slew over the limit on 9 pins; no
+GDS was streamed of it and routing, LVS and the drop were not run on it.
+The top is not signed off.
 
 ![top, ECO stage](runs/fge_cluster_route.png)
 
@@ -207,7 +216,13 @@ reserved tracks over the tiles is reported without a bound.
   markers, routed the path's first net (`_17554_`, unchanged by the
   repairs) again at twice its capacitance (14.8 to 28.9 fF). Next: time
   and repair again after the ECO's route, or a route stage that ends with
-  no marker; then a whole sign-off run.
+  no marker; then a whole sign-off run. A second round (`make
+  cluster-eco2`, runs/cluster-route.rst) fixed most endpoints but left
+  -80.2 ps on rst_n's east paths through `net5274`, which the first round
+  routed at 40.8 fF against 23.9 fF: the repairs time the nets that they
+  change on the placement estimate, so a net routed long reads short to
+  them. Next: route such nets again from no wire, or buffer rst_n's tree
+  by its routed length.
 - The route stage of r18 left 238 markers after its ten passes (r17:
   none), in five patches where the collector's registers and their hold
   buffers (HB4xp67) and the repairs' buffer trees crowd the spine's top
