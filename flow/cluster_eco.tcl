@@ -91,6 +91,35 @@ set eco_route_last_pass 14
 # route leave the ECO few nets to change, and the wires are kept again; a
 # DRT-1231 stops the stage, and eco_reroute_all 1 routes every net again.
 set eco_reroute_all 0
+# The changed nets take their guides from a global route of the unrouted
+# nets, and the nets that the router led far round a crowded place go
+# again with them: the second ECO round of r18 routed its new nets
+# (repair_design's buffers on the spine's north edge rows) at 2.5 to 3
+# times the distance between their pins, 443 ps slew at the far end, and
+# kept rst_n's trunk net5274 at 193.1 um for 98.1 um, the 80 ps setup miss
+# (runs/cluster-route.rst, Third ECO round of r18). The list takes the
+# nets routed over 1.8 times their cells' half perimeter and over 50 um
+# (flow/detoured_nets.py; 27 such nets on r18's final stage, 98 on its
+# first ECO round and 97 on its second).
+set eco_global_route unrouted
+puts [exec $::env(PYTHON) flow/detoured_nets.py --def $build/$eco_from.def --block fge_tile \
+  --ratio 1.8 --min-length 50 --output $build/${eco_from}_detoured.txt]
+set block [ord::get_db_block]
+set detoured {}
+set handle [open $build/${eco_from}_detoured.txt]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  set name [lindex $line 0]
+  # the DEF escapes the brackets of bus bits; the database may not
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    if {[$block findNet $candidate] ne "NULL"} {
+      lappend detoured $candidate
+      break
+    }
+  }
+}
+close $handle
+puts "eco: [llength $detoured] detoured nets to route again"
 source flow/eco_round.tcl
 set changed [eco_round {
   # A trunk that the tree stage left unbuffered gets its repeaters here;
@@ -121,15 +150,16 @@ set changed [eco_round {
     puts "eco: [tile_offsets_line $corner]"
   }
   repair_design_margins
-  # every violating endpoint, with 5 ps to spare for the route of the changes
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+  # every violating endpoint, with 10 ps to spare for the route of the
+  # changes (5 ps until r18's second round)
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
   # Hold last, so that no later move undoes it: the inputs' behind their
   # port buffers first, then the resizer, which may not break setup (when
   # it could, on r17, it put its buffers at D pins that other paths share;
   # cluster_setup.tcl, port_hold_delays).
   puts "eco: [port_hold_delays 10 100 {}] hold buffers behind input ports"
   repair_hold_with_delay_cells -hold_margin 5
-} $build/${eco_name}_drc.rpt]
+} $build/${eco_name}_drc.rpt $detoured]
 
 # the routed database before fill and checks, so that a failure there
 # keeps the hours of routing

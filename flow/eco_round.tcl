@@ -19,7 +19,21 @@ proc eco_net_pins {net} {
 # repairs: a Tcl script run between the lock and detailed placement
 # Returns the number of nets whose wires were taken off.
 # drc_report: the detailed router's marker file
-proc eco_round {repairs drc_report} {
+# reroute: nets whose wires go and are routed again even when the repairs
+# leave their pins alone (names as the database holds them)
+#
+# The changed nets take their guides from an incremental global route, or,
+# when the caller sets ::eco_global_route to "unrouted", from a global route
+# of the nets without wires once the wires are off. The incremental route
+# counts the guides of every kept net and, on the top's crowded spine, led
+# run r18's new nets in steps of one gcell over M2 and M3 (net15369: 214.5
+# um of wire for 75.5 um between its pins); the global router leaves nets
+# with wires out, and routes the unrouted ones on their own, which the
+# detailed router then fits among the kept wires (runs/cluster-route.rst,
+# Third ECO round of r18). A net that the repairs leave alone keeps its
+# guides in the incremental route even when its wires go, so reroute needs
+# the second way.
+proc eco_round {repairs drc_report {reroute {}}} {
     set block [ord::get_db_block]
     set before {}
     foreach net [$block getNets] {
@@ -28,7 +42,13 @@ proc eco_round {repairs drc_report} {
     }
 
     remove_fillers
-    global_route -start_incremental
+    set unrouted [expr {[info exists ::eco_global_route] && $::eco_global_route eq "unrouted"}]
+    if {[llength $reroute] && !$unrouted} {
+        utl::error FLW 60 "eco_round: nets to route again need ::eco_global_route unrouted"
+    }
+    if {!$unrouted} {
+        global_route -start_incremental
+    }
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -57,10 +77,17 @@ proc eco_round {repairs drc_report} {
 
     set changed 0
     set kept {}
+    set again [dict create]
+    foreach name $reroute {
+        dict set again $name 1
+    }
+    set rerouted 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [eco_net_pins $net]} {
+        if {[dict exists $again $name]} {
+            incr rerouted
+        } elseif {[dict exists $before $name] && [dict get $before $name] eq [eco_net_pins $net]} {
             lappend kept $net
             continue
         }
@@ -70,9 +97,13 @@ proc eco_round {repairs drc_report} {
         }
         incr changed
     }
-    puts "eco: $changed nets to route again"
+    puts "eco: $changed nets to route again, $rerouted of them listed to route again"
 
-    global_route -end_incremental
+    if {$unrouted} {
+        global_route -allow_congestion -verbose
+    } else {
+        global_route -end_incremental
+    }
     # A caller may route every signal net again (::eco_reroute_all): with
     # the route stage's wires kept, the router's first pass can meet a kept
     # wire that ends on a pin shape inside one worker while the pin's access
