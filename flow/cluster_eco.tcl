@@ -151,8 +151,15 @@ set changed [eco_round {
   }
   repair_design_margins
   # every violating endpoint, with 10 ps to spare for the route of the
-  # changes (5 ps until r18's second round)
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+  # changes (5 ps until r18's second round), by sizing and pin swaps. On
+  # the extracted parasitics the resizer builds its buffer trees from the
+  # global router's routes, and on r18's second round's layout its buffer
+  # moves stopped with RSZ-0074 (no tree from the global routes of
+  # atom_distributor.axes[0].spacing[8]'s net) and, with no incremental
+  # route started, with signal 11; the long nets that buffers would serve
+  # are routed again instead (the detoured list above).
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning
   # Hold last, so that no later move undoes it: the inputs' behind their
   # port buffers first, then the resizer, which may not break setup (when
   # it could, on r17, it put its buffers at D pins that other paths share;

@@ -22,17 +22,19 @@ proc eco_net_pins {net} {
 # reroute: nets whose wires go and are routed again even when the repairs
 # leave their pins alone (names as the database holds them)
 #
-# The changed nets take their guides from an incremental global route, or,
-# when the caller sets ::eco_global_route to "unrouted", from a global route
-# of the nets without wires once the wires are off. The incremental route
-# counts the guides of every kept net and, on the top's crowded spine, led
-# run r18's new nets in steps of one gcell over M2 and M3 (net15369: 214.5
-# um of wire for 75.5 um between its pins); the global router leaves nets
-# with wires out, and routes the unrouted ones on their own, which the
+# The changed nets take their guides from an incremental global route, and
+# then, when the caller sets ::eco_global_route to "unrouted", from a global
+# route of the nets without wires once the wires are off. The incremental
+# route counts the guides of every kept net and, on the top's crowded spine,
+# led run r18's new nets in steps of one gcell over M2 and M3 (net15369:
+# 214.5 um of wire for 75.5 um between its pins); the global router leaves
+# nets with wires out, and routes the unrouted ones on their own, which the
 # detailed router then fits among the kept wires (runs/cluster-route.rst,
 # Third ECO round of r18). A net that the repairs leave alone keeps its
 # guides in the incremental route even when its wires go, so reroute needs
-# the second way.
+# the second way. The incremental route stays in either case: the
+# resizer's buffer moves read the global router's grid, and without it
+# repair_timing stopped with signal 11 in getPinGridPositions.
 proc eco_round {repairs drc_report {reroute {}}} {
     set block [ord::get_db_block]
     set before {}
@@ -46,9 +48,7 @@ proc eco_round {repairs drc_report {reroute {}}} {
     if {[llength $reroute] && !$unrouted} {
         utl::error FLW 60 "eco_round: nets to route again need ::eco_global_route unrouted"
     }
-    if {!$unrouted} {
-        global_route -start_incremental
-    }
+    global_route -start_incremental
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -99,10 +99,9 @@ proc eco_round {repairs drc_report {reroute {}}} {
     }
     puts "eco: $changed nets to route again, $rerouted of them listed to route again"
 
+    global_route -end_incremental
     if {$unrouted} {
         global_route -allow_congestion -verbose
-    } else {
-        global_route -end_incremental
     }
     # A caller may route every signal net again (::eco_reroute_all): with
     # the route stage's wires kept, the router's first pass can meet a kept
