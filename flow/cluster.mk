@@ -43,7 +43,7 @@ define cluster_stage
 endef
 
 .PHONY: cluster cluster-synth cluster-floorplan cluster-pdn cluster-sources cluster-place cluster-image cluster-eco2 \
-	cluster-cts cluster-global-route cluster-route cluster-final cluster-eco cluster-gds cluster-route-image cluster-eco3 clean-cluster
+	cluster-cts cluster-global-route cluster-route cluster-final cluster-eco cluster-gds cluster-route-image cluster-eco3 cluster-eco4 clean-cluster
 
 cluster: cluster-gds cluster-image cluster-route-image cluster-sources
 
@@ -110,7 +110,7 @@ cluster-final: cluster-route
 cluster-eco: cluster-final
 	$(call cluster_stage,eco,$(CLUSTER_OUT)/final.odb $(CLUSTER_OUT)/final.spef $(CLUSTER_OUT)/final.def \
 		$(CLUSTER_BOTH_CORNERS) flow/cluster_eco.tcl flow/eco_round.tcl flow/finish.tcl flow/cluster_report.tcl \
-		flow/cluster_grid.tcl flow/landing_stacks.tcl flow/tile_clock.tcl flow/spine_jumpers.tcl flow/def_layer_shapes.py flow/detoured_nets.py,\
+		flow/cluster_grid.tcl flow/landing_stacks.tcl flow/tile_clock.tcl flow/spine_jumpers.tcl flow/def_layer_shapes.py flow/detoured_nets.py flow/far_drivers.tcl,\
 		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_eco.tcl)
 	@cat $(CLUSTER_OUT)/eco_report.txt
 
@@ -121,7 +121,7 @@ cluster-eco: cluster-final
 cluster-eco2: cluster-eco
 	$(call cluster_stage,eco2,$(CLUSTER_OUT)/eco.odb $(CLUSTER_OUT)/eco.spef $(CLUSTER_OUT)/eco.def \
 		$(CLUSTER_BOTH_CORNERS) flow/cluster_eco.tcl flow/eco_round.tcl flow/finish.tcl flow/cluster_report.tcl \
-		flow/cluster_grid.tcl flow/landing_stacks.tcl flow/tile_clock.tcl flow/spine_jumpers.tcl flow/def_layer_shapes.py flow/detoured_nets.py,\
+		flow/cluster_grid.tcl flow/landing_stacks.tcl flow/tile_clock.tcl flow/spine_jumpers.tcl flow/def_layer_shapes.py flow/detoured_nets.py flow/far_drivers.tcl,\
 		$(CLUSTER_ENV) ECO_FROM=eco ECO_NAME=eco2 openroad -no_init -no_splash -exit flow/cluster_eco.tcl)
 	@cat $(CLUSTER_OUT)/eco2_report.txt
 
@@ -129,9 +129,17 @@ cluster-eco2: cluster-eco
 cluster-eco3: cluster-eco2
 	$(call cluster_stage,eco3,$(CLUSTER_OUT)/eco2.odb $(CLUSTER_OUT)/eco2.spef $(CLUSTER_OUT)/eco2.def \
 		$(CLUSTER_BOTH_CORNERS) flow/cluster_eco.tcl flow/eco_round.tcl flow/finish.tcl flow/cluster_report.tcl \
-		flow/cluster_grid.tcl flow/landing_stacks.tcl flow/tile_clock.tcl flow/spine_jumpers.tcl flow/def_layer_shapes.py flow/detoured_nets.py,\
+		flow/cluster_grid.tcl flow/landing_stacks.tcl flow/tile_clock.tcl flow/spine_jumpers.tcl flow/def_layer_shapes.py flow/detoured_nets.py flow/far_drivers.tcl,\
 		$(CLUSTER_ENV) ECO_FROM=eco2 ECO_NAME=eco3 openroad -no_init -no_splash -exit flow/cluster_eco.tcl)
 	@cat $(CLUSTER_OUT)/eco3_report.txt
+
+# A fourth round on the third's layout (ECO_FROM=eco3, ECO_NAME=eco4).
+cluster-eco4: cluster-eco3
+	$(call cluster_stage,eco4,$(CLUSTER_OUT)/eco3.odb $(CLUSTER_OUT)/eco3.spef $(CLUSTER_OUT)/eco3.def \
+		$(CLUSTER_BOTH_CORNERS) flow/cluster_eco.tcl flow/eco_round.tcl flow/finish.tcl flow/cluster_report.tcl \
+		flow/cluster_grid.tcl flow/landing_stacks.tcl flow/tile_clock.tcl flow/spine_jumpers.tcl flow/def_layer_shapes.py flow/detoured_nets.py flow/far_drivers.tcl,\
+		$(CLUSTER_ENV) ECO_FROM=eco3 ECO_NAME=eco4 openroad -no_init -no_splash -exit flow/cluster_eco.tcl)
+	@cat $(CLUSTER_OUT)/eco4_report.txt
 
 # The stage whose layout is streamed, drawn and signed: the ECO stage, or
 # the final stage (CLUSTER_SIGN_STAGE=final, with signoff's -D

@@ -120,6 +120,24 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 puts "eco: [llength $detoured] detoured nets to route again"
+# Nets that the router ran over 1.3 times their half perimeter and over 80
+# um, where a repeater on a failing path pays (flow/far_drivers.tcl).
+puts [exec $::env(PYTHON) flow/detoured_nets.py --def $build/$eco_from.def --block fge_tile \
+  --ratio 1.3 --min-length 80 --output $build/${eco_from}_long_detours.txt]
+set long_detours {}
+set handle [open $build/${eco_from}_long_detours.txt]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  set name [lindex $line 0]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    if {[$block findNet $candidate] ne "NULL"} {
+      lappend long_detours $candidate
+      break
+    }
+  }
+}
+close $handle
+source flow/far_drivers.tcl
 source flow/eco_round.tcl
 set changed [eco_round {
   # A trunk that the tree stage left unbuffered gets its repeaters here;
@@ -150,6 +168,11 @@ set changed [eco_round {
     puts "eco: [tile_offsets_line $corner]"
   }
   repair_design_margins
+  # Buffers on the long nets of the paths under the margin, and useful
+  # skew for registers that still miss with slack after them
+  # (flow/far_drivers.tcl): the resizer below only sizes cells.
+  puts "eco: [buffer_far_drivers 10 40 BUFx12f_ASAP7_75t_L $long_detours] buffers on long nets of the worst paths"
+  puts "eco: [skew_late_registers 10 BUFx2_ASAP7_75t_L 20 4] clock buffers for useful skew"
   # every violating endpoint, with 10 ps to spare for the route of the
   # changes (5 ps until r18's second round), by sizing and pin swaps. On
   # the extracted parasitics the resizer builds its buffer trees from the
