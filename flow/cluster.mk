@@ -43,7 +43,7 @@ define cluster_stage
 endef
 
 .PHONY: cluster cluster-synth cluster-floorplan cluster-pdn cluster-sources cluster-place cluster-image cluster-eco2 \
-	cluster-cts cluster-global-route cluster-route cluster-final cluster-eco cluster-gds cluster-route-image cluster-eco3 cluster-eco4 clean-cluster
+	cluster-cts cluster-global-route cluster-route cluster-final cluster-eco cluster-gds cluster-route-image cluster-eco3 cluster-eco4 cluster-eco5 clean-cluster
 
 cluster: cluster-gds cluster-image cluster-route-image cluster-sources
 
@@ -107,39 +107,29 @@ cluster-final: cluster-route
 
 # ECO round on the routed top (hold and setup repair, changed nets routed
 # again); the GDS and the sign-off take its database.
-cluster-eco: cluster-final
-	$(call cluster_stage,eco,$(CLUSTER_OUT)/final.odb $(CLUSTER_OUT)/final.spef $(CLUSTER_OUT)/final.def \
-		$(CLUSTER_BOTH_CORNERS) flow/cluster_eco.tcl flow/eco_round.tcl flow/finish.tcl flow/cluster_report.tcl \
-		flow/cluster_grid.tcl flow/landing_stacks.tcl flow/tile_clock.tcl flow/spine_jumpers.tcl flow/def_layer_shapes.py flow/detoured_nets.py flow/far_drivers.tcl,\
-		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_eco.tcl)
-	@cat $(CLUSTER_OUT)/eco_report.txt
+CLUSTER_ECO_INPUTS := $(CLUSTER_BOTH_CORNERS) flow/cluster_eco.tcl flow/eco_round.tcl flow/finish.tcl \
+	flow/cluster_report.tcl flow/cluster_grid.tcl flow/landing_stacks.tcl flow/tile_clock.tcl \
+	flow/spine_jumpers.tcl flow/def_layer_shapes.py flow/detoured_nets.py flow/far_drivers.tcl
 
-# A second ECO round on the ECO stage's routed layout (cluster_eco.tcl with
-# ECO_FROM=eco, ECO_NAME=eco2): the first round's router can route kept
-# nets again while it clears the route stage's markers, and r18's did so
-# at twice one net's capacitance, which broke setup after its repairs.
-cluster-eco2: cluster-eco
-	$(call cluster_stage,eco2,$(CLUSTER_OUT)/eco.odb $(CLUSTER_OUT)/eco.spef $(CLUSTER_OUT)/eco.def \
-		$(CLUSTER_BOTH_CORNERS) flow/cluster_eco.tcl flow/eco_round.tcl flow/finish.tcl flow/cluster_report.tcl \
-		flow/cluster_grid.tcl flow/landing_stacks.tcl flow/tile_clock.tcl flow/spine_jumpers.tcl flow/def_layer_shapes.py flow/detoured_nets.py flow/far_drivers.tcl,\
-		$(CLUSTER_ENV) ECO_FROM=eco ECO_NAME=eco2 openroad -no_init -no_splash -exit flow/cluster_eco.tcl)
-	@cat $(CLUSTER_OUT)/eco2_report.txt
+# $(1) the stage the round starts from, $(2) the round's name
+define cluster_eco_round
+cluster-$(2): cluster-$(1)
+	$$(call cluster_stage,$(2),$$(CLUSTER_OUT)/$(1).odb $$(CLUSTER_OUT)/$(1).spef $$(CLUSTER_OUT)/$(1).def \
+		$$(CLUSTER_ECO_INPUTS),\
+		$$(CLUSTER_ENV) ECO_FROM=$(1) ECO_NAME=$(2) openroad -no_init -no_splash -exit flow/cluster_eco.tcl)
+	@cat $$(CLUSTER_OUT)/$(2)_report.txt
+endef
 
-# A third round on the second's layout (ECO_FROM=eco2, ECO_NAME=eco3).
-cluster-eco3: cluster-eco2
-	$(call cluster_stage,eco3,$(CLUSTER_OUT)/eco2.odb $(CLUSTER_OUT)/eco2.spef $(CLUSTER_OUT)/eco2.def \
-		$(CLUSTER_BOTH_CORNERS) flow/cluster_eco.tcl flow/eco_round.tcl flow/finish.tcl flow/cluster_report.tcl \
-		flow/cluster_grid.tcl flow/landing_stacks.tcl flow/tile_clock.tcl flow/spine_jumpers.tcl flow/def_layer_shapes.py flow/detoured_nets.py flow/far_drivers.tcl,\
-		$(CLUSTER_ENV) ECO_FROM=eco2 ECO_NAME=eco3 openroad -no_init -no_splash -exit flow/cluster_eco.tcl)
-	@cat $(CLUSTER_OUT)/eco3_report.txt
-
-# A fourth round on the third's layout (ECO_FROM=eco3, ECO_NAME=eco4).
-cluster-eco4: cluster-eco3
-	$(call cluster_stage,eco4,$(CLUSTER_OUT)/eco3.odb $(CLUSTER_OUT)/eco3.spef $(CLUSTER_OUT)/eco3.def \
-		$(CLUSTER_BOTH_CORNERS) flow/cluster_eco.tcl flow/eco_round.tcl flow/finish.tcl flow/cluster_report.tcl \
-		flow/cluster_grid.tcl flow/landing_stacks.tcl flow/tile_clock.tcl flow/spine_jumpers.tcl flow/def_layer_shapes.py flow/detoured_nets.py flow/far_drivers.tcl,\
-		$(CLUSTER_ENV) ECO_FROM=eco3 ECO_NAME=eco4 openroad -no_init -no_splash -exit flow/cluster_eco.tcl)
-	@cat $(CLUSTER_OUT)/eco4_report.txt
+# Later rounds each start from the one before: a round's router can route
+# kept nets again while it clears markers (r18's first round did so at
+# twice one net's capacitance), and each round times and repairs the
+# layout that the one before routed (runs/cluster-route.rst, ECO of r18
+# and the rounds after it).
+$(eval $(call cluster_eco_round,final,eco))
+$(eval $(call cluster_eco_round,eco,eco2))
+$(eval $(call cluster_eco_round,eco2,eco3))
+$(eval $(call cluster_eco_round,eco3,eco4))
+$(eval $(call cluster_eco_round,eco4,eco5))
 
 # The stage whose layout is streamed, drawn and signed: the ECO stage, or
 # the final stage (CLUSTER_SIGN_STAGE=final, with signoff's -D

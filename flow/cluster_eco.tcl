@@ -171,8 +171,22 @@ set changed [eco_round {
   # Buffers on the long nets of the paths under the margin, and useful
   # skew for registers that still miss with slack after them
   # (flow/far_drivers.tcl): the resizer below only sizes cells.
+  set pulled [pull_detour_cells 0 40 60]
+  puts "eco: $pulled cells of failing paths moved beside their loads"
+  # A move leaves its nets' extracted parasitics in place and the next
+  # edit stops with EST-0104 (a trial on eco4): the parasitics are set
+  # again, the moved cells' nets still at their old length until routed.
+  if {$pulled > 0} {
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+      read_spef -corner $corner $build/$eco_from.spef
+    }
+    read_constraints
+  }
   puts "eco: [buffer_far_drivers 10 40 BUFx12f_ASAP7_75t_L $long_detours] buffers on long nets of the worst paths"
-  puts "eco: [skew_late_registers 10 BUFx2_ASAP7_75t_L 20 4] clock buffers for useful skew"
+  puts "eco: [skew_late_registers 10 BUFx2_ASAP7_75t_L 18 4 40] clock buffers for useful skew"
+  # port registers back within the sign-off's port skew, 4 ps to spare
+  puts "eco: [balance_port_registers 40 40] port registers moved to another leaf"
   # every violating endpoint, with 10 ps to spare for the route of the
   # changes (5 ps until r18's second round), by sizing and pin swaps. On
   # the extracted parasitics the resizer builds its buffer trees from the
@@ -211,8 +225,13 @@ extracted_report $eco_name [list "eco $before" \
   "eco: $changed nets changed, [expr {$eco_reroute_all ? {every signal net} : {those nets}}] routed again, $violations router markers left" \
   "tile landing: $strips M6 strips, every one with V6 cuts, $landed cuts in all, $stacks stacks drawn again"]
 # the tiles' clock against the registers', before and after, both extracted
-set report [open $build/${eco_name}_report.txt a]
-puts $report "clock before the ECO:\n[join $clock_before \n]"
-puts $report "clock after the ECO:\n[join [lmap corner {ss ff} {tile_offsets_line $corner}] \n]"
-close $report
+# (in a proc: on r18's fourth round, with the global name report, close
+# stopped with "invalid command name file4" after the lines were written)
+proc append_clock_lines {path before} {
+  set handle [open $path a]
+  puts $handle "clock before the ECO:\n[join $before \n]"
+  puts $handle "clock after the ECO:\n[join [lmap corner {ss ff} {tile_offsets_line $corner}] \n]"
+  close $handle
+}
+append_clock_lines $build/${eco_name}_report.txt $clock_before
 puts [exec cat $build/${eco_name}_report.txt]

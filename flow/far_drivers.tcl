@@ -124,17 +124,24 @@ proc buffer_far_drivers {slack_max far cell {detoured {}}} {
 # Useful skew for registers that miss setup and have slack after them:
 # buffers of cell between a register's clock pin and its clock net, one at
 # a time (at most max_stages) while the register's own setup is under
-# slack_max (ps) and the paths that it launches have slack_max and step_ps
-# (a stage's delay at SS, or more) to spare. The hold repair that follows
-# takes the hold that the later clock costs. On eco3 of run r18,
+# slack_max (ps) and a stage of step_ps (its delay at SS) leaves the worse
+# of the setup into the register and out of it better. The hold repair
+# that follows takes the hold that the later clock costs. A port
+# register's clock (as the sign-off measures it, ss_clock_arrival) stays
+# within port_limit_ps of the registers' mean: the fourth round of r18 put
+# force_out_tvalid's at 745.8 ps, against the bound's 721.2 +- 44.4 ps.
+# balance_port_registers leaves registers behind these buffers alone. On eco3 of run r18,
 # rst_n reached force_out_tvalid and force_collector.skid_valid at the
 # east end 42.9 to 45.7 ps late while their clock arrived 58 ps before
 # the registers' mean (663.0 ps at SS), and the paths that they launch had
 # 170.6 and 57.1 ps (runs/cluster-route.rst, Fourth ECO round of r18).
 # Returns the number of buffers put in.
-proc skew_late_registers {slack_max cell step_ps max_stages} {
+proc skew_late_registers {slack_max cell step_ps max_stages port_limit_ps} {
   set block [ord::get_db_block]
   set limit [expr {$slack_max * 1e-12}]
+  set step [expr {$step_ps * 1e-12}]
+  set ports [port_registers]
+  set mean [mean_clock_arrival clk ss]
   set registers {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
       -slack_max 0 -corner ss] {
@@ -151,7 +158,12 @@ proc skew_late_registers {slack_max cell step_ps max_stages} {
     for {set stage 0} {$stage < $max_stages} {incr stage} {
       set incoming [worst_slack_to $data_pin]
       set outgoing [worst_slack_from $clock_pin]
-      if {$incoming >= $limit || $outgoing < $limit + $step_ps * 1e-12} break
+      # a stage while the register's own setup is under the margin and the
+      # worse of its two sides gains
+      if {$incoming >= $limit || min($incoming + $step, $outgoing - $step) <= min($incoming, $outgoing)} break
+      # a port register's clock stays within port_limit_ps of the mean
+      if {[dict exists $ports [[$clock_iterm getInst] getName]]
+          && [ss_clock_arrival $clock_pin] + $step_ps > $mean + $port_limit_ps} break
       lassign [[$clock_iterm getInst] getLocation] x y
       insert_buffer -buffer_cell $cell -net [[$clock_iterm getNet] getName] -load_pins [get_pins $clock_pin] \
         -location [list [microns $x] [microns $y]] -buffer_name eco_skew_buffer -net_name eco_skew_net
@@ -164,4 +176,214 @@ proc skew_late_registers {slack_max cell step_ps max_stages} {
       out of it [sta::format_time [worst_slack_from $clock_pin] 1] ps"
   }
   return $added
+}
+
+# Clock arrival of a pin at SS (ps)
+proc ss_clock_arrival {pin} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times [dict get [::clock_arrival::at_vertex $vertex rise] clk]
+  if {[dict size $times] == 1} {
+    return [sta::time_sta_ui [lindex [dict values $times] 0]]
+  }
+  return [sta::time_sta_ui [dict get $times ss]]
+}
+
+# Registers that a port reaches through buffers and inverters alone, or
+# that reach an output port so: the port registers whose clock the
+# sign-off holds to the registers' mean.
+proc port_register_walk {net direction registers_name} {
+  upvar 1 $registers_name registers
+  if {$direction eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        dict set registers [$inst getName] $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]] && [$inst findITerm Y] ne "NULL"} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          port_register_walk $next INPUT registers
+        }
+      }
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} return
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      dict set registers [$inst getName] $inst
+    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]] && [$inst findITerm A] ne "NULL"} {
+      set previous [[$inst findITerm A] getNet]
+      if {$previous ne "NULL"} {
+        port_register_walk $previous OUTPUT registers
+      }
+    }
+  }
+}
+
+# Port registers, name to instance
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    # scan_en is held by case analysis in both of the sign-off's modes
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getName] eq "scan_en"} continue
+    port_register_walk $net [$bterm getIoType] registers
+  }
+  return $registers
+}
+
+# Port registers whose clock arrives more than limit_ps from the registers'
+# mean at SS move to the leaf of the tree, within radius_um, whose
+# registers' arrival lies within limit_ps less 8 ps of the mean and nearest
+# their own, so that the paths through them change least. The sign-off bounds port skew
+# at 44.4 ps (5% of the period); on r18's third ECO round two of its 725
+# port registers were over, among them atom_distributor.axes[0].grid_carry2[13]
+# (a scan chain's first register, 778.2 ps against the mean's 721.3 ps).
+# Returns the number of registers moved.
+proc balance_port_registers {limit_ps radius_um} {
+  set block [ord::get_db_block]
+  set mean [mean_clock_arrival clk ss]
+  set registers [port_registers]
+  puts "eco: [dict size $registers] port registers"
+  # leaf nets of the tree, with a register's arrival on each
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend leaves [list $net [$driver getInst] [ss_clock_arrival [exact_pin_name $iterm]]]
+        break
+      }
+    }
+  }
+  set radius [expr {$radius_um * 1000}]
+  set moved 0
+  dict for {name inst} $registers {
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL"} continue
+    # registers behind skew_late_registers's buffers stay there
+    set clock_driver [[$clock_iterm getNet] getFirstOutput]
+    if {$clock_driver ne "NULL" && [string match eco_skew_buffer* [[$clock_driver getInst] getName]]} continue
+    set arrival [ss_clock_arrival [exact_pin_name $clock_iterm]]
+    if {abs($arrival - $mean) <= $limit_ps} continue
+    lassign [$inst getLocation] x y
+    set best {}
+    set best_move 1e30
+    foreach leaf $leaves {
+      lassign $leaf net driver leaf_arrival
+      lassign [$driver getLocation] dx dy
+      if {abs($dx - $x) + abs($dy - $y) > $radius || abs($leaf_arrival - $mean) > $limit_ps - 8} continue
+      if {abs($leaf_arrival - $arrival) < $best_move} {
+        set best $leaf
+        set best_move [expr {abs($leaf_arrival - $arrival)}]
+      }
+    }
+    if {$best eq {}} {
+      puts "eco: port register $name at [format %.1f $arrival] ps (mean [format %.1f $mean]), no leaf within $radius_um um inside the bound"
+      continue
+    }
+    lassign $best net driver leaf_arrival
+    set old [$clock_iterm getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    sta::worst_slack_cmd max
+    puts "eco: port register $name from [$old getName] at [format %.1f $arrival] ps to [$net getName]\
+      ([$driver getName], [format %.1f $leaf_arrival] ps), now [format %.1f [ss_clock_arrival [exact_pin_name $clock_iterm]]] ps\
+      (mean [format %.1f $mean])"
+    incr moved
+  }
+  return $moved
+}
+
+# A logic cell of a failing path that stands far off the line from its
+# path input's driver to its path load (the two over detour_um nearer each
+# other than through the cell) moves beside its load, when the paths
+# through its other inputs have side_slack_ps to spare at SS. On r18's
+# fourth round, OA211x2 _70688_ stood 64.6 um east of both its driver on
+# the path from rst_n and its load, grid_in_tready, which setup missed by
+# 39.1 ps; its other input had 83 ps. Returns the number of cells moved.
+proc pull_detour_cells {slack_max detour_um side_slack_ps} {
+  set block [ord::get_db_block]
+  set moves {}
+  # the paths' pins first, as the paths go stale at the next search
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $slack_max -corner ss] {
+    set pins [[$path_end path] pins]
+    lappend paths [list $pins [lsearch -exact $pins [sta::get_property $path_end startpoint]]]
+  }
+  foreach path $paths {
+    lassign $path pins start
+    # pins from the endpoint back: load input, cell output, cell input, ...
+    for {set i 1} {$i + 1 <= $start} {incr i} {
+      set out [lindex $pins $i]
+      set in [lindex $pins [expr {$i + 1}]]
+      if {[sta::pin_direction $out] ne "output" || [$out is_top_level_port]} continue
+      set out_iterm [sta::sta_to_db_pin $out]
+      set inst [$out_iterm getInst]
+      if {[$inst isBlock] || [[$inst getMaster] isSequential] || [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      set driver [[[sta::sta_to_db_pin $in] getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      # a buffer that stands beside the cell (within 5 um) moves with it,
+      # and the load is the pin after it
+      set group [list $inst]
+      set j [expr {$i - 1}]
+      while {$j >= 2} {
+        set next [sta::sta_to_db_pin [lindex $pins $j]]
+        if {$next eq "NULL"} break
+        set next_inst [$next getInst]
+        lassign [$next_inst getLocation] xn yn
+        if {![regexp {^BUF} [[$next_inst getMaster] getName]] || abs($xn - $x) + abs($yn - $y) > 5000} break
+        lappend group $next_inst
+        incr j -2
+      }
+      set load [lindex $pins $j]
+      if {[$load is_top_level_port]} continue
+      lassign [[$driver getInst] getLocation] xd yd
+      lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] xl yl
+      set through [expr {abs($x - $xd) + abs($y - $yd) + abs($x - $xl) + abs($y - $yl)}]
+      set direct [expr {abs($xl - $xd) + abs($yl - $yd)}]
+      if {$through - $direct <= $detour_um * 1000} continue
+      # the other inputs' paths
+      set side 1e30
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || $iterm eq [sta::sta_to_db_pin $in]} continue
+        if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        set slack [worst_slack_to_through [exact_pin_name $iterm]]
+        set side [expr {min($side, $slack)}]
+      }
+      if {$side < $side_slack_ps * 1e-12} {
+        puts "eco: [$inst getName] stands [format %.1f [expr {($through - $direct) / 1000.0}]] um off its path,\
+          its other inputs have [sta::format_time $side 1] ps: left"
+        continue
+      }
+      lappend moves [list $group $xl $yl [expr {($through - $direct) / 1000.0}] $side]
+    }
+  }
+  set moved 0
+  foreach move $moves {
+    lassign $move group xl yl detour side
+    foreach inst $group {
+      $inst setLocation $xl $yl
+      $inst setPlacementStatus PLACED
+    }
+    puts "eco: [lmap inst $group {$inst getName}] moved beside their load, [format %.1f $detour] um off the path before,\
+      the other inputs had [sta::format_time $side 1] ps"
+    incr moved
+  }
+  return $moved
+}
+
+proc worst_slack_to_through {pin_name} {
+  set ends [find_timing_paths -path_delay max -through [get_pins $pin_name] -corner ss]
+  if {[llength $ends] == 0} {
+    return 1e30
+  }
+  return [[lindex $ends 0] slack]
 }
