@@ -131,10 +131,11 @@ $(eval $(call cluster_eco_round,eco2,eco3))
 $(eval $(call cluster_eco_round,eco3,eco4))
 $(eval $(call cluster_eco_round,eco4,eco5))
 
-# The stage whose layout is streamed, drawn and signed: the ECO stage, or
-# the final stage (CLUSTER_SIGN_STAGE=final, with signoff's -D
-# cluster_stage=final) while the ECO cannot run on a layout with markers.
-CLUSTER_SIGN_STAGE ?= eco
+# The stage whose layout is streamed, drawn and signed: the last ECO round
+# (eco5 since run r18), an earlier one, or the final stage
+# (CLUSTER_SIGN_STAGE=final, with signoff's -D cluster_stage=final) while
+# the ECO cannot run on a layout with markers.
+CLUSTER_SIGN_STAGE ?= eco5
 
 # GDS of the top, the tile's own GDS merged. fakeram_256x64 ships with a
 # LEF and no layout, so it stays an empty cell inside the tile.

@@ -102,41 +102,34 @@ set eco_reroute_all 0
 # (flow/detoured_nets.py; 27 such nets on r18's final stage, 98 on its
 # first ECO round and 97 on its second).
 set eco_global_route unrouted
-puts [exec $::env(PYTHON) flow/detoured_nets.py --def $build/$eco_from.def --block fge_tile \
-  --ratio 1.8 --min-length 50 --output $build/${eco_from}_detoured.txt]
 set block [ord::get_db_block]
-set detoured {}
-set handle [open $build/${eco_from}_detoured.txt]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*(#|$)} $line]} continue
-  set name [lindex $line 0]
-  # the DEF escapes the brackets of bus bits; the database may not
-  foreach candidate [list $name [string map {\\ {}} $name]] {
-    if {[$block findNet $candidate] ne "NULL"} {
-      lappend detoured $candidate
-      break
+# Nets that flow/detoured_nets.py lists from the round's starting DEF, as
+# the database names them (the DEF escapes the brackets of bus bits; the
+# database may not).
+proc detoured_net_list {ratio min_length output} {
+  puts [exec $::env(PYTHON) flow/detoured_nets.py --def $::build/$::eco_from.def --block fge_tile \
+    --ratio $ratio --min-length $min_length --output $output]
+  set block [ord::get_db_block]
+  set names {}
+  set handle [open $output]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    set name [lindex $line 0]
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+      if {[$block findNet $candidate] ne "NULL"} {
+        lappend names $candidate
+        break
+      }
     }
   }
+  close $handle
+  return $names
 }
-close $handle
+set detoured [detoured_net_list 1.8 50 $build/${eco_from}_detoured.txt]
 puts "eco: [llength $detoured] detoured nets to route again"
 # Nets that the router ran over 1.3 times their half perimeter and over 80
 # um, where a repeater on a failing path pays (flow/far_drivers.tcl).
-puts [exec $::env(PYTHON) flow/detoured_nets.py --def $build/$eco_from.def --block fge_tile \
-  --ratio 1.3 --min-length 80 --output $build/${eco_from}_long_detours.txt]
-set long_detours {}
-set handle [open $build/${eco_from}_long_detours.txt]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*(#|$)} $line]} continue
-  set name [lindex $line 0]
-  foreach candidate [list $name [string map {\\ {}} $name]] {
-    if {[$block findNet $candidate] ne "NULL"} {
-      lappend long_detours $candidate
-      break
-    }
-  }
-}
-close $handle
+set long_detours [detoured_net_list 1.3 80 $build/${eco_from}_long_detours.txt]
 source flow/far_drivers.tcl
 source flow/eco_round.tcl
 set changed [eco_round {

@@ -24,20 +24,22 @@
 # on the placement estimate), while the one on net5274, routed 143.5 um
 # for a half perimeter of 98.1 um, gained 25.2 ps. Returns the number of
 # buffers put in.
-proc worst_slack_to {pin_name} {
-  set ends [find_timing_paths -path_delay max -to [get_pins $pin_name] -corner ss]
+# Worst setup slack at SS (seconds) of the paths -to, -from or -through a
+# pin (side), 1e30 with none
+proc worst_slack_at {side pin_name} {
+  set ends [find_timing_paths -path_delay max $side [get_pins $pin_name] -corner ss]
   if {[llength $ends] == 0} {
     return 1e30
   }
   return [[lindex $ends 0] slack]
 }
 
+proc worst_slack_to {pin_name} {
+  worst_slack_at -to $pin_name
+}
+
 proc worst_slack_from {pin_name} {
-  set ends [find_timing_paths -path_delay max -from [get_pins $pin_name] -corner ss]
-  if {[llength $ends] == 0} {
-    return 1e30
-  }
-  return [[lindex $ends 0] slack]
+  worst_slack_at -from $pin_name
 }
 
 # a pin's name as get_pins takes it as it stands
@@ -194,30 +196,28 @@ proc ss_clock_arrival {pin} {
 proc port_register_walk {net direction registers_name} {
   upvar 1 $registers_name registers
   if {$direction eq "INPUT"} {
+    # forward through a buffer's Y to the loads
+    set cells {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential]} {
-        dict set registers [$inst getName] $inst
-      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]] && [$inst findITerm Y] ne "NULL"} {
-        set next [[$inst findITerm Y] getNet]
-        if {$next ne "NULL"} {
-          port_register_walk $next INPUT registers
-        }
+      if {![$iterm isOutputSignal]} {
+        lappend cells [$iterm getInst]
       }
     }
+    set through Y
   } else {
+    # back through a buffer's A to the driver
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} return
-    set inst [$driver getInst]
+    set cells [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
+    set through A
+  }
+  foreach inst $cells {
     set master [$inst getMaster]
     if {[$master isSequential]} {
       dict set registers [$inst getName] $inst
-    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]] && [$inst findITerm A] ne "NULL"} {
-      set previous [[$inst findITerm A] getNet]
-      if {$previous ne "NULL"} {
-        port_register_walk $previous OUTPUT registers
+    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]] && [$inst findITerm $through] ne "NULL"} {
+      set next [[$inst findITerm $through] getNet]
+      if {$next ne "NULL"} {
+        port_register_walk $next $direction registers
       }
     }
   }
@@ -355,7 +355,7 @@ proc pull_detour_cells {slack_max detour_um side_slack_ps} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || $iterm eq [sta::sta_to_db_pin $in]} continue
         if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
-        set slack [worst_slack_to_through [exact_pin_name $iterm]]
+        set slack [worst_slack_at -through [exact_pin_name $iterm]]
         set side [expr {min($side, $slack)}]
       }
       if {$side < $side_slack_ps * 1e-12} {
@@ -369,21 +369,14 @@ proc pull_detour_cells {slack_max detour_um side_slack_ps} {
   set moved 0
   foreach move $moves {
     lassign $move group xl yl detour side
+    # (the ECO round locks the placed cells before its repairs)
     foreach inst $group {
-      $inst setLocation $xl $yl
       $inst setPlacementStatus PLACED
+      $inst setLocation $xl $yl
     }
     puts "eco: [lmap inst $group {$inst getName}] moved beside their load, [format %.1f $detour] um off the path before,\
       the other inputs had [sta::format_time $side 1] ps"
     incr moved
   }
   return $moved
-}
-
-proc worst_slack_to_through {pin_name} {
-  set ends [find_timing_paths -path_delay max -through [get_pins $pin_name] -corner ss]
-  if {[llength $ends] == 0} {
-    return 1e30
-  }
-  return [[lindex $ends 0] slack]
 }

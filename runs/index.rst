@@ -120,6 +120,9 @@ cluster, wide M9           final, RC    -31.4        -60.7      -3.4 (FF)  -    
 cluster, wide M9           ECO          -87.3        -7,139     +4.6 (FF)  -        0     wires kept, 1,372 spine jumpers, 574 nets routed again in 12 passes (1 h 6 min); one hold buffer on a shared net broke setup (cluster-route.rst, ECO of r18)
 cluster, wide M9           ECO, part    -87.5        -7,142     +4.6       -        0     partial sign-off: routing, LVS, power (367.7 mW) and drop 1.60% / 1.47% passed; setup (366 endpoints) and slew (12 pins) failed
 cluster, wide M9           ECO, second  -80.2        -170.6     +5.1 (FF)  -        0     make cluster-eco2 on the ECO stage: 62 nets routed again in six passes; rst_n's east paths through a net routed long by the first round
+cluster, wide M9           ECO, third   -65.0        -153.7     -0.4 (FF)  -        0     make cluster-eco3: 97 detoured nets and the changes routed from a global route of the unrouted nets; slew met; port skew fails
+cluster, wide M9           sign-off     -64.1        -151.0     -0.2       -        0     third round: 27 groups passed (DRC, LVS, routing, drop, power, electrical among them); slack, clocks (port skew) fail (fge_cluster-signoff-r18-eco3.txt)
+cluster, wide M9           ECO, fourth  -39.1        -71.0      +5.1 (FF)  -        0     make cluster-eco4: buffers beside far-driving logic, a repeater on net5274, useful skew on two registers; partial sign-off -38.9 ps, port skew fails
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:

@@ -64,14 +64,29 @@ runs/fge_cluster-signoff-r18-eco.txt) passed routing, LVS, power
 and failed setup (-87.5 ps at SS, 366 endpoints; hold met at every
 corner) and slew (12 pins, the worst 463 ps). A second ECO round on that
 layout (`make cluster-eco2`) took the total negative slack from -7,139 ps
-to -170.6 ps with hold +5.1 ps and no router marker, but its extraction
-still reads setup -80.2 ps on rst_n's paths to the east end, through a
-net that the first round's router had routed long and that the repairs
-time on its placement estimate (runs/cluster-route.rst, Second ECO round
-of r18). A partial sign-off run of it (slack, electrical;
-runs/fge_cluster-signoff-r18-eco2.txt) reads setup -80.3 ps on 3
-endpoints, hold met at every corner, slew over the limit on 9 pins; no
-GDS was streamed of it and routing, LVS and the drop were not run on it.
+to -170.6 ps with hold +5.1 ps, but left setup -80.2 ps on rst_n's paths
+to the east end through a net that the first round's router had routed
+long (runs/cluster-route.rst, Second ECO round of r18).
+
+The ECO rounds' new nets were routed far round the spine's crowded rows
+(97 nets over 1.8 times their half perimeter on the second round, 27 on
+the final stage): the incremental global route counts every kept net's
+guides and stepped them over M2 and M3. The ECO now routes the changed
+nets, and the detoured ones with them, from a global route of the
+unrouted nets alone (runs/cluster-route.rst, Third ECO round of r18). The
+third round (`make cluster-eco3`) met the slew limit and read setup -64.1
+ps on three paths from rst_n; its whole sign-off run
+(runs/fge_cluster-signoff-r18-eco3.txt) printed SIGNOFF FAIL with 27
+groups passed, DRC (no judged error on the deck's 439 windows), LVS,
+routing, the drop (1.60% on the worse rail, 11.2 mV) and power (367.7 mW)
+among them, and
+failed `slack` (setup -64.1 ps, hold -0.2 ps at FF), `clocks` (port skew:
+a scan chain's first register 57.0 ps after the registers' mean, against
+44.4 ps) and `record`. The fourth round (`make cluster-eco4`) put buffers
+beside logic that drives long nets of those paths, a repeater on the
+detoured rst_n net and useful skew on two registers, and read setup -39.1
+ps extracted (-38.9 ps in a partial sign-off, runs/fge_cluster-signoff-r18-eco4.txt),
+with port skew still over on the same register.
 The top is not signed off.
 
 ![top, ECO stage](runs/fge_cluster_route.png)
@@ -110,10 +125,10 @@ rail-end straps, ECO" (runs/fge_tile-signoff-eco.txt).
 | SLVT share | at most 25% | 0% | `level-figures-tile` |
 | Cluster channels, spine | at most 12 um | 10.4 um, spine 44.1 um | `cluster-floorplan-check` on run "cluster, spine straps 5.4" |
 | Cluster setup and hold | met | setup -87.5 ps at SS (366 endpoints), hold met at every corner, on the ECO stage of r18; its final stage before the ECO: -31.3 ps and -3.3 ps (r17: -94.7 ps and -27.0 ps); not met | partial sign-off of run "cluster, wide M9" (r18) (runs/fge_cluster-signoff-r18-eco.txt, runs/fge_cluster-signoff-r18-final.txt); flat timing last on r17 (runs/fge_cluster-checks.txt) |
-| Cluster routing, LVS, DRC | clean | routing and LVS clean on the ECO stage of r18 (no router marker, no short or open); DRC not run on r18; r17's final stage clean in all three (no judged DRC error on the deck's 439 of 2,193 windows) | partial sign-off of r18 (runs/fge_cluster-signoff-r18-eco.txt); sign-off of r17 (runs/fge_cluster-signoff.txt) |
+| Cluster routing, LVS, DRC | clean | clean on the third ECO round of r18 (no router marker, no short or open, no judged DRC error on the deck's 439 of 2,193 windows); DRC also clean on r18's first ECO round | whole sign-off of the third ECO round of run "cluster, wide M9" (r18) (runs/fge_cluster-signoff-r18-eco3.txt); partial run of drc on the first round (runs/fge_cluster-signoff-r18-eco-drc.txt) |
 | Tile static IR drop at workload power | 0.4% | 0.346% (2.42 mV worst, VDD 0.35%, VSS 0.34%) | sign-off |
 | Tile power at the workload | from the bench's workload, 4 mW an SRAM | 42.9 mW, of which SRAMs 32.0 mW and clock 4.4 mW | 42.9 mW in the sign-off; the split from run "tile, clock fixes" |
-| Cluster IR drop and power | 2.0% cluster | 1.60% VDD (11.2 mV), 1.47% VSS (10.3 mV), 367.7 mW on the ECO stage of r18, with the spine jumpers; met. r18's final stage, no jumpers: 1.73% VDD, 1.91% VSS; r17's grid: 2.14% / 2.34% | partial sign-off of r18 (runs/fge_cluster-signoff-r18-eco.txt, runs/fge_cluster-signoff-r18-final.txt); r17: runs/fge_cluster-signoff.txt |
+| Cluster IR drop and power | 2.0% cluster | 1.60% on the worse rail (11.2 mV), 367.7 mW on the third ECO round of r18, with the spine jumpers; met. r18's first ECO round: 1.60% VDD, 1.47% VSS; r18's final stage, no jumpers: 1.73% VDD, 1.91% VSS; r17's grid: 2.14% / 2.34% | whole sign-off of r18's third ECO round (runs/fge_cluster-signoff-r18-eco3.txt); partial runs of r18 (runs/fge_cluster-signoff-r18-eco.txt, runs/fge_cluster-signoff-r18-final.txt); r17: runs/fge_cluster-signoff.txt |
 
 ## Using it
 
