@@ -123,6 +123,8 @@ cluster, wide M9           ECO, second  -80.2        -170.6     +5.1 (FF)  -    
 cluster, wide M9           ECO, third   -65.0        -153.7     -0.4 (FF)  -        0     make cluster-eco3: 97 detoured nets and the changes routed from a global route of the unrouted nets; slew met; port skew fails
 cluster, wide M9           sign-off     -64.1        -151.0     -0.2       -        0     third round: 27 groups passed (DRC, LVS, routing, drop, power, electrical among them); slack, clocks (port skew) fail (fge_cluster-signoff-r18-eco3.txt)
 cluster, wide M9           ECO, fourth  -39.1        -71.0      +5.1 (FF)  -        0     make cluster-eco4: buffers beside far-driving logic, a repeater on net5274, useful skew on two registers; partial sign-off -38.9 ps, port skew fails
+cluster, wide M9           ECO, fifth   -18.0        -19.3      +5.2 (FF)  -        0     make cluster-eco5: an OA211x2 moved beside its load, a port register to another leaf, 22 clock buffers of skew; 138 nets routed in eight passes
+cluster, wide M9           ECO 5, part  -17.8        -19.1      +5.2       -        0     partial sign-off: slew 3 pins, port skew 13 of 725 registers (fge_cluster-signoff-r18-eco5.txt)
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -229,4 +231,5 @@ Pictures: the placed tile of the run "tile, aspect 1.6"
 (``fge_tile_place.png``: SRAMs blue, cells grey, M5 straps red, M6 via rows
 green), the routed tile of the run "tile, rail-end straps, ECO" (``fge_tile_route.png``,
 same colours) and the cluster placement density of the run "cluster, tile
-views" (``fge_cluster_place.png``).
+views" (``fge_cluster_place.png``); the routed top of the fifth ECO round
+of run "cluster, wide M9" (``fge_cluster_route.png``).

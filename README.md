@@ -86,15 +86,25 @@ a scan chain's first register 57.0 ps after the registers' mean, against
 beside logic that drives long nets of those paths, a repeater on the
 detoured rst_n net and useful skew on two registers, and read setup -39.1
 ps extracted (-38.9 ps in a partial sign-off, runs/fge_cluster-signoff-r18-eco4.txt),
-with port skew still over on the same register.
+with port skew still over on the same register. The fifth round (`make
+cluster-eco5`, the flow's sign stage now) moved the OA211x2 that stood 65
+um off `grid_in_tready`'s path beside it, moved that register to a leaf
+inside the port skew bound and put useful skew on 22 more registers; a
+partial sign-off run of it (runs/fge_cluster-signoff-r18-eco5.txt) reads
+setup -17.8 ps on 2 endpoints (rst_n to `force_out_tvalid` across the die),
+hold met, but slew over the limit on 3 pins (the moved cell's other input)
+and port skew over on 13 of 725 port registers, 12 of them distributor
+registers that the useful skew delayed: the flow's port-register walk
+(through buffers only, 189 registers) is narrower than the sign-off's
+(runs/cluster-route.rst, Fifth ECO round of r18).
 The top is not signed off.
 
-![top, ECO stage](runs/fge_cluster_route.png)
+![top, fifth ECO round](runs/fge_cluster_route.png)
 
-The top's ECO stage of run "cluster, wide M9" (r18), routed with no router
-marker: eight tiles (blue) in two rows, the spine between them filled with
-the top's wires (M6 green), few of them over the tiles, and a little logic
-in the channels beside the spine.
+The top's fifth ECO round of run "cluster, wide M9" (r18), routed with no
+router marker: eight tiles (blue) in two rows, the spine between them
+filled with the top's wires (M6 green), few of them over the tiles, and a
+little logic in the channels beside the spine.
 
 ## Targets
 
@@ -124,7 +134,9 @@ rail-end straps, ECO" (runs/fge_tile-signoff-eco.txt).
 | Tile routing, LVS, DRC | clean | clean (0 markers) | sign-off |
 | SLVT share | at most 25% | 0% | `level-figures-tile` |
 | Cluster channels, spine | at most 12 um | 10.4 um, spine 44.1 um | `cluster-floorplan-check` on run "cluster, spine straps 5.4" |
-| Cluster setup and hold | met | setup -87.5 ps at SS (366 endpoints), hold met at every corner, on the ECO stage of r18; its final stage before the ECO: -31.3 ps and -3.3 ps (r17: -94.7 ps and -27.0 ps); not met | partial sign-off of run "cluster, wide M9" (r18) (runs/fge_cluster-signoff-r18-eco.txt, runs/fge_cluster-signoff-r18-final.txt); flat timing last on r17 (runs/fge_cluster-checks.txt) |
+| Cluster setup and hold | met | setup -17.8 ps at SS (2 endpoints), hold met, on the fifth ECO round of r18 (partial run); the whole run of its third round: setup -64.1 ps, hold -0.2 ps at FF; r17: -94.7 ps and -27.0 ps; not met | partial sign-off of run "cluster, wide M9" (r18) (runs/fge_cluster-signoff-r18-eco5.txt), whole sign-off of its third round (runs/fge_cluster-signoff-r18-eco3.txt); flat timing (runs/fge_cluster-checks.txt) |
+| Cluster clocks: port skew | 5% of the period (44.4 ps) | 13 of 725 port registers over on the fifth ECO round of r18 (the worst 67.1 ps), 2 of 725 on its third and fourth (57.0 ps); not met | partial sign-off of r18's fifth round (runs/fge_cluster-signoff-r18-eco5.txt), whole sign-off of its third (runs/fge_cluster-signoff-r18-eco3.txt) |
+| Cluster slew | Liberty's 320 ps | met on r18's third and fourth ECO rounds; 3 pins over on its fifth (worst 345.6 ps) | runs/fge_cluster-signoff-r18-eco3.txt, runs/fge_cluster-signoff-r18-eco5.txt |
 | Cluster routing, LVS, DRC | clean | clean on the third ECO round of r18 (no router marker, no short or open, no judged DRC error on the deck's 439 of 2,193 windows); DRC also clean on r18's first ECO round | whole sign-off of the third ECO round of run "cluster, wide M9" (r18) (runs/fge_cluster-signoff-r18-eco3.txt); partial run of drc on the first round (runs/fge_cluster-signoff-r18-eco-drc.txt) |
 | Tile static IR drop at workload power | 0.4% | 0.346% (2.42 mV worst, VDD 0.35%, VSS 0.34%) | sign-off |
 | Tile power at the workload | from the bench's workload, 4 mW an SRAM | 42.9 mW, of which SRAMs 32.0 mW and clock 4.4 mW | 42.9 mW in the sign-off; the split from run "tile, clock fixes" |
@@ -213,31 +225,47 @@ reserved tracks over the tiles is reported without a bound.
 
 ## Open
 
-- The top is not signed off. No whole sign-off run was made on r18: its
-  ECO stage's own extraction reads setup -87.3 ps, so the run would fail
-  on timing, and a partial run (routing, slack, electrical, ir, lvs, power) was made instead
-  (runs/fge_cluster-signoff-r18-eco.txt). The last whole run, on r17's
-  final stage (runs/fge_cluster-signoff.txt), printed SIGNOFF FAIL on the
-  drop, setup, hold and slew, with routing, DRC and LVS clean. The record
-  row of the top waits for a signed-off run.
-- Setup after the ECO of r18: the resizer's hold repair, told not to break
-  setup, put an HB4xp67 (87.7 ps at SS) on a net that the paths from
-  `atom_distributor.idle` to `config_decoder.spare_data[*]` and from rst_n
-  to `force_out_tvalid` share; the hold it fixed (rst_n into
-  `config_decoder.beat_valid`, -24.2 ps after the setup repair) needed
-  delay on rst_n's branch to that register alone. A replay of the ECO's
-  repairs (STA only) read that path at -1.8 ps after the hold repair; the
-  other 85 ps came with the ECO's route, which, clearing the route stage's
-  markers, routed the path's first net (`_17554_`, unchanged by the
-  repairs) again at twice its capacitance (14.8 to 28.9 fF). Next: time
-  and repair again after the ECO's route, or a route stage that ends with
-  no marker; then a whole sign-off run. A second round (`make
-  cluster-eco2`, runs/cluster-route.rst) fixed most endpoints but left
-  -80.2 ps on rst_n's east paths through `net5274`, which the first round
-  routed at 40.8 fF against 23.9 fF: the repairs time the nets that they
-  change on the placement estimate, so a net routed long reads short to
-  them. Next: route such nets again from no wire, or buffer rst_n's tree
-  by its routed length.
+- The top is not signed off. The whole sign-off run of r18's third ECO
+  round (runs/fge_cluster-signoff-r18-eco3.txt) printed SIGNOFF FAIL with
+  27 groups passed; `slack` (setup -64.1 ps, hold -0.2 ps at FF), `clocks`
+  (port skew) and `record` open or failed. The later rounds were judged by
+  partial runs only (slack, electrical, clocks); the fifth reads setup
+  -17.8 ps, slew on 3 pins and port skew on 13 registers. No GDS of the
+  fourth or fifth round was signed for DRC or LVS (the fifth's GDS is
+  streamed). The record row of the top waits for a signed-off run.
+- Setup: rst_n (its input budget 400 ps after the registers' mean) feeds
+  the top's synchronous resets directly, and its repeater chain crosses
+  the 503 um die to `force_out_tvalid` at the east end in about 390 ps at
+  SS. That register's clock cannot move later without breaking the port
+  skew bound (745.8 ps against 721.3 + 44.4 ps). Next: a register stage on
+  the top's reset (as the tiles' reset already has) from a report-backed
+  RTL change, or a faster chain on the upper layers.
+- Port skew: the useful skew of the fifth round delayed 12 distributor
+  registers that the sign-off counts as port registers; the flow's walk
+  (ports through buffers and inverters only) finds 189 port registers
+  where the sign-off counts 725. Next: take the port registers from the
+  paths that the SDC's port budgets time (inputs through logic to
+  registers, registers through logic to outputs, scan_en left out), and
+  keep the skew off them.
+- ECO moves that are not judged after they are made: `buffer_far_drivers`
+  keeps a buffer beside a logic driver even when the estimate reads its
+  path worse (the fifth round: OR2x6 `_41710_`, -3.4 to -18.3 ps, then
+  skewed); `pull_detour_cells` checks its cell's other inputs for slack
+  but not for slew (the fifth round left 345.6 ps on `_70688_/A2`), and
+  the round's slew repair runs before it.
+- The ECO's resizer builds buffer trees from the global router's routes
+  on extracted parasitics: on r18's second-round layout it stopped with
+  RSZ-0074, and without an incremental route with signal 11; the ECO's
+  setup repair therefore only sizes cells and swaps pins.
+- The fourth round stopped at its last line (closing its report file,
+  `invalid command name "file4"`) after every output was written; the
+  cause was not found, and the lines are now written in a proc (the fifth
+  round ended normally).
+- r18's stage stamps are stale against the flow as committed: the ECO's
+  inputs and scripts changed between its rounds (the rounds' make recipe
+  became one function, the detoured-list reading and the slack searches
+  became helpers after the fifth round), so `make` would run r18's ECO
+  rounds again.
 - The route stage of r18 left 238 markers after its ten passes (r17:
   none), in five patches where the collector's registers and their hold
   buffers (HB4xp67) and the repairs' buffer trees crowd the spine's top
