@@ -251,8 +251,10 @@ reserved tracks over the tiles is reported without a bound.
   keeps a buffer beside a logic driver even when the estimate reads its
   path worse (the fifth round: OR2x6 `_41710_`, -3.4 to -18.3 ps, then
   skewed); `pull_detour_cells` checks its cell's other inputs for slack
-  but not for slew (the fifth round left 345.6 ps on `_70688_/A2`), and
-  the round's slew repair runs before it.
+  but not for slew (the fifth round left 345.6 ps on `_70688_/A2`); the
+  moved cell's nets keep their old extracted parasitics until they are
+  routed, so the round's slew repair cannot see the new long net, and a
+  further round would have to.
 - The ECO's resizer builds buffer trees from the global router's routes
   on extracted parasitics: on r18's second-round layout it stopped with
   RSZ-0074, and without an incremental route with signal 11; the ECO's
