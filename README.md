@@ -294,17 +294,17 @@ reserved tracks over the tiles is reported without a bound.
 - The hold buffer HB4xp67 is allowed for the top's hold repair only
   (tree and ECO stages); no other xp cell is used. Its pin access was not
   studied apart from the router's result on r14.
-- The project's flat timing and cluster clock figures fail on r17's final
-  stage (runs/fge_cluster-checks.txt). Flat timing counts the port budgets
-  from the top's own registers, as the top's sign-off does, and reads setup
-  -94.7 ps at SS and hold -25.9 ps at SS and -27.0 ps at FF, each on the
-  same path and with the same figure as the top's sign-off. The top's tree
+- The project's flat timing and cluster clock figures fail on r18's third
+  ECO round (runs/fge_cluster-checks.txt). Flat timing counts the port
+  budgets from the top's own registers, as the top's sign-off does, and
+  reads setup -64.1 ps at SS and hold -0.2 ps at FF, the sign-off's
+  figures (r17: -94.7 ps and -27.0 ps). The top's tree
   balances the tiles against their views' max_clock_tree_path, the latest
   of the tile's registers, so the tile's registers stand earlier on
   average than the top's; that choice is open. The top's register tree
-  spreads 738.6 to 822.1 ps at SS (skew 83.5 ps against the project's
-  44 ps, insertion 822.1 ps against its 400 ps; r14: 86.0 ps and
-  796.3 ps); with the tile's own registers 340.7 ps behind its pin at SS,
+  spreads 730.9 to 828.0 ps at SS on r18's third round (skew 97.1 ps
+  against the project's 44 ps, insertion 828.0 ps against its 400 ps;
+  r17: 83.5 ps and 822.1 ps); with the tile's own registers 340.7 ps behind its pin at SS,
   the insertion bound cannot be met by this tree.
 - The tile's abstract changed after its sign-off run (the supply strips
   written as pads and pieces, the same metal); the tile's sign-off reads
