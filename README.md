@@ -158,11 +158,11 @@ It runs the reference model's self-test,
 tile flow through global placement with its checks, the early sign-off of the
 placed tile and of the synthesized top, and the tile floorplan check, once on
 the placed tile and once on a copy with one SRAM turned, which it must reject.
-It ends with one line of totals. On a clean clone of commit `55b1510`, with
-an empty HOME, `.ci/run` printed `ci: 8 passed, 0 failed` on this machine,
-beside a partial sign-off run of the top (the later commits change
-documents, pictures and the sign-off's pending rows, none of which CI
-runs).
+It ends with one line of totals. On a clean clone of commit `70df880`, with
+an empty HOME, `.ci/run` printed `ci: 8 passed, 0 failed` on this machine
+in 21 min, beside the project's checks on the top (the later commits
+change documents, the sign-off's pending rows and the ECO's helper
+procedures, which CI does not run).
 
 Other targets:
 
