@@ -161,8 +161,8 @@ the placed tile and once on a copy with one SRAM turned, which it must reject.
 It ends with one line of totals. On a clean clone of commit `70df880`, with
 an empty HOME, `.ci/run` printed `ci: 8 passed, 0 failed` on this machine
 in 21 min, beside the project's checks on the top (the later commits
-change documents, the sign-off's pending rows and the ECO's helper
-procedures, which CI does not run).
+change documents and the sign-off's pending rows for groups that CI does
+not run).
 
 Other targets:
 
