@@ -263,6 +263,10 @@ reserved tracks over the tiles is reported without a bound.
   `invalid command name "file4"`) after every output was written; the
   cause was not found, and the lines are now written in a proc (the fifth
   round ended normally).
+- The cluster scan flush was not run to its end on r18: started on the
+  third round's netlist, the Icarus simulation ran 61 minutes and was
+  stopped at the end of the session (runs/fge_cluster-checks.txt); the
+  last completed one is r16's.
 - r18's stage stamps are stale against the flow as committed: the ECO's
   inputs and scripts changed between its rounds (the rounds' make recipe
   became one function, the detoured-list reading and the slack searches
