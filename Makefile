@@ -185,14 +185,23 @@ place-all:
 
 # Every level to GDS, the sign-off of each level and the project's own
 # checks. It takes hours and runs outside CI; every step runs even when an
-# earlier sign-off fails, and the target fails if any of them did.
+# earlier sign-off fails, and the target fails if any of them did. The two
+# sign-off runs go side by side (the tile's about 20 minutes on 4 cores, the
+# top's about an hour on 8), then the checks, which read both.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) tile
 	$(MAKE) cluster
+	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/fge_tile.toml -j 8 --out build/signoff/fge_tile || status=1; \
-	signoff run signoff/fge_cluster.toml -j 8 --out build/signoff/fge_cluster || status=1; \
+	signoff run signoff/fge_tile.toml -j 4 -D tile_stage=$(TILE_SIGN_STAGE) $(SIGNOFF_ARGS) --out build/signoff/fge_tile \
+		> build/signoff/fge_tile.log 2>&1 & tile=$$!; \
+	signoff run signoff/fge_cluster.toml -j 8 -D cluster_stage=$(CLUSTER_SIGN_STAGE) $(SIGNOFF_ARGS) --out build/signoff/fge_cluster \
+		> build/signoff/fge_cluster.log 2>&1 || status=1; \
+	wait $$tile || status=1; \
+	tail -1 build/signoff/fge_tile.log; tail -1 build/signoff/fge_cluster.log; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

@@ -65,6 +65,39 @@ set before [format "before: setup %s ps, hold %s ps" \
 puts "eco $before"
 set clock_before [lmap corner {ss ff} {tile_offsets_line $corner}]
 
+# The tiles' Liberty views read paths across a tile's edge more kindly than
+# flat timing of the same layout: on the final stage of run "cluster, peak
+# grid" at SS, hold from the tiles' outputs read up to 10 ps better on the
+# views (tiles[2].tile/scan_out[3] to force_collector.tail_data[590]: -1.3
+# ps against -11.0 ps flat) and setup into their control inputs 20 to 31 ps
+# better (rst_n, atom_valid, grid_valid; force_ready up to 38 ps), measured
+# through each pin of tiles 0, 3, 4 and 7. The repairs below therefore work
+# to margins at the tiles' pins: the views' clock-to-output arcs take an
+# early derate of 0.93 where the SDC gives 0.95 (8 ps of a 400 ps arc at
+# SS, 5 ps at FF), and the views' setup checks 50 ps of uncertainty where
+# the SDC gives 25. The report of the round times the SDC alone.
+proc tile_view_margins {on} {
+  set tile_cells [get_lib_cells */fge_tile]
+  set clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fge_tile" *] -filter "name == clk"]
+  if {[llength $tile_cells] == 0 || [llength $clock_pins] != 8} {
+    utl::error FLW 1 "tile view margins: [llength $tile_cells] tile views, [llength $clock_pins] tile clock pins"
+  }
+  set_timing_derate -early -cell_delay [expr {$on ? 0.93 : 0.95}] $tile_cells
+  set_clock_uncertainty -setup [expr {$on ? 50 : 25}] $clock_pins
+}
+# read_constraints (flow/cluster_setup.tcl) reads the SDC again after each
+# edit; the margins go with it while the round repairs.
+set ::eco_view_margins 0
+rename read_constraints read_sdc_constraints
+proc read_constraints {} {
+  read_sdc_constraints
+  if {$::eco_view_margins} {
+    tile_view_margins 1
+  }
+}
+set ::eco_view_margins 1
+tile_view_margins 1
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 # The route stage leaves markers on the top (runs/cluster-route.rst), and
 # the router, unbounded, would spend hours on them here. Its first pass
@@ -270,6 +303,8 @@ write_db $build/$eco_name.odb
 write_def $build/$eco_name.def
 write_verilog $build/$eco_name.v
 source flow/cluster_report.tcl
+set ::eco_view_margins 0
+tile_view_margins 0
 extracted_report $eco_name [list "eco $before" \
   "eco: $changed nets changed, [expr {$eco_reroute_all ? {every signal net} : {those nets}}] routed again, $violations router markers left" \
   "tile landing: $strips M6 strips, every one with V6 cuts, $landed cuts in all, $stacks stacks drawn again"]

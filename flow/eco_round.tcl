@@ -162,6 +162,48 @@ proc eco_round {repairs drc_report {reroute {}}} {
     # markers after every pass but the first (<drc_report>-<pass>.rpt), so
     # that where they stand can be read while the router runs; the third
     # ECO run of r17 wrote none and was stopped at 4,216 markers unread
-    detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$passes
+    #
+    # The router's first pass can also stop with DRT-1231 on a pin of a net
+    # that the round left alone: the ECO of run "cluster, peak grid" stopped
+    # so at 70% of its first pass on force_collector.east_data[282]'s SI pin.
+    # The wires of each such pin's net then go as well, and the router runs
+    # again, at most three times.
+    set attempt 0
+    while 1 {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$passes} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        set nets {}
+        foreach {- pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log] {
+            # the message escapes the brackets of bus bits; the database
+            # may not
+            set slash [string last / $pin]
+            set inst NULL
+            foreach candidate [list [string range $pin 0 [expr {$slash - 1}]] \
+                    [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]] {
+                if {[set inst [$block findInst $candidate]] ne "NULL"} break
+            }
+            if {$inst eq "NULL"} {
+                utl::error FLW 91 "eco_round: no instance for the DRT-1231 pin $pin"
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+                utl::error FLW 92 "eco_round: no net on the DRT-1231 pin $pin"
+            }
+            lappend nets $net
+        }
+        if {![llength $nets] || [incr attempt] > 3} {
+            error $message
+        }
+        foreach net [lsort -unique $nets] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "eco: DRT-1231 on [$net getName]: its wires taken off, routed again"
+        }
+        incr changed [llength [lsort -unique $nets]]
+    }
     return $changed
 }

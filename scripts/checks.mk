@@ -10,7 +10,10 @@ SIGNOFF_CLUSTER ?= build/signoff/fge_cluster
 # latest databases; the cluster's stages in flow order
 CLUSTER_STAGES ?= floorplan pdn place cts route final eco eco2 eco3 eco4 eco5 eco6 eco7 eco8 eco9
 TILE_DB ?= $(firstword $(wildcard $(TILE_OUT)/$(TILE_SIGN_STAGE).odb) $(lastword $(sort $(wildcard $(TILE_OUT)/[0-9]_*.odb))))
-CLUSTER_DB ?= $(lastword $(wildcard $(foreach stage,$(CLUSTER_STAGES),$(CLUSTER_OUT)/$(stage).odb)))
+# the signed stage's database where it exists (a later round's may be left
+# from a run that went on past it), else the latest
+CLUSTER_DB ?= $(firstword $(wildcard $(CLUSTER_OUT)/$(CLUSTER_SIGN_STAGE).odb) \
+	$(lastword $(wildcard $(foreach stage,$(CLUSTER_STAGES),$(CLUSTER_OUT)/$(stage).odb))))
 TILE_ABSTRACT ?= $(TILE_OUT)/fge_tile.lef
 TILE_TIMING_SS ?= $(TILE_OUT)/fge_tile_ss.lib
 
@@ -31,17 +34,28 @@ FLAT_ESTIMATED := $(if $(and $(TILE_FINAL),$(CLUSTER_FINAL)),0,1)
 	level-figures-cluster clock-figures clock-figures-tile clock-figures-cluster \
 	m6-reservation m6-reservation-tile m6-reservation-cluster cluster-floorplan-check
 
-# Every check in turn, each to its own log, then one line each.
-CHECK_TARGETS := scan-flush-tile scan-flush-cluster reset-x-tile reset-x-cluster flat-timing \
+# Every check, CHECK_JOBS at a time (the cluster's scan flush alone takes
+# about an hour in Icarus), each to its own log, then one line each in the
+# order of the list. The inputs that several checks share are made first, so
+# that no two makes write them at once; a check whose input could not be
+# made fails on it in its own log.
+CHECK_JOBS ?= 4
+CHECK_TARGETS := scan-flush-cluster scan-flush-tile reset-x-tile reset-x-cluster flat-timing \
 	level-figures-tile level-figures-cluster clock-figures-tile clock-figures-cluster \
 	m6-reservation-tile m6-reservation-cluster cluster-floorplan-check
+CHECK_SHARED := $(CHECK_MODELS) $(TILE_NETLIST) $(CLUSTER_NETLIST)
 checks:
 	@mkdir -p $(CHECKS_OUT)/logs
+	@rm -f $(CHECKS_OUT)/logs/*.status
+	@$(MAKE) --no-print-directory $(CHECK_SHARED) > $(CHECKS_OUT)/logs/shared-inputs.log 2>&1 \
+		|| echo "note: a shared input failed, log $(CHECKS_OUT)/logs/shared-inputs.log"
+	@printf '%s\n' $(CHECK_TARGETS) | xargs -P $(CHECK_JOBS) -I TARGET sh -c \
+		'$(MAKE) --no-print-directory TARGET > $(CHECKS_OUT)/logs/TARGET.log 2>&1; echo $$? > $(CHECKS_OUT)/logs/TARGET.status'
 	@failed=0; for target in $(CHECK_TARGETS); do \
-		if $(MAKE) --no-print-directory $$target > $(CHECKS_OUT)/logs/$$target.log 2>&1; then \
+		if [ "$$(cat $(CHECKS_OUT)/logs/$$target.status 2>/dev/null)" = 0 ]; then \
 			echo "PASS $$target"; \
 		else \
-			echo "FAIL $$target: $$(grep -m1 'CHECK FAILED' $(CHECKS_OUT)/logs/$$target.log || tail -1 $(CHECKS_OUT)/logs/$$target.log)"; \
+			echo "FAIL $$target: $$(grep -m1 'CHECK FAILED' $(CHECKS_OUT)/logs/$$target.log 2>/dev/null || tail -1 $(CHECKS_OUT)/logs/$$target.log 2>/dev/null || echo 'no log')"; \
 			failed=$$((failed + 1)); \
 		fi; \
 	done; \
