@@ -136,11 +136,12 @@ $(eval $(call cluster_eco_round,eco6,eco7))
 $(eval $(call cluster_eco_round,eco7,eco8))
 $(eval $(call cluster_eco_round,eco8,eco9))
 
-# The stage whose layout is streamed, drawn and signed: the last ECO round
-# (eco9 since run r18), an earlier one, or the final stage
-# (CLUSTER_SIGN_STAGE=final, with signoff's -D cluster_stage=final) while
-# the ECO cannot run on a layout with markers.
-CLUSTER_SIGN_STAGE ?= eco9
+# The stage whose layout is streamed, drawn and signed: the first ECO round
+# (eco). The later rounds, each from the one before, stay outside the
+# default build and run with CLUSTER_SIGN_STAGE=eco2 to eco9 (r18 was signed
+# on eco9); CLUSTER_SIGN_STAGE=final, with signoff's -D cluster_stage=final,
+# signs the final stage.
+CLUSTER_SIGN_STAGE ?= final
 
 # GDS of the top, the tile's own GDS merged. fakeram_256x64 ships with a
 # LEF and no layout, so it stays an empty cell inside the tile.

@@ -4,10 +4,11 @@ design = "design.json"
 # the tile flow's output folder, whose views the top takes
 [vars]
 tile_out = "build/fge_tile"
-# the top's stage whose database and GDS are signed: the last ECO round's
-# (make's CLUSTER_SIGN_STAGE), or another stage's (-D cluster_stage=final,
-# its GDS from make CLUSTER_SIGN_STAGE=final cluster-gds)
-cluster_stage = "eco9"
+# the top's stage whose database and GDS are signed: make's
+# CLUSTER_SIGN_STAGE, the first ECO round's, or another stage's
+# (-D cluster_stage=final, its GDS from make CLUSTER_SIGN_STAGE=final
+# cluster-gds)
+cluster_stage = "final"
 # the top flow's output folder (build/fge_cluster/RUN for make RUN=...)
 cluster_out = "build/fge_cluster"
 
