@@ -185,23 +185,22 @@ place-all:
 
 # Every level to GDS, the sign-off of each level and the project's own
 # checks. It takes hours and runs outside CI; every step runs even when an
-# earlier sign-off fails, and the target fails if any of them did. The two
-# sign-off runs go side by side (the tile's about 20 minutes on 4 cores, the
-# top's about an hour on 8), then the checks, which read both.
+# earlier sign-off fails, and the target fails if any of them did. The
+# tile's sign-off runs whole before the top's, because the top counts each
+# tile with the power of the tile's own run: with the two side by side, the
+# top's power group read the tile's folder while the tile's run had emptied
+# it, and counted every tile at 0 W.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) tile
 	$(MAKE) cluster
-	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/fge_tile.toml -j 4 -D tile_stage=$(TILE_SIGN_STAGE) $(SIGNOFF_ARGS) --out build/signoff/fge_tile \
-		> build/signoff/fge_tile.log 2>&1 & tile=$$!; \
-	signoff run signoff/fge_cluster.toml -j 8 -D cluster_stage=$(CLUSTER_SIGN_STAGE) $(SIGNOFF_ARGS) --out build/signoff/fge_cluster \
-		> build/signoff/fge_cluster.log 2>&1 || status=1; \
-	wait $$tile || status=1; \
-	tail -1 build/signoff/fge_tile.log; tail -1 build/signoff/fge_cluster.log; \
+	signoff run signoff/fge_tile.toml -j 8 -D tile_stage=$(TILE_SIGN_STAGE) $(SIGNOFF_ARGS) \
+		--out build/signoff/fge_tile || status=1; \
+	signoff run signoff/fge_cluster.toml -j 8 -D cluster_stage=$(CLUSTER_SIGN_STAGE) $(SIGNOFF_ARGS) \
+		--out build/signoff/fge_cluster || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

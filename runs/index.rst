@@ -139,7 +139,9 @@ cluster, wide M9           sign-off     +9.6         0          +5.2       -    
 cluster, peak grid         placement    -36.4        -438.8     +7.8 (SS)  not run  -     47,911 top cells, spine 32.8%; tile of run "tile, peak grid", spine M5 straps every 10.08 um
 cluster, peak grid         clock tree   -32.1        -297.6     +4.6 (FF)  -        -     same database; tile registers 36.4 to 37.3 ps before the top's mean at SS
 cluster, peak grid         global route -7.4         -23.5      +2.8 (FF)  0        -     same database, repaired on the global route (from -92.4 / -24.5)
-cluster, peak grid         route        -            -          -          -        563   after ten passes (29,520 after the first) in 1 h 29 min, 12 threads (r18: 238); final stage running when this was written
+cluster, peak grid         route        -            -          -          -        563   after ten passes (29,520 after the first) in 1 h 29 min, 12 threads (r18: 238)
+cluster, peak grid         final, RC    -63.1        -954.3     -5.6 (FF)  -        563   52,319 top cells; flat at SS: setup -63.1 ps, hold -11.0 ps (tile outputs); signed stage (cluster-route.rst, Run "cluster, peak grid")
+cluster, peak grid         ECO          -101.0       -25,441    -38.7 (FF) -        18810 948 nets routed again at the tile view margins; router stuck after 15 passes (30,672 after the first); two DRT-1231 restarts
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
