@@ -17,13 +17,12 @@ in exactly 35 at 10 with one more register per dot product. At 8 columns it
 found no schedule within 35 with that register, which agrees with R10.
 
 All twelve bench runs pass on the RTL, and on the synthesized and final
-netlists from random starts, in two whole sign-off runs that each printed
-SIGNOFF PASS. The tile sign-off is that of run "tile, peak grid", with power
-and drop over the workload's saturated phase. The top sign-off is that of
-the ninth ECO round of run "cluster, wide M9" (r18), on the previous tile
-grid, with power and drop over the whole workload run; the top has not been
-rebuilt on the new tile. Rows covered by a layout run, a sign-off run or a project
-check name the run that gave their status.
+netlists from random starts, in two whole sign-off runs: the tile's in
+``make signoff`` (run "tile, peak grid"), which printed SIGNOFF PASS, and
+the top's on the final stage of run "cluster, peak grid", whose bench and
+gate-level groups passed while its routing, LVS, slack and slew failed.
+Rows covered by a layout run, a sign-off run or a project check name the
+run that gave their status.
 
 Plan review
 -----------
@@ -122,9 +121,9 @@ Plan review
        tracked against 26,000 and 15,000 cells, and the outline joins the
        limits at RTL freeze.
      - cell count in each synthesis run record
-     - tile 44,814 cells at RTL freeze, top 43,997 in run "cluster, wide M9"
-       (r18), both within the size check of their sign-offs. No outline has
-       joined the limits
+     - tile 44,814 cells at RTL freeze, top 43,997 in run "cluster,
+       peak grid", both within the size check of their sign-offs. No
+       outline has joined the limits
    * - R9
      - The SRAM stacks (168 um) leave an 8 um band on a 176 um tile, about
        880 um\ :sup:`2` for some 9,000 cells of ports, queues, basis, y and z
@@ -194,7 +193,7 @@ Plan review
      - No change, as for R8. The outline goal at RTL freeze bounds the area.
      - outline goal at RTL freeze
      - not set: the locked limits hold no outline. The cluster is 502.8 x
-       422.8 um in run "cluster, wide M9" (r18)
+       422.8 um in run "cluster, peak grid"
    * - R15
      - The scaler formed q times inverse spacing times the gradient, which is
        plus q grad phi, in fields named fx, fy and fz. A potential rising
@@ -251,7 +250,9 @@ reservation and the rule for ``grid_in_tready``.
        4,265 of its 5,878 scan flops lie behind its 11 clock gates. In
        ``shift`` every one is clocked and their 8,530 endpoints are timed,
        34,120 flops and 68,240 endpoints in the cluster's eight tiles. The
-       routed cluster's count is printed by its flat ``shift`` runs
+       flat ``shift`` runs on both sign-offs' netlists (final stage of run
+       "cluster, peak grid") print the same counts, with no unconstrained
+       endpoint
    * - S3
      - Valid and ready registered on both sides of the tile pins let the
        sender act on a ready that is two cycles old, so transfers are lost or

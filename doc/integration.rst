@@ -105,13 +105,13 @@ Clock
 The chip's tree must treat the cluster's ``clk`` pin as a sink that is
 early by the cluster's own insertion, so that the chip's registers on
 these ports are clocked together with the cluster's registers. On the
-ninth ECO round of run "cluster, wide M9" (r18), at SS on the sign-off's
-extracted parasitics, the top's 7,998 registers see the clock 730.8 to
-862.0 ps after the ``clk`` pin, 765.7 ps on average (project checks of that
-round). The tiles' ``clk`` pins stand 380.5 to 395.1 ps before that mean,
-and the tile's registers 340.7 ps behind its own pin at SS (Cluster clock
-tree: the tile branch, The tile views' wires). These figures are that
-run's and will be replaced by those of the layout that is signed next.
+final stage of run "cluster, peak grid", the stage that make signs, at SS on the sign-off's
+extracted parasitics, the top's 7,998 registers see the clock 757.8 to
+863.0 ps after the ``clk`` pin, 786.6 ps on average (project checks of that
+stage). The tiles' ``clk`` pins stand 415.3 to 431.0 ps before that mean,
+and the tile's registers 309.3 to 386.1 ps behind its own pin at SS, 332.7
+ps on average (the tile's own checks). That layout misses its sign-off
+(README, Status), so these figures hold for it alone.
 Each timing model carries the insertion of the layout it was written from
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, for its
 own corner.

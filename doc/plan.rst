@@ -909,14 +909,12 @@ Checks
 ------
 
 Each result below names its run. The tile sign-off is the whole sign-off
-run of run "tile, peak grid", which printed SIGNOFF PASS with power and drop
-taken over the workload's saturated phase. The top sign-off is that of the
-ninth ECO round of run "cluster, wide M9" (r18), on the previous tile grid,
-which printed SIGNOFF PASS with power and drop over the whole workload run.
-The top has not been rebuilt on the tile of run "tile, peak grid", the
-project's own flat timing and clock figures fail, and the cluster scan
-flush on the top sign-off's netlist did not finish, so the design is not
-signed off.
+run of run "tile, peak grid" in ``make signoff``, which printed SIGNOFF PASS
+with power and drop taken over the workload's saturated phase. The top
+sign-off is the whole sign-off run of the final stage of run "cluster, peak
+grid" on that tile, which fails on routing, LVS, slack and slew. The
+project's checks ran on both; flat timing and the clock figures fail, so
+the design is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -942,34 +940,34 @@ signed off.
    * - setup, hold, port budgets
      - as above
      - sign-off timing, per mode and corner, both levels
-     - met in both modes at SS, TT and FF. Tile setup +14.7 ps and hold
-       +1.4 ps (tile sign-off). Top setup +9.6 ps and hold +5.2 ps, with the
-       tiles timed on their Liberty views (top sign-off)
+     - tile met in both modes at SS, TT and FF, setup +14.7 ps and hold
+       +1.4 ps (tile sign-off). Top missed, with the tiles timed on their
+       Liberty views: setup -63.1 ps at SS on 105 endpoints, hold -3.4 ps at
+       SS and -5.6 ps at FF (top sign-off)
    * - flat timing of the cluster
      - no negative slack
      - project script, both modes at SS and FF
-     - fails. Setup -11.5 ps in ``func`` at SS on two reset paths into tiles
-       7 and 3, hold +5.2 ps at FF, ``shift`` met, on the netlists and
-       parasitics of both sign-offs
+     - fails. Setup -63.1 ps at SS (the top's own path), hold -11.0 ps at SS
+       (a tile's scan output into the collector) and -5.6 ps at FF, in
+       ``func``; ``shift`` hold -11.0 ps at SS; no unconstrained endpoint,
+       on the netlists and parasitics of both sign-offs
    * - clock skew and insertion delay
      - the project's own bounds
      - project script
      - fails at both levels. Tile skew 76.8 ps on the tile sign-off's SS
-       parasitics. Top skew 131.1 ps and insertion 862.0 ps on the top
+       parasitics. Top skew 105.2 ps and insertion 863.0 ps on the top
        sign-off's SS parasitics
    * - static drop
      - 2.0% cluster, 0.4% tile
      - sign-off ``ir``, both levels
-     - tile met at the peak, 0.35% on VDD and 0.33% on VSS at 61.2 mW (tile
-       sign-off; 0.50% on the previous grid). Cluster 1.60% on VDD and 1.47%
-       on VSS at 367.7 mW of whole-run activity (top sign-off), not run at
-       the peak. The own trial with each tile at 61.1 mW and no top cells
-       read 1.56% on VDD (runs/cluster-ir.rst, At the peak)
+     - met at the peak at both levels: tile 0.35% on VDD and 0.33% on VSS at
+       61.2 mW (tile sign-off; 0.50% on the previous grid), cluster 1.94% on
+       VDD and 1.51% on VSS with each tile at the 61.18 mW of its own run
+       (top sign-off)
    * - SLVT share
      - 25% of cells
      - project script
-     - 0% in the tile (project checks on run "tile, peak grid").
-       No recorded run at the top
+     - 0% at both levels (project checks on both sign-offs)
    * - tile utilization, aspect, pin side
      - 52%, 1.6:1, north
      - floorplan check script
@@ -979,20 +977,17 @@ signed off.
    * - channels, mirrored row, M6 tracks
      - 12 um, every third
      - floorplan check script
-     - channels 10.4 um, rows, mirroring and track grid passed on the final
-       stage of run "cluster, strap step 2" (r17), whose floorplan r18
-       keeps. M6 reservation passed in the tile (run "tile, rail-end straps,
-       ECO") and in the top (ninth ECO round of r18)
+     - channels 10.368 um, rows, mirroring and track grid passed, and M6
+       reservation passed in the tile and the top (project checks on both
+       sign-offs)
    * - scan chains
      - 4 and 16, within 10%
      - floorplan check script, scan flush
-     - tile flush passed, 4 chains of 1,469 to 1,470 flops (run "tile,
-       peak grid"). Cluster flush passed, 16 chains of 3,438 to
-       3,439 flops, on the sixth ECO round of r18. On the top sign-off's
-       netlist it was stopped unfinished after 61 minutes, so the signed
-       chains are unchecked
+     - passed at both levels on the sign-offs' netlists: tile 4 chains of
+       1,469 to 1,470 flops, cluster 16 chains of 3,438 to 3,439 flops, 499
+       to 500 of them in the top (project checks on both sign-offs)
    * - no unknown control output
      - after reset
      - four-state reset simulation (Icarus)
-     - passed on the tile's RTL and synthesized netlist (project checks on
-       run "tile, peak grid"). No recorded run on the cluster
+     - passed on the RTL and synthesized netlist of both levels (project
+       checks on both sign-offs)

@@ -141,6 +141,7 @@ cluster, peak grid         clock tree   -32.1        -297.6     +4.6 (FF)  -    
 cluster, peak grid         global route -7.4         -23.5      +2.8 (FF)  0        -     same database, repaired on the global route (from -92.4 / -24.5)
 cluster, peak grid         route        -            -          -          -        563   after ten passes (29,520 after the first) in 1 h 29 min, 12 threads (r18: 238)
 cluster, peak grid         final, RC    -63.1        -954.3     -5.6 (FF)  -        563   52,319 top cells; flat at SS: setup -63.1 ps, hold -11.0 ps (tile outputs); signed stage (cluster-route.rst, Run "cluster, peak grid")
+cluster, peak grid         sign-off     -63.1        -954.7     -5.6       -        563   final stage: SIGNOFF FAIL, 24 groups passed; drop 1.94% / 1.51% at 518.2 mW (peak); DRC 74, LVS 70 shorts, slew 13 pins (fge_cluster-signoff-peak.txt)
 cluster, peak grid         ECO          -101.0       -25,441    -38.7 (FF) -        18810 948 nets routed again at the tile view margins; router stuck after 15 passes (30,672 after the first); two DRT-1231 restarts
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 

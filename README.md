@@ -17,87 +17,111 @@ stacks at the west and east edges, M5 straps red and M6 via rows green.
 
 ## Status
 
-**The design is not signed off.** It is signed off only when one
-`make signoff` run from a clean checkout gives SIGNOFF PASS at both levels
-and the project's own checks pass, and no such run has been made.
+**The design is not signed off.** The top's sign-off fails on routing,
+DRC, LVS, slack and slew, and of the project's twelve checks flat timing and
+the clock figures of both levels fail (below). The other nine pass on both
+sign-offs' layouts, netlists and parasitics, the cluster scan flush among
+them (16 chains of 3,438 to 3,439 flops).
+
+`make signoff SIGNOFF_ARGS=--record` ran on 27 December from commit
+`8b1a8d4`, on the build folder of the runs below, where `make tile` and
+`make cluster` found every stage up to date but the top's GDS, pictures and
+hand-off views, which it wrote. It ran the two sign-offs side by side, and
+the top's counted each tile at 0 W, because its power group read the
+tile's folder while the tile's run had emptied it. That top run was
+stopped, `make signoff` now runs the tile's sign-off whole before the
+top's, and the top's sign-off (`signoff run signoff/fge_cluster.toml -j 8
+-D cluster_stage=final --record`) and `make checks` then ran by hand on the
+same build from commit `d51e9b1`, the checks beside the sign-off once its
+netlist and parasitics were written.
 
 Power and static drop are signed over the workload's saturated phase
-(bench FIGUREs `peak_from_ns` to `peak_to_ns`), and the workload run fails
-below eight atoms per 20 cycles there. Each SRAM counts 4 mW in that
-window. At that peak the tile rebuilt with the previous grid read 61.1 mW
-and 0.503% drop against the 0.4% limit (runs/tile-ir-trial.rst, Peak
-power), so the tile's M5 straps now stand every 3.36 um (5.376 um before)
-and the top's spine straps every 10.08 um. The top has not yet been
-rebuilt on the new tile: its flow, with nine ECO rounds, takes about ten
-hours. Its global route read setup -7.4 ps, hold +2.8 ps and no
-congestion, and its detailed route left 563 router markers after ten passes
-(r18: 238), for the ECO rounds to clear (runs/index.rst, run "cluster,
-peak grid"). Its final stage was running when this was written, so the top has
-no layout of today's flow, no sign-off and no hand-off views.
+(bench FIGUREs `peak_from_ns` to `peak_to_ns`, 14,878.9 to 17,010.1 ns),
+and the workload run fails below eight atoms per 20 cycles there. Each SRAM
+counts 4 mW in that window, and each tile at the top the power of the
+tile's own sign-off run.
 
-The earlier sign-off runs that printed SIGNOFF PASS, of the tile (run
-"tile, rail-end straps, ECO", runs/fge_tile-signoff-eco.txt) and of the top
-(ninth ECO round of run "cluster, wide M9", r18,
-runs/fge_cluster-signoff-r18-eco9.txt), took power and drop over the whole
-workload run, which is not the peak, and `make` no longer builds their
-layouts.
+**Tile.** Run "tile, peak grid", its final stage (`TILE_SIGN_STAGE=9_final`):
+`SIGNOFF PASS fge_tile` with 27 groups passed, setup +14.7 ps and hold
++1.4 ps in both modes at SS, TT and FF, drop 0.35% on VDD and 0.33% on VSS
+at the peak's 61.2 mW, routing, LVS and DRC clean
+(runs/fge_tile-signoff-peak.txt). Its M5 straps stand every 3.36 um, since
+the previous 5.376 um grid read 0.503% at the peak against the 0.4% limit
+(runs/tile-ir-trial.rst, Peak power). Its ECO stage stopped with DRT-1231
+(no access point for a scan flop's SE pin); it was not run again.
 
-**Tile.** The new tile layout (run "tile, peak grid") is signed off on its
-final stage: the whole sign-off run printed `SIGNOFF PASS fge_tile` with 27
-groups passed, setup +14.7 ps and hold +1.4 ps in both modes at SS, TT and
-FF, drop 0.35% on VDD and 0.33% on VSS at the peak's 61.2 mW, routing, LVS
-and DRC clean (runs/fge_tile-signoff-peak.txt). Its ECO stage stopped in
-its third router pass with DRT-1231 (no access point for a scan flop's SE
-pin), so `make` now streams, models and signs the final stage
-(`TILE_SIGN_STAGE=9_final`); the ECO script stays in the tree and runs with
-`TILE_SIGN_STAGE=10_eco`.
+**Top.** Run "cluster, peak grid" on that tile, its final stage
+(`CLUSTER_SIGN_STAGE=final`): `SIGNOFF FAIL fge_cluster` with 24 groups
+passed and routing, DRC, LVS, slack and electrical failed
+(runs/fge_cluster-signoff-peak.txt, tree of commit `d51e9b1`). Passed: the
+bench, coverage, mutants, equivalence, gate-level simulation, power
+(518.2 mW: the top's cells 28.7 mW and eight tiles at 61.18 mW) and the
+drop at the peak, 1.94% on VDD (13.6 mV) and 1.51% on VSS against the
+cluster's 2.0%, clocks with port skew, constraints, the grid and
+placement. Failed: routing (the route stage's 563 router markers, 460 of
+them in the collector's rows at x = 200 to 250 um), DRC (74 errors in
+eight rules, M4, M5 and M6 spacing, an M4 bend, V3 and V4 spacing, on the
+deck's 439 of 2,193 windows, all in the spine at x = 123 to 222 um, where
+the router left markers), LVS (70 shorts, VDD to `_05342_` at a router
+marker among them), setup -63.1 ps at SS on 105 endpoints (worst
+`atom_distributor.read_pointer[1]` to `atom_distributor.idle`, 16 cells
+deep), hold -3.4 ps at SS (tile 3's `force_data[23]` to the collector) and
+-5.6 ps at FF, and slew on 13 pins (407 ps against 320 ps at
+`force_collector.tail_data[614]`). The top's ECO, which was to repair
+these, left 18,810 router markers on the west half of the spine after 15
+passes, with setup -101.0 ps and hold -38.7 ps extracted
+(runs/cluster-route.rst, ECO of run "cluster, peak grid"), so `make` signs
+the final stage; the nine ECO rounds stay in the tree outside the default
+build (`CLUSTER_SIGN_STAGE=eco` to `eco9`, each round from the one
+before).
 
-![top, ninth ECO round](runs/fge_cluster_route.png)
+The earlier top that printed SIGNOFF PASS (ninth ECO round of run
+"cluster, wide M9", r18, runs/fge_cluster-signoff-r18-eco9.txt) took power
+and drop over the whole workload run on the previous tile grid, and `make`
+no longer builds it.
 
-The top of r18's ninth ECO round on the previous tile grid, with eight
-tiles (blue) in two rows and the top's wires in the spine (M6 green). No
-top of today's flow has been routed.
+![top, final stage](runs/fge_cluster_route.png)
+
+The top of run "cluster, peak grid", the final stage that `make` signs, with eight
+tiles (blue) in two rows and the top's wires in the spine (M6 green).
 
 ## Targets
 
-"Tile sign-off" is the whole sign-off run of run "tile, peak grid"
-(runs/fge_tile-signoff-peak.txt), and "top sign-off" that of r18's ninth ECO
-round on the previous tile grid (runs/fge_cluster-signoff-r18-eco9.txt).
-Every run is listed in runs/index.rst.
+"Tile sign-off" is the whole sign-off run of run "tile, peak grid" in
+`make signoff` (runs/fge_tile-signoff-peak.txt), and "top sign-off" the
+whole sign-off run of the final stage of run "cluster, peak grid"
+(runs/fge_cluster-signoff-peak.txt). "Checks" are the `make checks` run on
+both (runs/fge_tile-checks.txt, runs/fge_cluster-checks.txt). Every run is
+listed in runs/index.rst.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Cycles per atom per tile, sustained, bricks in turn | at most 20 | 20.0 | bench, both sign-offs |
 | Cycles per atom per tile, tiles on one brick | at most 20 | 20.0 (eight and three tiles) | bench, both sign-offs |
 | Atom input to force output, idle | at most 56 cycles | 54 | bench, both sign-offs |
-| Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 28/30, 18/20 and 26/30, 18/20 | mutants group (cluster: top sign-off) |
+| Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 28/30, 18/20 and 26/30, 18/20 | mutants group of each sign-off |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels | coverage group |
 | Tile cells | 26,000 planned, locked 52,000 | 44,806 synthesized, 49,301 routed | tile sign-off |
-| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,997 synthesized, 48,027 placed, 52,598 after the ninth ECO round, fill left out | r18 |
+| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,997 synthesized, 47,911 placed, 52,319 in the final stage, fill left out | top sign-off, runs/index.rst |
 | Tile outline | about 1.6:1, 52% | 117.9 x 189.3 um, 1.61:1, 54.8% routed | tile sign-off |
 | Tile pins | all on the north edge | 442 on M3 and M5 | floorplan check, same run |
 | Scan chains per tile | 4, within 10% | 1,469 to 1,470 flops | scan flush, signed tile |
-| Scan chains per cluster | 16, within 10%, each a top segment and two tile chains | 3,438 to 3,439 flops, 499 to 500 of them in the top | scan flush, r18's sixth ECO round |
+| Scan chains per cluster | 16, within 10%, each a top segment and two tile chains | 3,438 to 3,439 flops, 499 to 500 of them in the top | scan flush, checks |
 | M6 reservation | every third track over the tile | 987 of 987 tracks blocked, no tile wire on them and no top M6 shape off them | floorplan check, M6 checks on both signed layouts |
 | Tile setup, both modes, SS/TT/FF, extracted | met | +14.7 ps | tile sign-off |
 | Tile hold, both modes, SS/TT/FF, extracted | met | +1.4 ps (FF) | tile sign-off |
 | Tile clocks: port skew, clock slew at TT | 5% of the period, 60 ps | 20.6 ps, 46.9 ps | tile sign-off |
 | Tile slew | Liberty's 320 ps | 318.1 ps at SS | tile sign-off |
 | Tile routing, LVS, DRC | clean | clean (0 markers) | tile sign-off |
-| SLVT share | at most 25% | 0% | `level-figures-tile`, signed tile |
+| SLVT share | at most 25% | 0% at both levels | `level-figures-tile`, `level-figures-cluster`, checks |
 | Tile static IR drop | 0.4% (tile share) | 0.35% on VDD (2.42 mV), 0.33% on VSS at the peak; the previous grid read 0.47% and 0.50% there | tile sign-off; runs/tile-ir-trial.rst, Peak power |
 | Tile power | at the workload's peak, 4 mW an SRAM | 61.2 mW (SRAMs 32.0 mW, clock 9.0 mW) | tile sign-off |
-| Cluster channels, spine | at most 12 um | 10.4 um, spine 44.1 um | floorplan check, r17 (r18 keeps its floorplan) |
-| Cluster setup and hold | met | setup +9.6 ps, hold +5.2 ps, both modes at SS, TT and FF on the tile's views. Flat timing -11.5 ps at SS | top sign-off; flat timing on the same netlists |
-| Cluster clocks: port skew | 5% of the period (44.4 ps) | within the bound on all 725 port registers | top sign-off |
-| Cluster slew | Liberty's 320 ps | met | top sign-off |
-| Cluster routing, LVS, DRC | clean | no router marker, short or open, no judged DRC error on the deck's 439 of 2,193 windows | top sign-off |
-| Cluster IR drop and power | 2.0% (cluster share) | not measured at the peak. 1.60% on VDD, 1.47% on VSS and 367.7 mW at whole-run activity | top sign-off |
-
-At the peak, the project's own trial reads 0.30% on each rail on the new
-tile grid (runs/tile-ir-trial.rst), and 1.57% on VDD on the top's
-supply-stage database with each tile at 61.1 mW and no top cells. Neither
-is a sign-off figure.
+| Cluster channels, spine | at most 12 um | 10.368 um, spine 44.128 um | floorplan check, checks |
+| Cluster setup and hold | met | **missed**: setup -63.1 ps at SS (105 endpoints), hold -3.4 ps at SS and -5.6 ps at FF, on the tile's views. Flat timing: setup -63.1 ps, hold -11.0 ps at SS | top sign-off; flat timing, checks |
+| Cluster clocks: port skew | 5% of the period (44.4 ps) | met | top sign-off |
+| Cluster slew | Liberty's 320 ps | **missed** on 13 pins, worst 407 ps | top sign-off |
+| Cluster routing, LVS, DRC | clean | **missed**: 563 router markers, 70 shorts in LVS; 74 judged DRC errors in eight rules on 439 of 2,193 windows | top sign-off |
+| Cluster IR drop and power | 2.0% (cluster share), at the peak | 1.94% on VDD (13.6 mV), 1.51% on VSS; 518.2 mW (the top's cells 28.7 mW, eight tiles at 61.18 mW) | top sign-off |
 
 ## Using it
 
@@ -116,17 +140,18 @@ commits after it change documents, run records and signoff/pending).
 
 | Target | What it builds |
 |---|---|
-| `make tile` | tile synthesis, floorplan, grid, placement, clock tree, routing, fill, and the GDS, picture and views of the signed stage, the final one (`TILE_SIGN_STAGE=10_eco` adds the ECO stage, which stops on today's tile with DRT-1231) |
+| `make tile` | tile synthesis, floorplan, grid, placement, clock tree, routing, fill, and the GDS, picture and views of the signed stage, the final one (`TILE_SIGN_STAGE=10_eco` adds the ECO stage, which stopped on today's tile with DRT-1231 before its router took a DRT-1231 pin's net off and ran again; not run since) |
 | `make views` | the tile's hand-off views: abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, GDS |
-| `make cluster` | top synthesis, floorplan with eight tiles, grid, supply sources, placement with scan, clock tree, routing, fill, nine ECO rounds (`cluster-eco` to `cluster-eco9`, each from the one before), GDS, picture and views of the ninth |
+| `make cluster` | top synthesis, floorplan with eight tiles, grid, supply sources, placement with scan, clock tree, routing, fill, and the GDS, picture and views of the signed stage, the final one; `CLUSTER_SIGN_STAGE=eco` to `eco9` adds that many ECO rounds, each from the one before |
 | `make cluster-views` | the top's hand-off views from the signed stage: abstract LEF (signal pins on M4 and M6 on the west and east edges, supply pins on the M9 straps under the bumps, M1 to M8 obstructed), Liberty at SS, TT and FF (one session a corner, the tiles through their own views of that corner), netlist, SPEF, SDC of both modes, GDS |
 | `make tile-ir-trial`, `cluster-ir-trial`, `cluster-grid-trial` | the project's own static-drop trials (runs/tile-ir-trial.rst, runs/cluster-ir.rst) |
 | `make checks` | the project's own checks (below); `make checks-rejects` shows each one failing on a spoiled input |
-| `make signoff` | both levels to GDS and views, `signoff run` of each, and the project's checks (hours, outside CI) |
+| `make signoff` | both levels to GDS and views, `signoff run` of the tile and then of the top, and the project's checks (hours, outside CI); `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make cases` | the bench's test cases, from the reference model |
 
-`make cluster-views` has so far run only on a placed database standing in
-for the signed stage. A stage runs again only when its inputs change.
+`make cluster-views` wrote the top's views from the routed final stage of
+run "cluster, peak grid"; no tool has read them back. A stage runs again
+only when its inputs change.
 `build/` is scratch space and can be a link to a cache folder.
 
 ## Project checks
@@ -153,8 +178,9 @@ fails on negative slack, on any unconstrained endpoint (as listed by
 shift it prints how many registers lie behind the clock gates and how many
 of their endpoints are timed. The shift SDCs of both levels hold `scan_en`
 at 1 at the scan flops' SE pins, not at the clock gates, so the 34,120
-registers behind 88 gates in the eight tiles are clocked (counted on the
-placed tile). `flat-timing-gate-rejects` runs the script on eight five-cell
+registers behind 88 gates in the eight tiles are clocked, and 68,240 of
+their endpoints timed, on both sign-offs' netlists and parasitics at SS and
+FF. `flat-timing-gate-rejects` runs the script on eight five-cell
 tiles (tests/cases/flat_timing), which it must reject with `scan_en` held
 at the port and pass with the shift SDC. It needs only the platform's
 Liberty.
@@ -166,29 +192,36 @@ most 400 ps.
 
 ## Open
 
-- The top has not been rebuilt on the new tile. `make cluster` runs the
-  whole chain with the committed scripts, nine ECO rounds included, and
-  does not reproduce r18, whose flow changed between its rounds.
-- Flat timing reads setup -11.5 ps at SS in func on r18's ninth round, on
-  two paths from `atom_distributor.rst_stage2_n` into the reset registers
-  of tiles 7 and 3 (runs/fge_cluster-checks.txt). On a reading of the
-  reports, not checked by a run, the cause is the 5% derate on the tiles'
-  inner paths, which the views' setup arcs do not carry, so the top's
-  sign-off and ECO do not see it. These figures predate the check's count
-  of unconstrained endpoints and the present shift SDCs.
-- The clock figures miss the project's bounds: tile skew 76.8 ps on run
-  "tile, peak grid" (62.7 ps on the previous grid), and on r18 cluster
-  skew 131.1 ps and insertion 862.0 ps (runs/fge_tile-checks.txt,
-  runs/fge_cluster-checks.txt). The tile's scan flush, four-state reset,
-  SLVT share (0%) and M6 reservation checks passed on the new tile. With
-  the tile's registers about 330 ps behind its pin at SS, no tree of the top meets the
-  insertion bound. The top's tree balances the tiles against their views'
-  max_clock_tree_path, the latest of the tile's registers, and that choice
-  is open.
-- The cluster scan flush passed on the netlist of r18's sixth ECO round.
-  On the ninth round's signed netlist it was stopped unfinished after 61
-  minutes. The later rounds changed no scan connection by design, which no
-  completed run has checked.
+- The top misses sign-off on its final stage: routing (563 markers), DRC
+  (74 errors in the spine), LVS (70 shorts), setup (-63.1 ps), hold
+  (-3.4 ps at SS, -5.6 ps at FF) and slew (13 pins), each a row of
+  signoff/pending. The ECO round that was to mend them left 18,810 router
+  markers on the west half of the spine after 15 passes. A trial of the ECO
+  stage with no repairs (its landing stacks and spine jumpers drawn again,
+  the fill taken out; an openroad session outside the flow) read 1,468
+  markers after its first pass and 1,436 after its second, so the repairs'
+  new cells and rerouted nets (114 useful-skew buffers, 198 hold buffers,
+  948 nets) are the larger cause; how the router is to clear them, or a
+  repair with fewer new cells, is open. The same trial also stopped with
+  DRT-1231 twice, on the same pins as the ECO, with no net changed.
+- The route stage left 563 markers after its ten passes (r18: 238), 460 of
+  them in the collector's rows at x = 200 to 250 um; the placement of those
+  rows has not been studied.
+- Flat timing fails: setup -63.1 ps at SS (the top's own path, as in its
+  sign-off), hold -11.0 ps at SS and -5.6 ps at FF in func and in shift.
+  No endpoint is unconstrained in either mode. The SS hold miss
+  is a tile output (`tiles[2].tile/scan_out[3]` to
+  `force_collector.tail_data[590]`) that the tile's SS view reads at
+  -1.3 ps: through each pin of four tiles the views read hold from the
+  outputs up to 10 ps better than flat, and setup into the control inputs
+  20 to 31 ps better. The ECO repairs to margins for that gap
+  (`tile_view_margins`); its cause inside the views has not been studied.
+- The clock figures miss the project's bounds: tile skew 76.8 ps, cluster
+  skew 105.2 ps and insertion 863.0 ps at SS (runs/fge_tile-checks.txt,
+  runs/fge_cluster-checks.txt). With the tile's registers about 330 ps
+  behind its pin at SS, no tree of the top meets the insertion bound. The
+  top's tree balances the tiles against their views' max_clock_tree_path,
+  the latest of the tile's registers, and that choice is open.
 - `fge_carry_save_multiplier` repeats the carry-save compression of
   `fge_row_compressor`, since the RTL was frozen before they could share a
   module, and `flow/gds.py` and `flow/stream_gds.py` do the same work. The
