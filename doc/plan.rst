@@ -785,12 +785,13 @@ peak                                         431 mW
 These are planned estimates. The measured figure comes from the workload's
 activity on the final netlists, taken over the saturated phase of the
 workload run (its ``peak_from_ns`` to ``peak_to_ns`` window, in which the
-run fails below eight atoms per 20 cycles). The routed tile on the earlier
-5.376 um M5 pitch drew 61.1 mW there (32.1 mW of SRAMs, 8.9 mW of clock),
-against 42.9 mW over the whole run (runs/tile-ir-trial.rst, Peak power),
-so eight tiles draw about 489 mW at the peak. At 1.25 times peak each rail carries
-539 mW / 0.7 V = 0.77 A. A tile takes 65 mW, 93 mA a rail, and an SRAM
-7.1 mA.
+run fails below eight atoms per 20 cycles). The tile sign-off of run
+"tile, peak grid" reads 61.2 mW there (32.0 mW of SRAMs, 9.0 mW of clock),
+against 42.9 mW over the whole run on the earlier grid, and the top
+sign-off of run "cluster, peak grid" 518.2 mW for the cluster: the top's
+cells 28.7 mW and eight tiles at 61.18 mW. At 1.25 times that peak each
+rail carries 648 mW / 0.7 V = 0.93 A. A tile takes 77 mW, 109 mA a rail,
+and an SRAM 7.1 mA.
 
 Bumps and cluster grid
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -847,9 +848,10 @@ an M5 strap of its net: 0.50% on the 5.376 um pitch in a partial sign-off
 run. The M5 pairs therefore stand every 3.36 um, with two extra pairs over
 each SRAM between the core pairs, which the trial on that routed tile and
 its peak power put at 0.30% (runs/tile-ir-trial.rst, Peak power). The top
-carries one 2.0 um M8 strap on each via row, and its own trial with each
-tile at 61.1 mW and no top cells read 1.56% on VDD (runs/cluster-ir.rst,
-At the peak).
+carries one 2.0 um M8 strap on each via row. The top sign-off of run
+"cluster, peak grid" reads 1.94% on VDD and 1.51% on VSS at the peak (its
+own trial with each tile at 61.1 mW and no top cells had read 1.56% on VDD,
+runs/cluster-ir.rst, At the peak).
 
 IR drop budget
 ~~~~~~~~~~~~~~

@@ -149,6 +149,12 @@ commits after it change documents, run records and signoff/pending).
 | `make signoff` | both levels to GDS and views, `signoff run` of the tile and then of the top, and the project's checks (hours, outside CI); `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make cases` | the bench's test cases, from the reference model |
 
+The top's ECO stage (`flow/cluster_eco.tcl`, `flow/eco_round.tcl`) ran
+last at commit `4c35384`, on run "cluster, peak grid", and runs unchanged
+with `make cluster CLUSTER_SIGN_STAGE=eco` (later rounds: `eco2` to
+`eco9`); the tile's with `TILE_SIGN_STAGE=10_eco`, last run before the
+DRT-1231 retry in `eco_round` was written.
+
 `make cluster-views` wrote the top's views from the routed final stage of
 run "cluster, peak grid"; no tool has read them back. A stage runs again
 only when its inputs change.
