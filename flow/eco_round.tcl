@@ -167,7 +167,15 @@ proc eco_round {repairs drc_report {reroute {}}} {
     # that the round left alone: the ECO of run "cluster, peak grid" stopped
     # so at 70% of its first pass on force_collector.east_data[282]'s SI pin.
     # The wires of each such pin's net then go as well, and the router runs
-    # again, at most three times.
+    # again, at most three times. This retry does not serve as it stands: a
+    # router run after a stopped one in the same session starts from the
+    # stopped run's markers (in a trial without useful skew on the final
+    # stage of run "cluster, peak grid", 5,584 markers at the first stop,
+    # 6,571 at 10% of the next start's first pass, 12,913 at 10% of the
+    # third's, 18,844 after it), and that round's ECO stuck at 18,810. The
+    # two pins stopped every start on that layout, repairs or none, so
+    # taking their nets' wires off before the first route, or a new session
+    # from a saved database, is the way to try next.
     set attempt 0
     while 1 {
         utl::teeStringBegin

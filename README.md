@@ -202,14 +202,18 @@ most 400 ps.
   (74 errors in the spine), LVS (70 shorts), setup (-63.1 ps), hold
   (-3.4 ps at SS, -5.6 ps at FF) and slew (13 pins), each a row of
   signoff/pending. The ECO round that was to mend them left 18,810 router
-  markers on the west half of the spine after 15 passes. A trial of the ECO
-  stage with no repairs (its landing stacks and spine jumpers drawn again,
-  the fill taken out; an openroad session outside the flow) read 1,468
-  markers after its first pass and 1,436 after its second, so the repairs'
-  new cells and rerouted nets (114 useful-skew buffers, 198 hold buffers,
-  948 nets) are the larger cause; how the router is to clear them, or a
-  repair with fewer new cells, is open. The same trial also stopped with
-  DRT-1231 twice, on the same pins as the ECO, with no net changed.
+  markers on the west half of the spine after 15 passes. Its router had
+  stopped twice with DRT-1231, on two pins (`force_collector.east_data[282]`
+  SI, `head_data[812]` SE) that stop every ECO start on this layout,
+  repairs or none, and `eco_round` then routed again in the same session
+  after taking those nets' wires off. Trials outside the flow show that
+  each such start begins from the markers of the one before (5,584 at the
+  first stop, 12,913 at 10% of the third start), so that retry does not
+  serve and is left as written, listed here. Without it, a trial without
+  useful skew read 4,181 markers at half its first pass, and one without
+  repairs 430 at 70% (runs/cluster-route.rst, ECO trials after the
+  sign-off). The next ECO takes those nets' wires off before its first
+  route.
 - The route stage left 563 markers after its ten passes (r18: 238), 460 of
   them in the collector's rows at x = 200 to 250 um; the placement of those
   rows has not been studied.
