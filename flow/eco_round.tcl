@@ -172,7 +172,7 @@ proc eco_round {repairs drc_report {reroute {}}} {
     # stopped run's markers (in a trial without useful skew on the final
     # stage of run "cluster, peak grid", 5,584 markers at the first stop,
     # 6,571 at 10% of the next start's first pass, 12,913 at 10% of the
-    # third's, 18,844 after it), and that round's ECO stuck at 18,810. The
+    # third's, 19,993 after that pass), and that round's ECO stuck at 18,810. The
     # two pins stopped every start on that layout, repairs or none, so
     # taking their nets' wires off before the first route, or a new session
     # from a saved database, is the way to try next.
