@@ -247,10 +247,10 @@ timed on M5 wire RC up to global routing and then on extracted parasitics.
 
 Pictures: the placed tile of the run "tile, aspect 1.6"
 (``fge_tile_place.png``: SRAMs blue, cells grey, M5 straps red, M6 via rows
-green), the routed tile of the run "tile, rail-end straps, ECO" (``fge_tile_route.png``,
-same colours) and the cluster placement density of the run "cluster, tile
-views" (``fge_cluster_place.png``); the routed top of the fifth ECO round
-of run "cluster, wide M9" (``fge_cluster_route.png``).
+green), the routed tile of the run "tile, peak grid", its final stage
+(``fge_tile_route.png``, same colours) and the cluster placement density of
+the run "cluster, tile views" (``fge_cluster_place.png``); the routed top of
+the run "cluster, peak grid", its final stage (``fge_cluster_route.png``).
 
 Builds outside the plain flow:
 
