@@ -212,8 +212,9 @@ most 400 ps.
   serve and is left as written, listed here. Without it, a trial without
   useful skew read 4,181 markers at half its first pass, and one without
   repairs 430 at 70% (runs/cluster-route.rst, ECO trials after the
-  sign-off). The next ECO takes those nets' wires off before its first
-  route.
+  sign-off). A third trial, with those nets' wires off before its first
+  route and no useful skew, did not stop and read 8,057 markers after its
+  first pass and 1,126 after its second; it was stopped there, unfinished.
 - The route stage left 563 markers after its ten passes (r18: 238), 460 of
   them in the collector's rows at x = 200 to 250 um; the placement of those
   rows has not been studied.
