@@ -914,7 +914,7 @@ Each result below names its run. The tile sign-off is the whole sign-off
 run of run "tile, peak grid" in ``make signoff``, which printed SIGNOFF PASS
 with power and drop taken over the workload's saturated phase. The top
 sign-off is the whole sign-off run of the final stage of run "cluster, peak
-grid" on that tile, which fails on routing, LVS, slack and slew. The
+grid" on that tile, which fails on routing, DRC, LVS, slack and slew. The
 project's checks ran on both; flat timing and the clock figures fail, so
 the design is not signed off.
 
