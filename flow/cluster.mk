@@ -91,7 +91,7 @@ cluster-cts: cluster-place
 
 cluster-global-route: cluster-cts
 	$(call cluster_stage,global_route,$(CLUSTER_OUT)/cts.odb $(CLUSTER_BOTH_CORNERS) $(CLUSTER_TILE_LEF) \
-		flow/cluster_global_route.tcl,\
+		flow/cluster_global_route.tcl flow/far_drivers.tcl,\
 		$(CLUSTER_ENV) openroad -no_init -no_splash -exit flow/cluster_global_route.tcl)
 	@cat $(CLUSTER_OUT)/global_route_report.txt
 
@@ -108,7 +108,7 @@ cluster-final: cluster-route
 
 # ECO round on the routed top (hold and setup repair, changed nets routed
 # again); the GDS and the sign-off take its database.
-CLUSTER_ECO_INPUTS := $(CLUSTER_BOTH_CORNERS) flow/cluster_eco.tcl flow/eco_round.tcl flow/finish.tcl \
+CLUSTER_ECO_INPUTS := $(CLUSTER_BOTH_CORNERS) flow/cluster_eco.tcl flow/eco_round.tcl flow/eco_attempts.sh flow/finish.tcl \
 	flow/cluster_report.tcl flow/cluster_grid.tcl flow/landing_stacks.tcl flow/tile_clock.tcl \
 	flow/spine_jumpers.tcl flow/def_layer_shapes.py flow/detoured_nets.py flow/far_drivers.tcl
 
@@ -117,7 +117,7 @@ define cluster_eco_round
 cluster-$(2): cluster-$(1)
 	$$(call cluster_stage,$(2),$$(CLUSTER_OUT)/$(1).odb $$(CLUSTER_OUT)/$(1).spef $$(CLUSTER_OUT)/$(1).def \
 		$$(CLUSTER_ECO_INPUTS),\
-		$$(CLUSTER_ENV) ECO_FROM=$(1) ECO_NAME=$(2) openroad -no_init -no_splash -exit flow/cluster_eco.tcl)
+		$$(CLUSTER_ENV) ECO_FROM=$(1) ECO_NAME=$(2) flow/eco_attempts.sh)
 	@cat $$(CLUSTER_OUT)/$(2)_report.txt
 endef
 
@@ -136,11 +136,10 @@ $(eval $(call cluster_eco_round,eco6,eco7))
 $(eval $(call cluster_eco_round,eco7,eco8))
 $(eval $(call cluster_eco_round,eco8,eco9))
 
-# The stage whose layout is streamed, drawn and signed: the first ECO round
-# (eco). The later rounds, each from the one before, stay outside the
-# default build and run with CLUSTER_SIGN_STAGE=eco2 to eco9 (r18 was signed
-# on eco9); CLUSTER_SIGN_STAGE=final, with signoff's -D cluster_stage=final,
-# signs the final stage.
+# The stage whose layout is streamed, drawn and signed: the final stage.
+# CLUSTER_SIGN_STAGE=eco adds the first ECO round, and eco2 to eco9 the
+# later ones, each from the one before (r18 was signed on eco9), with
+# signoff's -D cluster_stage set to the same stage.
 CLUSTER_SIGN_STAGE ?= final
 
 # GDS of the top, the tile's own GDS merged. fakeram_256x64 ships with a

@@ -113,6 +113,8 @@ repair_timing -setup -repair_tns 20 -max_passes 20
 # sign-off at -27.0 ps.
 set port_buffers [port_hold_delays 20 100 {estimate_parasitics -placement}]
 puts "$port_buffers hold buffers behind input ports"
+set tile_buffers [tile_output_hold_delays 20 100 {estimate_parasitics -placement}]
+puts "$tile_buffers hold buffers behind tile outputs"
 if {[catch {repair_hold_with_delay_cells -hold_margin 5 -max_buffer_percent 10} message]} {
   utl::warn FLW 42 "hold repair stopped: $message"
 }

@@ -65,28 +65,9 @@ set before [format "before: setup %s ps, hold %s ps" \
 puts "eco $before"
 set clock_before [lmap corner {ss ff} {tile_offsets_line $corner}]
 
-# The tiles' Liberty views read paths across a tile's edge more kindly than
-# flat timing of the same layout: on the final stage of run "cluster, peak
-# grid" at SS, hold from the tiles' outputs read up to 10 ps better on the
-# views (tiles[2].tile/scan_out[3] to force_collector.tail_data[590]: -1.3
-# ps against -11.0 ps flat) and setup into their control inputs 20 to 31 ps
-# better (rst_n, atom_valid, grid_valid; force_ready up to 38 ps), measured
-# through each pin of tiles 0, 3, 4 and 7. The repairs below therefore work
-# to margins at the tiles' pins: the views' clock-to-output arcs take an
-# early derate of 0.93 where the SDC gives 0.95 (8 ps of a 400 ps arc at
-# SS, 5 ps at FF), and the views' setup checks 50 ps of uncertainty where
-# the SDC gives 25. The report of the round times the SDC alone.
-proc tile_view_margins {on} {
-  set tile_cells [get_lib_cells */fge_tile]
-  set clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fge_tile" *] -filter "name == clk"]
-  if {[llength $tile_cells] == 0 || [llength $clock_pins] != 8} {
-    utl::error FLW 1 "tile view margins: [llength $tile_cells] tile views, [llength $clock_pins] tile clock pins"
-  }
-  set_timing_derate -early -cell_delay [expr {$on ? 0.93 : 0.95}] $tile_cells
-  set_clock_uncertainty -setup [expr {$on ? 50 : 25}] $clock_pins
-}
-# read_constraints (flow/cluster_setup.tcl) reads the SDC again after each
-# edit; the margins go with it while the round repairs.
+# Repairs to the tiles' view margins (tile_view_margins), the report on
+# the SDC alone. read_constraints reads the SDC again after each edit, and
+# the margins go with it while the round repairs.
 set ::eco_view_margins 0
 rename read_constraints read_sdc_constraints
 proc read_constraints {} {
@@ -160,9 +141,6 @@ proc detoured_net_list {ratio min_length output} {
 }
 set detoured [detoured_net_list 1.8 50 $build/${eco_from}_detoured.txt]
 puts "eco: [llength $detoured] detoured nets to route again"
-# Nets that the router ran over 1.3 times their half perimeter and over 80
-# um, where a repeater on a failing path pays (flow/far_drivers.tcl).
-set long_detours [detoured_net_list 1.3 80 $build/${eco_from}_long_detours.txt]
 source flow/far_drivers.tcl
 source flow/eco_round.tcl
 # An edit of the netlist through the database (a cell moved, taken out or
@@ -191,6 +169,21 @@ foreach entry [worst_path_drivers 0] {
 }
 set detoured [lmap name $detoured {expr {[dict exists $critical_nets $name] ? $name : [continue]}}]
 puts "eco: [llength $detoured] of them on failing paths"
+# nets on pins where an earlier start of this stage stopped with DRT-1231
+# (flow/eco_round.tcl)
+set eco_pin_access_file $build/${eco_name}_pin_access.txt
+set pin_access_nets {}
+if {[file exists $eco_pin_access_file]} {
+  set handle [open $eco_pin_access_file]
+  foreach name [lsort -unique [split [string trim [read $handle]] \n]] {
+    if {[$block findNet $name] eq "NULL"} {
+      utl::error FLW 93 "eco: no net $name of $eco_pin_access_file"
+    }
+    lappend pin_access_nets $name
+  }
+  close $handle
+}
+puts "eco: [llength $pin_access_nets] nets of earlier DRT-1231 stops to route again"
 # Nets of the failing paths that span over 40 um route on M4 to M7
 # (flow/eco_round.tcl): r18's fifth round left rst_n's repeater chain to
 # the east end on M2, 75 ps a stage over 96 and 111 um. (The seventh round
@@ -241,26 +234,14 @@ set changed [eco_round {
     parasitics_again
   }
   puts "eco: $unheld hold buffers taken out of setup paths under 10 ps or made BUFx2"
-  # Buffers on the long nets of the paths under the margin, and useful
-  # skew for registers that still miss with slack after them
-  # (flow/far_drivers.tcl): the resizer below only sizes cells.
-  set pulled [pull_detour_cells 0 40 60]
-  puts "eco: $pulled cells of failing paths moved beside their loads"
-  # A move leaves its nets' extracted parasitics in place and the next
-  # edit stops with EST-0104 (a trial on eco4): the parasitics are set
-  # again, the moved cells' nets still at their old length until routed.
-  if {$pulled > 0} {
-    parasitics_again
-  }
-  puts "eco: [buffer_far_drivers 10 40 BUFx12f_ASAP7_75t_L $long_detours] buffers on long nets of the worst paths"
-  # A port register's skew stays 12 ps inside the sign-off's bound: on the
-  # sixth round the estimate read a stage 18 ps at head_data[0] (740.3 ps
-  # before it, the bound at 40 ps 761.3 ps), and extracted it put the
-  # register at 765.5 ps, 44.5 ps after the mean against the sign-off's
-  # 44.4 ps.
-  puts "eco: [skew_late_registers 10 BUFx2_ASAP7_75t_L 18 4 32] clock buffers for useful skew"
-  # port registers back within the sign-off's port skew, 4 ps to spare
-  puts "eco: [balance_port_registers 40 40] port registers moved to another leaf"
+  # No cell moves, far-driver buffers or useful skew here (pull_detour_cells,
+  # buffer_far_drivers, skew_late_registers and balance_port_registers in
+  # flow/far_drivers.tcl; the useful skew is put in at the global route
+  # stage): with them the ECO of run "cluster, peak grid" put in
+  # 114 clock buffers and changed 948 nets, and its router ended at 18,810
+  # markers; without them a trial changed 774 nets and read 1,126 markers
+  # after its second pass (runs/cluster-route.rst, ECO trials after the
+  # sign-off).
   # every violating endpoint by sizing (with 10 ps to spare for the route
   # of the changes from r18's second round to its eighth, 5 ps before). On
   # the extracted parasitics the resizer builds its buffer trees from the
@@ -285,7 +266,7 @@ set changed [eco_round {
   # cluster_setup.tcl, port_hold_delays).
   puts "eco: [port_hold_delays 10 100 {}] hold buffers behind input ports"
   repair_hold_with_delay_cells -hold_margin 5
-} $build/${eco_name}_drc.rpt $detoured]
+} $build/${eco_name}_drc.rpt [lsort -unique [concat $detoured $pin_access_nets]]]
 
 # the routed database before fill and checks, so that a failure there
 # keeps the hours of routing

@@ -125,13 +125,42 @@ global_route -start_incremental
 # Margins against the extraction: on run r17 the global route's estimate
 # read setup -65.6 ps and hold -25.1 ps at FF, the final stage's extraction
 # -94.7 ps and -27.0 ps.
+# The tiles' view margins (tile_view_margins, cluster_setup.tcl), on the
+# copy of their master that this stage times.
+set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $route_master_name" *] -filter "name == clk"]
+if {[llength $tile_clock_pins] != 8} {
+  utl::error FLW 55 "view margins: [llength $tile_clock_pins] tile clock pins"
+}
+set_timing_derate -early -cell_delay 0.93 [get_lib_cells */$route_master_name]
+set_clock_uncertainty -setup 50 $tile_clock_pins
 repair_design_margins
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 30
+
+# Useful skew where sizing ends. rst_n reaches force_out_tvalid and
+# force_collector.skid_valid across the whole spine, which the interface
+# needs (both fall from the first edge of reset), and their clock came
+# 46 ps before the registers' mean (run "cluster, peak grid": -30.3 ps and
+# -28.1 ps at sign-off, -3 ps or better here).
+source flow/far_drivers.tcl
+puts "[skew_late_registers 20 BUFx2_ASAP7_75t_L 18 2 32] clock buffers for useful skew"
+
 set port_buffers [port_hold_delays 15 100 {estimate_parasitics -global_routing}]
 puts "$port_buffers hold buffers behind input ports"
+# sorted_tiles finds the tiles by their own master, which they leave for
+# this repair
+rename sorted_tiles sorted_tiles_by_master
+proc sorted_tiles {} {
+  return $::tiles
+}
+set tile_buffers [tile_output_hold_delays 15 100 {estimate_parasitics -global_routing}]
+rename sorted_tiles {}
+rename sorted_tiles_by_master sorted_tiles
+puts "$tile_buffers hold buffers behind tile outputs"
 if {[catch {repair_hold_with_delay_cells -hold_margin 10 -max_buffer_percent 2} message]} {
   utl::warn FLW 53 "hold repair stopped: $message"
 }
+set_timing_derate -early -cell_delay 0.95 [get_lib_cells */$route_master_name]
+set_clock_uncertainty -setup 25 $tile_clock_pins
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $build/route_congestion_incremental.rpt
@@ -162,7 +191,7 @@ set report [open $build/global_route_report.txt w]
 puts $report "global route: setup worst slack $global_setup ps, total negative slack $global_tns ps at SS,\
   hold worst slack $global_hold ps at FF, $first_overflow congested cells ($incremental_overflow after the repairs)"
 puts $report $before_repair
-puts $report "$port_buffers hold buffers behind input ports"
+puts $report "$port_buffers hold buffers behind input ports, $tile_buffers behind tile outputs"
 close $report
 puts [exec cat $build/global_route_report.txt]
 

@@ -15,21 +15,15 @@ if {![grt::have_routes]} {
 # The router writes its markers after every pass but the first
 # (route_drc.rpt-<pass>.rpt), so their types and places can be read while
 # it runs.
-# Passes of the router. The top has not converged in any run yet: 61,282
-# markers after the first pass and about 5,000 after nine (6.5 hours on
-# eight threads), and 21,161 after three in run "cluster, padded placement",
-# and 2,518 after five in run "cluster, pin bands" (runs/cluster-route.rst),
-# whose last two passes still took 4,088 and 1,570 off; a run that the
-# session ends leaves no database. The stage therefore stops after a fixed
-# number of passes, six (about 25 minutes each on twelve threads), and
-# writes the database with the markers that are left, and says how many;
-# the ECO stage's detailed route starts from that database and goes on with
-# the router's own limit. The router's end iteration is the index of its
-# last pass. Run "cluster, wired tile views" took six passes (2 h 15 min)
-# to 1,842 markers, still falling by a quarter a pass, the last two passes
-# at 15 to 19 minutes; ten passes give the router room to finish within
-# about three hours, and it stops by itself when no marker is left.
-set last_pass 9
+# Passes of the router. A run that the session ends leaves no database, so
+# the stage stops after a fixed number of passes and writes the database
+# with the markers that are left, and says how many; the ECO stage's
+# router starts from it. Run "cluster, peak grid" took ten passes (1 h 29
+# min on twelve threads) to 563 markers, the first four 12 to 16 minutes
+# each and the last six about 5, still falling by a seventh a pass. The
+# router stops by itself when no marker is left, and twenty-five passes
+# give it room for fifteen more of the short ones.
+set last_pass 24
 detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $last_pass -verbose 1
 

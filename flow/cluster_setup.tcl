@@ -291,46 +291,79 @@ proc port_hold_delays {margin setup_reserve estimate} {
   set block [ord::get_db_block]
   set inputs [dict create]
   foreach port [get_ports -quiet [all_inputs -no_clocks]] {
-    dict set inputs [get_full_name $port] 1
+    set name [get_full_name $port]
+    # behind the port buffer, or on the port's own net without one
+    set net [[$block findBTerm $name] getNet]
+    set loads [net_loads $net]
+    if {[llength $loads] == 1} {
+      set first [[lindex $loads 0] getInst]
+      if {[regexp {^BUF} [[$first getMaster] getName]]} {
+        foreach iterm [$first getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+          }
+        }
+      }
+    }
+    dict set inputs $name [list [get_ports $name] $net]
   }
+  start_hold_delays $inputs $margin $setup_reserve $estimate port_hold
+}
+
+# Hold delay at the tiles' outputs. Every tile output is registered next to
+# its pin and reaches one or two of the collector's or distributor's
+# registers there, whose clock comes through the top's tree while the
+# tile's comes through its own, so most of the 1,216 force data pins miss
+# hold at FF with the early derate. The resizer put a buffer at each D pin,
+# 436 of them among the 508 registers at tile 1's and tile 5's force pins,
+# where the router left most of its markers (run "cluster, peak grid",
+# runs/cluster-route.rst). One delay on the pin's net serves all its loads.
+proc tile_output_hold_delays {margin setup_reserve estimate} {
+  set outputs [dict create]
+  foreach tile [sorted_tiles] {
+    foreach iterm [$tile getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set name [string map {\\ {}} [$tile getName]/[[$iterm getMTerm] getName]]
+      dict set outputs $name [list [get_pins $name] $net]
+    }
+  }
+  start_hold_delays $outputs $margin $setup_reserve $estimate tile_hold
+}
+
+proc net_loads {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+# starts: name to {timer object, net whose loads the delay takes}. A
+# second round puts its buffer ahead of the first round's, on the same net.
+proc start_hold_delays {starts margin setup_reserve estimate prefix} {
   set inserted 0
   unset_dont_use HB4xp67_ASAP7_75t_L
   for {set round 0} {$round < 4} {incr round} {
-    # inputs that start a path under the margin, each path read before the
-    # next search, which frees it
+    # starts of paths under the margin, each path read before the next
+    # search, which frees it
     set short {}
     foreach path_end [find_timing_paths -path_delay min -corner ff -slack_max $margin \
         -group_path_count 100000 -endpoint_path_count 1] {
       set start [get_full_name [get_property $path_end startpoint]]
-      if {[dict exists $inputs $start] && $start ni $short} {
+      if {[dict exists $starts $start] && $start ni $short} {
         lappend short $start
       }
     }
     set delayed 0
     foreach name $short {
-      set setup_path [find_timing_paths -from [get_ports $name] -path_delay max -corner ss]
+      lassign [dict get $starts $name] object net
+      set setup_path [find_timing_paths -from $object -path_delay max -corner ss]
       if {![llength $setup_path] || [sta::time_sta_ui [[lindex $setup_path 0] slack]] < $setup_reserve} {
         continue
       }
-      # behind the port buffer, or on the port's own net without one
-      set net [[$block findBTerm $name] getNet]
-      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] == 1} {
-        set first [[lindex $loads 0] getInst]
-        if {[regexp {^BUF} [[$first getMaster] getName]]} {
-          foreach iterm [$first getITerms] {
-            if {[$iterm isOutputSignal]} {
-              set net [$iterm getNet]
-            }
-          }
-          set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        }
-      }
+      set loads [net_loads $net]
       set tag [regsub -all {[^A-Za-z0-9_]} $name _]
       lassign [[[lindex $loads 0] getInst] getLocation] x y
       insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L \
         -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
-        -location [list [microns $x] [microns $y]] -buffer_name port_hold_$tag -net_name port_hold_$tag
+        -location [list [microns $x] [microns $y]] -buffer_name ${prefix}_$tag -net_name ${prefix}_$tag
       incr delayed
     }
     if {$delayed == 0} {
@@ -341,6 +374,27 @@ proc port_hold_delays {margin setup_reserve estimate} {
   }
   set_dont_use HB4xp67_ASAP7_75t_L
   return $inserted
+}
+
+# The tiles' Liberty views read paths across a tile's edge more kindly than
+# flat timing of the same layout: on the final stage of run "cluster, peak
+# grid" at SS, hold from the tiles' outputs read up to 10 ps better on the
+# views (tiles[2].tile/scan_out[3] to force_collector.tail_data[590]: -1.3
+# ps against -11.0 ps flat) and setup into their control inputs 20 to 31 ps
+# better (rst_n, atom_valid, grid_valid; force_ready up to 38 ps), measured
+# through each pin of tiles 0, 3, 4 and 7. Repairs therefore work
+# to margins at the tiles' pins: the views' clock-to-output arcs take an
+# early derate of 0.93 where the SDC gives 0.95 (8 ps of a 400 ps arc at
+# SS, 5 ps at FF), and the views' setup checks 50 ps of uncertainty where
+# the SDC gives 25. Reports time the SDC alone.
+proc tile_view_margins {on} {
+  set tile_cells [get_lib_cells */fge_tile]
+  set clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fge_tile" *] -filter "name == clk"]
+  if {[llength $tile_cells] == 0 || [llength $clock_pins] != 8} {
+    utl::error FLW 1 "tile view margins: [llength $tile_cells] tile views, [llength $clock_pins] tile clock pins"
+  }
+  set_timing_derate -early -cell_delay [expr {$on ? 0.93 : 0.95}] $tile_cells
+  set_clock_uncertainty -setup [expr {$on ? 50 : 25}] $clock_pins
 }
 
 # Slew, capacitance and fanout repair with margins. The sign-off of run

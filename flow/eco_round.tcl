@@ -35,6 +35,26 @@ proc eco_net_pins {net} {
 # the second way. The incremental route stays in either case: the
 # resizer's buffer moves read the global router's grid, and without it
 # repair_timing stopped with signal 11 in getPinGridPositions.
+# The net on a pin that a router message names; the message escapes the
+# brackets of bus bits, and the database may not.
+proc eco_pin_net {pin} {
+    set block [ord::get_db_block]
+    set slash [string last / $pin]
+    set inst NULL
+    foreach candidate [list [string range $pin 0 [expr {$slash - 1}]] \
+            [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]] {
+        if {[set inst [$block findInst $candidate]] ne "NULL"} break
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 91 "eco_round: no instance for the DRT-1231 pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+        utl::error FLW 92 "eco_round: no net on the DRT-1231 pin $pin"
+    }
+    return $net
+}
+
 proc eco_round {repairs drc_report {reroute {}}} {
     set block [ord::get_db_block]
     set before {}
@@ -163,55 +183,31 @@ proc eco_round {repairs drc_report {reroute {}}} {
     # that where they stand can be read while the router runs; the third
     # ECO run of r17 wrote none and was stopped at 4,216 markers unread
     #
-    # The router's first pass can also stop with DRT-1231 on a pin of a net
-    # that the round left alone: the ECO of run "cluster, peak grid" stopped
-    # so at 70% of its first pass on force_collector.east_data[282]'s SI pin.
-    # The wires of each such pin's net then go as well, and the router runs
-    # again, at most three times. This retry does not serve as it stands: a
-    # router run after a stopped one in the same session starts from the
-    # stopped run's markers (in a trial without useful skew on the final
-    # stage of run "cluster, peak grid", 5,584 markers at the first stop,
-    # 6,571 at 10% of the next start's first pass, 12,913 at 10% of the
-    # third's, 19,993 after that pass), and that round's ECO stuck at 18,810. The
-    # two pins stopped every start on that layout, repairs or none, so
-    # taking their nets' wires off before the first route, or a new session
-    # from a saved database, is the way to try next.
-    set attempt 0
-    while 1 {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$passes} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} break
-        set nets {}
-        foreach {- pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log] {
-            # the message escapes the brackets of bus bits; the database
-            # may not
-            set slash [string last / $pin]
-            set inst NULL
-            foreach candidate [list [string range $pin 0 [expr {$slash - 1}]] \
-                    [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]] {
-                if {[set inst [$block findInst $candidate]] ne "NULL"} break
+    # The router's first pass can stop with DRT-1231 on a pin of a net that
+    # the round left alone (the ECO of run "cluster, peak grid", twice, on
+    # force_collector.east_data[282] SI and head_data[812] SE). A router
+    # run after a stopped one in the same session starts from the stopped
+    # run's markers (5,584 at the first stop, 12,913 at 10% of the third
+    # start), so the pins' nets go to ::eco_pin_access_file and the round
+    # stops; the stage starts again in a new session, which takes those
+    # nets' wires off before its first route (flow/eco_attempts.sh). A
+    # trial so on that layout did not stop, and read 8,057 markers after
+    # its first pass and 1,126 after its second.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 {*}$passes} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {[llength $pins] && [info exists ::eco_pin_access_file]} {
+            set handle [open $::eco_pin_access_file a]
+            foreach {- pin} $pins {
+                set net [eco_pin_net $pin]
+                puts $handle [$net getName]
+                puts "eco: DRT-1231 on [$net getName], its wires to go in the next start"
             }
-            if {$inst eq "NULL"} {
-                utl::error FLW 91 "eco_round: no instance for the DRT-1231 pin $pin"
-            }
-            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-            if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
-                utl::error FLW 92 "eco_round: no net on the DRT-1231 pin $pin"
-            }
-            lappend nets $net
+            close $handle
         }
-        if {![llength $nets] || [incr attempt] > 3} {
-            error $message
-        }
-        foreach net [lsort -unique $nets] {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            puts "eco: DRT-1231 on [$net getName]: its wires taken off, routed again"
-        }
-        incr changed [llength [lsort -unique $nets]]
+        error $message
     }
     return $changed
 }

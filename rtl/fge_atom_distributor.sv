@@ -215,12 +215,13 @@ module fge_atom_distributor (
     logic [9:0]      picked_cell;
     logic [133:0]    record;
     logic [7:0]      credits_home_next;
+    logic            drained_next;
 
     for (genvar tile = 0; tile < 8; tile++) begin : credits
         logic [1:0] credit_next;
 
         assign credit_next = credit[tile] + {1'b0, ready_q[tile]} - {1'b0, issue & pick[tile]};
-        assign credits_home_next[tile] = credit_next == 2'd2;
+        assign credits_home_next[tile] = credit[tile] + {1'b0, ready_q[tile]} == 2'd2;
         assign eligible[tile] = head_hit[tile] & has_credit[tile] & ~write_pending[tile];
         assign tile_cell[tile][2:0] = head_node[2:0] - brick_base[tile][2:0];
         assign tile_cell[tile][5:3] = head_node[5:3] - brick_base[tile][14:12];
@@ -277,11 +278,17 @@ module fge_atom_distributor (
     end
 
     // idle, registered from the next state
+    // An issue always leaves its tile a credit short, since a tile returns
+    // only credits that it was given. Idle therefore follows from the count
+    // without the issue and the credits before the pick, which keeps the
+    // pick's carry chain off this path.
+    assign drained_next = (miss & ~miss_valid) ? occupancy + 2'(accept) == 2'd1 : occupancy + 2'(accept) == 2'd0;
+
     always_ff @(posedge clk) begin
         if (!rst_stage2_n) begin
             idle <= 1'b1;
         end else begin
-            idle <= (occupancy_next == 2'd0) & (&credits_home_next);
+            idle <= ~issue & drained_next & (&credits_home_next);
         end
     end
 

@@ -35,7 +35,7 @@ module fge_config_decoder (
     logic         spare_valid;
     logic [3:0]   spare_type;
     logic [111:0] spare_data;
-    logic [7:0]   busy_q;
+    logic         busy_q;
     logic         grid_live;
     logic         grid_waiting;
     logic         beat_config;
@@ -58,18 +58,21 @@ module fge_config_decoder (
     assign atom_accepted = atom_in_tvalid & atom_in_tready;
 
     // configuration barrier
+    // The tiles' busy flags are combined ahead of the register, which stands
+    // by the decoder, so the wire from the farthest tile ends at a flop and
+    // not in the decoder's logic.
     always_ff @(posedge clk) begin
         if (!rst_stage2_n) begin
-            busy_q <= '0;
+            busy_q <= 1'b0;
         end else begin
-            busy_q <= tile_busy;
+            busy_q <= |tile_busy;
         end
     end
 
     assign beat_config = |beat_type[3:1];
     assign spare_config = |spare_type[3:1];
     assign in_config = |in_type[3:1];
-    assign barrier_clear = distributor_idle & ~|busy_q;
+    assign barrier_clear = distributor_idle & ~busy_q;
 
     // packets with an unknown type leave at once
     always_comb begin
