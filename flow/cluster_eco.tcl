@@ -261,10 +261,12 @@ set changed [eco_round {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
   # Hold last, so that no later move undoes it: the inputs' behind their
-  # port buffers first, then the resizer, which may not break setup (when
-  # it could, on r17, it put its buffers at D pins that other paths share;
-  # cluster_setup.tcl, port_hold_delays).
+  # port buffers and the tiles' outputs' on their pins' nets first, then
+  # the resizer, which may not break setup (when it could, on r17, it put
+  # its buffers at D pins that other paths share; cluster_setup.tcl,
+  # port_hold_delays).
   puts "eco: [port_hold_delays 10 100 {}] hold buffers behind input ports"
+  puts "eco: [tile_output_hold_delays 10 100 {}] hold buffers behind tile outputs"
   repair_hold_with_delay_cells -hold_margin 5
 } $build/${eco_name}_drc.rpt [lsort -unique [concat $detoured $pin_access_nets]]]
 
