@@ -18,10 +18,10 @@ found no schedule within 35 with that register, which agrees with R10.
 
 All twelve bench runs pass on the RTL, and on the synthesized and final
 netlists from random starts, in two whole sign-off runs: the tile's in
-``make signoff`` (run "tile, peak grid"), which printed SIGNOFF PASS, and
-the top's on the final stage of run "cluster, peak grid", whose bench and
-gate-level groups passed while its routing, DRC, LVS, slack and slew
-failed.
+the run "tile, peak grid" of 28 December, which printed SIGNOFF PASS, and
+the top's on the final stage of run "cluster, pin delays", whose bench and
+gate-level groups passed while its routing, DRC, LVS, setup, slew and drop
+on VDD failed.
 Rows covered by a layout run, a sign-off run or a project check name the
 run that gave their status.
 
@@ -62,8 +62,8 @@ Plan review
        four-state reset simulation
      - bench runs pass, at gate level too (both sign-offs). The four-state
        simulation passed on the tile's RTL and netlist (run "tile, rail-end
-       straps, ECO") and on the cluster's (checks of run "cluster, peak
-       grid", 3 control outputs known after reset)
+       straps, ECO") and on the cluster's (checks of run "cluster, pin
+       delays", 3 control outputs known after reset)
    * - R3
      - A write backs up behind the single-port bank and lands about 10 cycles
        after its handshake. An atom accepted one cycle after the write reaches
@@ -91,10 +91,10 @@ Plan review
        the sign-off modes.
      - sign-off timing, ``shift`` hold at FF, both levels, and flat timing in
        ``shift``
-     - fails. The tile sign-off meets hold in both modes (+1.4 ps at FF),
-       the top sign-off reads -3.4 ps at SS and -5.6 ps at FF in ``shift``
-       as in ``func``, and flat timing in ``shift`` -11.0 ps at SS and
-       -5.6 ps at FF (run "cluster, peak grid")
+     - met in both modes at every corner, worst hold +1.4 ps (tile
+       sign-off) and +5.4 ps (top sign-off of run "cluster, pin delays").
+       Flat timing meets hold in ``shift``, +23.3 ps at SS and +5.4 ps at
+       FF, on their netlists
    * - R6
      - A broadcast load needs equal brick bases, and with first-match routing
        every atom then goes to tile 0.
@@ -177,8 +177,8 @@ Plan review
        report
      - tile met at the peak, 0.35% on VDD and 0.33% on VSS (tile sign-off),
        after its M5 pitch went from 5.376 to 3.36 um (0.50% before, at the
-       peak). Cluster 1.94% on VDD and 1.51% on VSS at the peak (top
-       sign-off). The tile's global route had no
+       peak). Cluster 2.12% on VDD, over its 2.0%, and 1.47% on VSS at the
+       peak (top sign-off). The tile's global route had no
        overflow (run "tile, peak grid")
    * - R13
      - A west tile's record passes four row stages, more than the latency

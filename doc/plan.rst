@@ -911,12 +911,12 @@ Checks
 ------
 
 Each result below names its run. The tile sign-off is the whole sign-off
-run of run "tile, peak grid" in ``make signoff``, which printed SIGNOFF PASS
+run of run "tile, peak grid" of 28 December, which printed SIGNOFF PASS
 with power and drop taken over the workload's saturated phase. The top
-sign-off is the whole sign-off run of the final stage of run "cluster, peak
-grid" on that tile, which fails on routing, DRC, LVS, slack and slew. The
-project's checks ran on both; flat timing and the clock figures fail, so
-the design is not signed off.
+sign-off is the whole sign-off run of the final stage of run "cluster, pin
+delays" on that tile, which fails on routing, DRC, LVS, setup, slew and
+the drop on VDD. The project's checks ran on both; flat timing and the
+clock figures fail, so the design is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -944,27 +944,27 @@ the design is not signed off.
      - sign-off timing, per mode and corner, both levels
      - tile met in both modes at SS, TT and FF, setup +14.7 ps and hold
        +1.4 ps (tile sign-off). Top missed, with the tiles timed on their
-       Liberty views: setup -63.1 ps at SS on 105 endpoints, hold -3.4 ps at
-       SS and -5.6 ps at FF (top sign-off)
+       Liberty views: setup -80.1 ps at SS on 153 endpoints; hold met in
+       both modes, +5.4 ps at FF (top sign-off)
    * - flat timing of the cluster
      - no negative slack
      - project script, both modes at SS and FF
-     - fails. Setup -63.1 ps at SS (the top's own path), hold -11.0 ps at SS
-       (a tile's scan output into the collector) and -5.6 ps at FF, in
-       ``func``; ``shift`` hold -11.0 ps at SS; no unconstrained endpoint,
-       on the netlists and parasitics of both sign-offs
+     - fails on setup, -80.1 ps at SS in ``func`` (the top's own path).
+       Hold met in both modes, +23.3 ps at SS and +5.4 ps at FF; no
+       unconstrained endpoint, on the netlists and parasitics of both
+       sign-offs
    * - clock skew and insertion delay
      - the project's own bounds
      - project script
      - fails at both levels. Tile skew 76.8 ps on the tile sign-off's SS
-       parasitics. Top skew 105.2 ps and insertion 863.0 ps on the top
+       parasitics. Top skew 86.5 ps and insertion 821.2 ps on the top
        sign-off's SS parasitics
    * - static drop
      - 2.0% cluster, 0.4% tile
      - sign-off ``ir``, both levels
-     - met at the peak at both levels: tile 0.35% on VDD and 0.33% on VSS at
-       61.2 mW (tile sign-off; 0.50% on the previous grid), cluster 1.94% on
-       VDD and 1.51% on VSS with each tile at the 61.18 mW of its own run
+     - tile met at the peak, 0.35% on VDD and 0.33% on VSS at 61.2 mW (tile
+       sign-off; 0.50% on the previous grid). Cluster missed on VDD, 2.12%,
+       and met on VSS, 1.47%, with each tile at the 61.18 mW of its own run
        (top sign-off)
    * - SLVT share
      - 25% of cells

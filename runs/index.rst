@@ -143,6 +143,13 @@ cluster, peak grid         route        -            -          -          -    
 cluster, peak grid         final, RC    -63.1        -954.3     -5.6 (FF)  -        563   52,319 top cells; flat at SS: setup -63.1 ps, hold -11.0 ps (tile outputs); signed stage (cluster-route.rst, Run "cluster, peak grid")
 cluster, peak grid         sign-off     -63.1        -954.7     -5.6       -        563   final stage: SIGNOFF FAIL, 24 groups passed; drop 1.94% / 1.51% at 518.2 mW (peak); DRC 74, LVS 70 shorts, slew 13 pins (fge_cluster-signoff-peak.txt)
 cluster, peak grid         ECO          -101.0       -25,441    -38.7 (FF) -        18810 948 nets routed again at the tile view margins; router stuck after 15 passes (30,672 after the first); two DRT-1231 restarts
+tile, peak grid, again     sign-off     +14.7        0          +1.4       0        0     SIGNOFF PASS again on 28 December (commit b5ae0b7), same figures
+cluster, pin delays        placement    +0.8         0          +8.0 (SS)  not run  -     48,118 top cells, spine 33.1%; idle and busy RTL paths shortened
+cluster, pin delays        clock tree   -37.1        -1,557.4   +5.0 (FF)  -        -     same database; 527 port and 1,623 tile-output hold delays
+cluster, pin delays        global route -7.9         -128.4     +9.0 (FF)  0        -     same database, view margins, 103 useful-skew buffers
+cluster, pin delays        route        -            -          -          -        13    after 25 passes (30,670 after the first) in 3 h 23 min, 12 threads; 12 at the channel east of tile 0
+cluster, pin delays        final, RC    -80.1        -1,958.0   +5.3 (FF)  -        13    52,640 top cells; worst the distributor's scale sums by that channel
+cluster, pin delays        sign-off     -80.1        -1,956     met        -        13    SIGNOFF FAIL, 23 groups passed; drop 2.12% / VSS passed at 518.4 mW (peak); DRC 2, LVS 6 shorts, slew 6 pins (runs/fge_cluster-signoff-pin-delays.txt)
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -250,7 +257,8 @@ Pictures: the placed tile of the run "tile, aspect 1.6"
 green), the routed tile of the run "tile, peak grid", its final stage
 (``fge_tile_route.png``, same colours) and the cluster placement density of
 the run "cluster, tile views" (``fge_cluster_place.png``); the routed top of
-the run "cluster, peak grid", its final stage (``fge_cluster_route.png``).
+the run "cluster, pin delays", its final stage
+(``fge_cluster_route.png``).
 
 Builds outside the plain flow:
 
