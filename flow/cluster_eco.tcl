@@ -103,7 +103,8 @@ set eco_route_last_pass 14
 # was stopped (runs/cluster-route.rst, ECO of r17): a whole route in the
 # ECO takes longer than the route stage. Since r18 the repairs before the
 # route leave the ECO few nets to change, and the wires are kept again; a
-# DRT-1231 stops the stage, and eco_reroute_all 1 routes every net again.
+# DRT-1231 stop starts the stage again with that pin's net off
+# (flow/eco_attempts.sh), and eco_reroute_all 1 routes every net again.
 set eco_reroute_all 0
 # The changed nets take their guides from a global route of the unrouted
 # nets, and the nets that the router led far round a crowded place go
