@@ -20,8 +20,8 @@ stacks at the west and east edges, M5 straps red and M6 via rows green.
 **The design is not signed off.** The top's sign-off fails on routing,
 DRC, LVS, setup, slew and static drop on VDD (below). Of the project's
 twelve checks, flat timing (setup) and the clock figures of both levels
-fail, eight pass, and the cluster scan flush had not finished when this
-was written.
+fail, and the other nine pass, the cluster scan flush among them (16
+chains of 3,438 to 3,439 flops).
 
 The tile's sign-off ran on 28 December at commit `b5ae0b7`
 (`signoff run signoff/fge_tile.toml -j 3 -D tile_stage=9_final --record`)
@@ -109,7 +109,7 @@ listed in runs/index.rst.
 | Tile outline | about 1.6:1, 52% | 117.9 x 189.3 um, 1.61:1, 54.8% routed | tile sign-off |
 | Tile pins | all on the north edge | 442 on M3 and M5 | floorplan check, same run |
 | Scan chains per tile | 4, within 10% | 1,469 to 1,470 flops | scan flush, signed tile |
-| Scan chains per cluster | 16, within 10%, each a top segment and two tile chains | 3,438 to 3,439 flops, 499 to 500 of them in the top, as traced on this layout; its flush had not finished when this was written (it passed on run "cluster, peak grid") | scan flush, checks |
+| Scan chains per cluster | 16, within 10%, each a top segment and two tile chains | 3,438 to 3,439 flops, 499 to 500 of them in the top | scan flush, checks |
 | M6 reservation | every third track over the tile | 987 of 987 tracks blocked, no tile wire on them and no top M6 shape off them | floorplan check, M6 checks on both signed layouts |
 | Tile setup, both modes, SS/TT/FF, extracted | met | +14.7 ps | tile sign-off |
 | Tile hold, both modes, SS/TT/FF, extracted | met | +1.4 ps (FF) | tile sign-off |
