@@ -134,7 +134,12 @@ if {[llength $tile_clock_pins] != 8} {
 set_timing_derate -early -cell_delay 0.93 [get_lib_cells */$route_master_name]
 set_clock_uncertainty -setup 50 $tile_clock_pins
 repair_design_margins
-repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 30
+# No buffer removal: on run "cluster, held port registers" the incremental
+# route stopped at the resizer's first move with GRT-0228 (an edge's usage
+# wrapped to 65532 in the spine at 41.3, 201.5 um), once again after the
+# incremental route was ended and started afresh between the two repairs,
+# and not with the removal left out.
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 30 -skip_buffer_removal
 
 # Useful skew where sizing ends. rst_n reaches force_out_tvalid and
 # force_collector.skid_valid across the whole spine, which the interface

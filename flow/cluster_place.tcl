@@ -78,21 +78,18 @@ constrain_pins
 # router's markers gathered just north of them; four tracks spread the 170
 # M4 and 123 M6 west pins over about 33 um each.
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 4 -min_distance_in_tracks
-global_placement -timing_driven -routability_driven -density 0.6 -bin_grid_count 128 {*}$padding
-foreach blockage $band_blockages {
-  odb::dbBlockage_destroy $blockage
-}
-
-# Every digital port meets a buffer first (sign-off electrical, port
-# buffers). Repair had left three ports on logic in run "cluster, padded
-# placement" (force_out_tready, grid_in_tdest[3], grid_in_tvalid). The clock
-# port is left to the tree.
-buffer_ports -inputs -outputs
-
 # Spine port registers. Every tile pin has its own register in the spine,
-# found through buffers and inverters from an input pin, and up to two
-# levels of logic from an output pin (the capture mux of the collector).
-# Each is moved against its pin, and detailed placement legalizes it there.
+# found through buffers and inverters from an input pin, and up to three
+# levels of logic from an output pin (the collector's capture mux, which
+# synthesis maps in three levels behind tile 0's force pins and in two
+# behind the others'). Each is set down against its pin and held there
+# through the second global placement, so that the placer puts the logic
+# between pin and register with the registers' area in its density. Moved
+# after a placement that ignored them, the registers of tile 0's force pins
+# (two levels then) stayed 65 um from their pins, and repair_design filled
+# the channel east of tile 0 with repeaters on those nets, where the router
+# left 12 of its 13 markers (runs/cluster-route.rst, Run "cluster, pin
+# delays").
 proc single_stage {inst} {
   return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
@@ -162,7 +159,7 @@ foreach tile [sorted_tiles] {
     if {[$iterm isInputSignal]} {
       set registers [registers_before $net]
     } else {
-      set registers [registers_after $net 2]
+      set registers [registers_after $net 3]
     }
     foreach register [lsort -unique $registers] {
       dict lappend pins_of_register $register $iterm
@@ -218,9 +215,23 @@ dict for {tile targets} $targets_of_tile {
       set y [expr {[$box yMin] - $dbu - ($best_row + 1) * $row_height}]
     }
     $register setLocation $best_x $y
-    $register setPlacementStatus PLACED
+    $register setPlacementStatus FIRM
   }
 }
+
+global_placement -timing_driven -routability_driven -density 0.6 -bin_grid_count 128 {*}$padding
+foreach blockage $band_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+dict for {register iterm} $port_registers {
+  $register setPlacementStatus PLACED
+}
+
+# Every digital port meets a buffer first (sign-off electrical, port
+# buffers). Repair had left three ports on logic in run "cluster, padded
+# placement" (force_out_tready, grid_in_tdest[3], grid_in_tvalid). The clock
+# port is left to the tree.
+buffer_ports -inputs -outputs
 
 stitch_cluster_chains
 build_scan_enable_tree
