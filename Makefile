@@ -218,15 +218,17 @@ tile-ir-trial:
 # The project's own drop trial of the cluster grid (runs/cluster-ir.rst):
 # CLUSTER_TRIAL_ODB names a cluster database with its grid (a run's pdn.odb,
 # or a placed one), CLUSTER_TRIAL_POWER optionally a sign-off power table of
-# the top; each tile counts TILE_MW.
+# the top; each tile counts TILE_MW. TRIAL_MASTER_MEAN=1 gives the cells
+# that the table does not name their master's mean power in it.
 CLUSTER_TRIAL_ODB ?= build/fge_cluster/pdn.odb
 CLUSTER_TRIAL_POWER ?=
+TRIAL_MASTER_MEAN ?= 0
 TILE_MW ?= 42.914
 .PHONY: cluster-ir-trial
 cluster-ir-trial:
 	@test -f $(CLUSTER_TRIAL_ODB) || { echo "cluster-ir-trial: no database $(CLUSTER_TRIAL_ODB)"; exit 1; }
 	@mkdir -p build/ir_trial
-	PLATFORM_DIR=$(PLATFORM_DIR) TRIAL_ODB=$(CLUSTER_TRIAL_ODB) TRIAL_POWER=$(CLUSTER_TRIAL_POWER) TILE_MW=$(TILE_MW) \
+	PLATFORM_DIR=$(PLATFORM_DIR) TRIAL_ODB=$(CLUSTER_TRIAL_ODB) TRIAL_POWER=$(CLUSTER_TRIAL_POWER) TRIAL_MASTER_MEAN=$(TRIAL_MASTER_MEAN) TILE_MW=$(TILE_MW) \
 		TRIAL_OUT=build/ir_trial/$(or $(TRIAL_NAME),cluster) openroad -no_init -exit flow/cluster_ir_trial.tcl 2>&1 \
 		| tee build/ir_trial/$(or $(TRIAL_NAME),cluster).log | grep -E "TRIAL|Percentage"
 
@@ -252,6 +254,6 @@ cluster-grid-trial:
 	$(PYTHON) flow/bump_sources.py --grid $(TRIAL_CLUSTER_GRID) --def build/ir_trial/$(or $(TRIAL_NAME),grid)/pdn.def \
 		--output build/ir_trial/$(or $(TRIAL_NAME),grid)/sources.toml
 	PLATFORM_DIR=$(PLATFORM_DIR) TRIAL_ODB=build/ir_trial/$(or $(TRIAL_NAME),grid)/pdn.odb TRIAL_POWER=$(CLUSTER_TRIAL_POWER) \
-		TILE_MW=$(TILE_MW) TRIAL_CLUSTER_GRID=$(TRIAL_CLUSTER_GRID) TRIAL_SOURCES=build/ir_trial/$(or $(TRIAL_NAME),grid)/sources.toml \
+		TRIAL_MASTER_MEAN=$(TRIAL_MASTER_MEAN) TILE_MW=$(TILE_MW) TRIAL_CLUSTER_GRID=$(TRIAL_CLUSTER_GRID) TRIAL_SOURCES=build/ir_trial/$(or $(TRIAL_NAME),grid)/sources.toml \
 		TRIAL_OUT=build/ir_trial/$(or $(TRIAL_NAME),grid) openroad -no_init -exit flow/cluster_ir_trial.tcl 2>&1 \
 		| tee build/ir_trial/$(or $(TRIAL_NAME),grid)/trial.log | grep -E "TRIAL|Percentage"

@@ -10,6 +10,8 @@
 #   TRIAL_POWER   instances.tsv of a sign-off power run (optional)
 #   TILE_MW       each tile's power in mW (default 42.914, the tile's
 #                 sign-off power at the workload)
+#   TRIAL_MASTER_MEAN  1: instances missing from TRIAL_POWER take the mean
+#                 power of their master's instances in it
 #   TRIAL_OUT     folder for the voltage tables
 #   TRIAL_CLUSTER_GRID, TRIAL_SOURCES  grid settings and supply points of a
 #                 trial grid (make cluster-grid-trial)
@@ -58,7 +60,17 @@ set watts [dict create]
 if {[info exists ::env(TRIAL_POWER)] && $::env(TRIAL_POWER) ne ""} {
     set watts [ir_read_power $::env(TRIAL_POWER)]
 }
-lassign [ir_set_power $block $watts [dict create fge_tile $tile_w]] total found of_master
+set master_mean [expr {[info exists ::env(TRIAL_MASTER_MEAN)] && $::env(TRIAL_MASTER_MEAN) eq "1"}]
+lassign [ir_set_power $block $watts [dict create fge_tile $tile_w] $master_mean] total found of_master
+if {$master_mean} {
+    set guessed 0
+    dict for {master count} $of_master {
+        if {[string match "* (mean)" $master]} {
+            incr guessed $count
+        }
+    }
+    puts "TRIAL $guessed instances at their master's mean power"
+}
 set tiles [expr {[dict exists $of_master fge_tile] ? [dict get $of_master fge_tile] : 0}]
 if {$tiles != 8} {
     fail "$tiles tiles in $odb, not 8"

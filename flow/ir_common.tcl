@@ -25,8 +25,28 @@ proc ir_read_power {path} {
 
 # Gives every instance of a master in by_master that master's power, and every
 # other instance in watts its own; returns the total in watts, the count of
-# instances found in watts, and the count of each master's instances.
-proc ir_set_power {block watts by_master} {
+# instances found in watts, and the count of each master's instances. With
+# master_mean, an instance missing from watts takes the mean power of the
+# instances of its master that are in it (a table of another layout, whose
+# buffers have other names).
+proc ir_set_power {block watts by_master {master_mean 0}} {
+    set mean [dict create]
+    if {$master_mean} {
+        set sum [dict create]
+        set count [dict create]
+        foreach inst [$block getInsts] {
+            set name [string map {\\ {}} [$inst getName]]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $watts $name]} {
+                dict set sum $master [expr {([dict exists $sum $master] ? [dict get $sum $master] : 0.0) \
+                    + [dict get $watts $name]}]
+                dict incr count $master
+            }
+        }
+        dict for {master watts_sum} $sum {
+            dict set mean $master [expr {$watts_sum / [dict get $count $master]}]
+        }
+    }
     set total 0.0
     set found 0
     set of_master [dict create]
@@ -39,6 +59,9 @@ proc ir_set_power {block watts by_master} {
         } elseif {[dict exists $watts $name]} {
             set power [dict get $watts $name]
             incr found
+        } elseif {[dict exists $mean $master]} {
+            set power [dict get $mean $master]
+            dict incr of_master "$master (mean)"
         } else {
             continue
         }
