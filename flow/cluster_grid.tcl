@@ -25,6 +25,16 @@ set m8_per_via_row 1
 # run (runs/cluster-route.rst, Spine straps).
 set m6_width 0.288
 
+# Extra spine M5 pairs, the VDD strap's centre in um on one of the tile's
+# strap places, where the top's cells draw the most current. On run
+# "cluster, held port registers" the project's drop trial read 2.08% on VDD
+# at the distributor's row bus stage over tile 1 (x = 160 to 166 um, also
+# the worst spot of run "cluster, pin delays") and 1.80% to 1.94% in ten
+# other gaps between pairs, mostly clock buffers on the spine's south rows
+# in the east (runs/cluster-ir.rst, Extra spine pairs). Each such gap takes
+# the place nearest its worst node, the worst gap both.
+set spine_extra_pairs {28.14 146.364 156.444 163.164 166.524 176.604 362.028 409.692 443.292 473.532 480.252 493.692}
+
 # via stacks onto the tiles, V6 and V7 on the cut pitch of the deck
 set stack_columns 2
 set stack_cut_pitch 0.078

@@ -94,6 +94,10 @@ foreach west [lrange $tile_columns 0 end-1] east [lrange $tile_columns 1 end] {
     -pitch $tile_grid(m5_pitch) -offset [expr {$middle - ($tile_grid(m5_width) + $tile_grid(m5_spacing)) / 2.0 - $core_x}] \
     -number_of_straps 1 -nets {VDD VSS}
 }
+foreach x $spine_extra_pairs {
+  add_pdn_stripe -grid core -layer M5 -width $tile_grid(m5_width) -spacing $tile_grid(m5_spacing) \
+    -pitch $tile_grid(m5_pitch) -offset [expr {$x - $core_x}] -number_of_straps 1 -nets {VDD VSS}
+}
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m8_pitch / 2 - $m6_width}] \
   -pitch $m8_pitch -offset [expr {$m8_first + $m8_pitch / 4}] -starts_with $m8_net
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \

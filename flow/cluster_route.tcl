@@ -24,6 +24,7 @@ if {![grt::have_routes]} {
 # router stops by itself when no marker is left, and twenty-five passes
 # give it room for fifteen more of the short ones.
 set last_pass 24
+file delete -force {*}[glob -nocomplain $build/route_drc.rpt-*.rpt]
 detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $last_pass -verbose 1
 
@@ -33,7 +34,8 @@ set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 
 set report [open $build/route_report.txt w]
-puts $report "detailed route: $violations violations left after [expr {$last_pass + 1}] passes"
+set passes [expr {[llength [glob -nocomplain $build/route_drc.rpt-*.rpt]] + 1}]
+puts $report "detailed route: $violations violations left after $passes passes (at most [expr {$last_pass + 1}])"
 close $report
 puts [exec cat $build/route_report.txt]
 
