@@ -136,11 +136,11 @@ $(eval $(call cluster_eco_round,eco6,eco7))
 $(eval $(call cluster_eco_round,eco7,eco8))
 $(eval $(call cluster_eco_round,eco8,eco9))
 
-# The stage whose layout is streamed, drawn and signed: the final stage.
-# CLUSTER_SIGN_STAGE=eco adds the first ECO round, and eco2 to eco9 the
-# later ones, each from the one before (r18 was signed on eco9), with
+# The stage whose layout is streamed, drawn and signed: the first ECO
+# round. CLUSTER_SIGN_STAGE=final signs the final stage, and eco2 to eco9
+# the later rounds, each from the one before (r18 was signed on eco9), with
 # signoff's -D cluster_stage set to the same stage.
-CLUSTER_SIGN_STAGE ?= final
+CLUSTER_SIGN_STAGE ?= eco
 
 # GDS of the top, the tile's own GDS merged. fakeram_256x64 ships with a
 # LEF and no layout, so it stays an empty cell inside the tile.

@@ -8,7 +8,7 @@ tile_out = "build/fge_tile"
 # CLUSTER_SIGN_STAGE, the first ECO round's, or another stage's
 # (-D cluster_stage=final, its GDS from make CLUSTER_SIGN_STAGE=final
 # cluster-gds)
-cluster_stage = "final"
+cluster_stage = "eco"
 # the top flow's output folder (build/fge_cluster/RUN for make RUN=...)
 cluster_out = "build/fge_cluster"
 
