@@ -19,9 +19,8 @@ found no schedule within 35 with that register, which agrees with R10.
 All twelve bench runs pass on the RTL, and on the synthesized and final
 netlists from random starts, in two whole sign-off runs: the tile's in
 the run "tile, peak grid" of 28 December, which printed SIGNOFF PASS, and
-the top's on the final stage of run "cluster, pin delays", whose bench and
-gate-level groups passed while its routing, DRC, LVS, setup, slew and drop
-on VDD failed.
+the top's on the ECO stage of run "cluster, spine pairs", which printed
+SIGNOFF PASS as well.
 Rows covered by a layout run, a sign-off run or a project check name the
 run that gave their status.
 
@@ -92,8 +91,8 @@ Plan review
      - sign-off timing, ``shift`` hold at FF, both levels, and flat timing in
        ``shift``
      - met in both modes at every corner, worst hold +1.4 ps (tile
-       sign-off) and +5.4 ps (top sign-off of run "cluster, pin delays").
-       Flat timing meets hold in ``shift``, +23.3 ps at SS and +5.4 ps at
+       sign-off) and +1.8 ps (top sign-off of run "cluster, spine pairs").
+       Flat timing meets hold in ``shift``, +12.4 ps at SS and +1.8 ps at
        FF, on their netlists
    * - R6
      - A broadcast load needs equal brick bases, and with first-match routing

@@ -105,13 +105,12 @@ Clock
 The chip's tree must treat the cluster's ``clk`` pin as a sink that is
 early by the cluster's own insertion, so that the chip's registers on
 these ports are clocked together with the cluster's registers. On the
-final stage of run "cluster, pin delays", the stage that make signs, at SS
+ECO stage of run "cluster, spine pairs", the stage that make signs, at SS
 on the sign-off's extracted parasitics, the top's 7,991 registers see the
-clock 734.7 to 821.2 ps after the ``clk`` pin, 763.3 ps on average (project
-checks of that stage). The tiles' ``clk`` pins stand 372.7 to 415.6 ps
+clock 725.8 to 790.8 ps after the ``clk`` pin, 756.2 ps on average (project
+checks of that stage). The tiles' ``clk`` pins stand 387.3 to 398.9 ps
 before that mean, and the tile's registers 309.3 to 386.1 ps behind its
-own pin at SS, 332.7 ps on average (the tile's own checks). That layout misses its sign-off
-(README, Status), so these figures hold for it alone.
+own pin at SS, 332.7 ps on average (the tile's own checks).
 Each timing model carries the insertion of the layout it was written from
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, for its
 own corner.

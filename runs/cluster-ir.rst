@@ -265,3 +265,66 @@ The tiles' 489 mW alone leave 0.43 points of the cluster's 2.0% on VDD;
 the top's own cells, which drew about 24.4 mW at whole-run activity (367.7 mW less eight tiles at 42.9 mW) and set the
 VSS worst node on the spine's top row in r18, are not in these figures.
 The grid is kept, and the top's sign-off at the peak has not been run.
+
+Extra spine pairs
+-----------------
+
+The sign-off of run "cluster, pin delays" read 2.12% on VDD (14.85 mV at
+``place8865``, 155.4, 210.9 um) at the peak's 518.4 mW, where run
+"cluster, peak grid" had read 1.94% on the same grid. The trial on the
+sign-off's own database and power table read the same figures, and its
+current map gives the cause. A patch of the spine over tile 1 (x = 140 to
+162 um, y = 207.5 to 214 um) drew 483 uW, 3.4 uW/um2 against 0.75 over the
+whole spine: 90 BUFx5 and 31 BUFx3 of the placement's repair, 85 of them
+on the outputs of the distributor's row bus stage
+(``atom_distributor.rows[*].west_data``), among the tree's leaf buffers.
+The hold delays were not the cause (15 HB4xp67 there, 1.1 uW). Halving
+one group of layers at a time on VDD:
+
+=================================== ============== ==============
+Halved                              Worst (mV)     Spine median (mV)
+=================================== ============== ==============
+nothing                             14.85          8.83
+M1, M2, V1 to V4 (rails, stacks)    12.97          8.67
+M5                                  13.81          8.70
+M6, M7, V5 to V7                    13.59          7.93
+M8                                  14.20          -
+M9                                  11.60          -
+M8, V8, M9                          11.07          5.28
+=================================== ============== ==============
+
+M9 sets the drop over the whole spine and is at the deck's widest; the
+rails and the M5 straps, whose pairs stand 10.08 um apart, give the part
+that is the patch's own. Trials on that database (``make
+cluster-grid-trial``):
+
+================================================== ======= =======
+Grid                                               VDD     VSS
+================================================== ======= =======
+as built                                           2.12%   1.48%
+jumpers every 1.344 um and five pairs at the patch 1.91%   1.41%
+twelve pairs in the gaps over 1.83%                1.81%   1.47%
+================================================== ======= =======
+
+Wider landing stacks (four columns) do not land on the tile's 0.192 um
+strips, so the supply stage stopped (PSM-0069).
+
+The placement of run "cluster, held port registers" puts the same row bus
+stage at the same spot: its global route database, with the power table
+of that sign-off and the cells it does not name at their master's mean
+(``TRIAL_MASTER_MEAN=1``, 283,012 instances, 517.6 mW), read 2.08% on VDD
+at ``clkbuf_leaf_171_clk`` (163.1, 211.9 um) and 1.60% on VSS, and ten
+other gaps between pairs read 1.80% to 1.94%, most of them on the spine's
+south rows in the east. The grid therefore takes an extra pair in each of
+those gaps, on the tile strap place nearest the gap's worst node, and two
+in the worst gap (``spine_extra_pairs``, flow/cluster_grid.tcl): twelve
+pairs, about 1,800 more V2 to V4 stacks in the spine. Run "cluster, spine
+pairs" is the same placement script on that grid; its global route
+database reads 1.87% on VDD (``clkbuf_leaf_128_clk``, 186.3, 200.1 um) and
+1.48% on VSS by the same trial.
+
+The sign-off of that run's ECO stage read 1.88% on VDD (13.1 mV) and
+1.47% on VSS (10.3 mV) at 517.7 mW, within the cluster's 2.0% on both
+rails (runs/fge_cluster-signoff-spine-pairs.txt). The route stage of the
+same run reached no marker after eight passes, as the run without the
+pairs did after six (runs/cluster-route.rst, Run "cluster, spine pairs").

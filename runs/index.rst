@@ -150,6 +150,20 @@ cluster, pin delays        global route -7.9         -128.4     +9.0 (FF)  0    
 cluster, pin delays        route        -            -          -          -        13    after 25 passes (30,670 after the first) in 3 h 23 min, 12 threads; 12 at the channel east of tile 0
 cluster, pin delays        final, RC    -80.1        -1,958.0   +5.3 (FF)  -        13    52,640 top cells; worst the distributor's scale sums by that channel
 cluster, pin delays        sign-off     -80.1        -1,956     met        -        13    SIGNOFF FAIL, 23 groups passed; drop 2.12% / VSS passed at 518.4 mW (peak); DRC 2, LVS 6 shorts, slew 6 pins (runs/fge_cluster-signoff-pin-delays.txt)
+cluster, pin delays        ECO trial    -58.5        -4,429.2   +5.9 (FF)  -        0     copy in a separate work tree, eight threads; 405 nets routed again in 8 passes
+cluster, held port regs    placement    -17.7        -342.7     +8.0 (SS)  not run  -     46,543 top cells; 4,664 port registers held through the second global placement
+cluster, held port regs    clock tree   -22.5        -838.5     +5.0 (FF)  -        -     same database
+cluster, held port regs    global route -25.9        -47.7      +10.0 (FF) 0        -     same database, no buffer removal in the repair (GRT-0228)
+cluster, held port regs    route        -            -          -          -        0     after 6 passes (21,643 after the first) in 33 min, 12 threads
+cluster, held port regs    final, RC    -58.1        -640.1     -6.9 (FF)  -        0     51,669 top cells; port hold delay on grid_in_tdest[0]; drop trial 2.08% / 1.60% on the global route database
+cluster, held port regs    ECO          -10.5        -19.7      +5.4 (FF)  -        0     170 nets routed again; hold delays on atom_in_tdata inputs set the setup
+cluster, spine pairs       placement    -11.8        -23.4      +8.0 (SS)  not run  -     46,534 top cells; twelve extra spine M5 pairs
+cluster, spine pairs       clock tree   -53.1        -1,306.2   +5.1 (FF)  -        -     same database
+cluster, spine pairs       global route +10.2        0          +10.0 (FF) 0        -     same database; drop trial 1.87% / 1.48%
+cluster, spine pairs       route        -            -          -          -        0     after 8 passes (21,045 after the first) in 37 min, 12 threads
+cluster, spine pairs       final, RC    -27.1        -365.5     +2.1 (FF)  -        0     51,671 top cells
+cluster, spine pairs       ECO          +2.3         0          +1.8 (FF)  -        0     136 nets routed again; the signed stage
+cluster, spine pairs       sign-off     +2.4         0          +1.8       -        0     SIGNOFF PASS; drop 1.88% / 1.47% at 517.7 mW (peak) (runs/fge_cluster-signoff-spine-pairs.txt)
 ========================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -257,7 +271,7 @@ Pictures: the placed tile of the run "tile, aspect 1.6"
 green), the routed tile of the run "tile, peak grid", its final stage
 (``fge_tile_route.png``, same colours) and the cluster placement density of
 the run "cluster, tile views" (``fge_cluster_place.png``); the routed top of
-the run "cluster, pin delays", its final stage
+the run "cluster, spine pairs", its ECO stage
 (``fge_cluster_route.png``).
 
 Builds outside the plain flow:

@@ -17,20 +17,19 @@ stacks at the west and east edges, M5 straps red and M6 via rows green.
 
 ## Status
 
-**The design is not signed off.** The top's sign-off fails on routing,
-DRC, LVS, setup, slew and static drop on VDD (below). Of the project's
-twelve checks, flat timing (setup) and the clock figures of both levels
-fail, and the other nine pass, the cluster scan flush among them (16
-chains of 3,438 to 3,439 flops).
+Both levels pass the sign-off: `SIGNOFF PASS fge_tile` and `SIGNOFF PASS
+fge_cluster`. Of the project's twelve checks, the clock figures of both
+levels miss the project's own bounds (skew and insertion, below) and the
+other ten pass, flat timing and the cluster scan flush among them.
 
 The tile's sign-off ran on 28 December at commit `b5ae0b7`
-(`signoff run signoff/fge_tile.toml -j 3 -D tile_stage=9_final --record`)
-and the top's on the same day at commit `d2f3516` (`signoff run
-signoff/fge_cluster.toml -j 8 -D cluster_stage=final --record`), the
-tile's whole before the top's, both by hand on the build folder that
-`make tile` and `make cluster` had brought up to date, with `make checks`
-beside the top's once its netlist and parasitics were written. One `make
-signoff` from a clean checkout has not run on this layout.
+(`signoff run signoff/fge_tile.toml -j 3 -D tile_stage=9_final --record`),
+and the tile has not changed since. The top's ran on the same day at
+commit `99ae798` (`signoff run signoff/fge_cluster.toml -j 8 -D
+cluster_stage=eco --record`), by hand on the build folder that `make
+cluster` had brought up to date, with `make checks` beside it once its
+netlist and parasitics were written. One `make signoff` from a clean
+checkout has not run on this layout.
 
 Power and static drop are signed over the workload's saturated phase
 (bench FIGUREs `peak_from_ns` to `peak_to_ns`, 14,878.9 to 17,010.1 ns),
@@ -47,53 +46,47 @@ the previous 5.376 um grid read 0.503% at the peak against the 0.4% limit
 (runs/tile-ir-trial.rst, Peak power). Its ECO stage stopped with DRT-1231
 (no access point for a scan flop's SE pin); it was not run again.
 
-**Top.** Run "cluster, pin delays" on that tile, its final stage
-(`CLUSTER_SIGN_STAGE=final`): `SIGNOFF FAIL fge_cluster`
-(runs/fge_cluster-signoff-pin-delays.txt). Passed: the bench, coverage,
-mutants, equivalence, gate-level simulation, power (518.4 mW, eight tiles
-at 61.18 mW), hold in both modes at SS, TT and FF,
-the drop on VSS, clocks with port skew, constraints, the grid and
-placement. Open or failed: routing (13 router markers after the route
-stage's 25 passes, 12 of them in the spine's edge rows over the channel
-east of tile 0, at x = 120.6 to 123.2 um), LVS (6 shorts at those
-markers), DRC (2 errors of M4.AUX.3, an M4 bend, at the marker at
-220.5, 197.6 um, on the deck's 439 of 2,193 windows), setup -80.1 ps at SS on 153 endpoints (worst
-`atom_distributor.axes[0].spacing[9]` to `axes[0].scale_sum2[22]`, the
-distributor's scale sums, whose nets the router led round that channel),
-slew on 6 pins (363 ps against 320 ps at `force_collector.tail_data[639]`)
-and the drop on VDD, 2.12% (14.8 mV at x = 155.4 um, y = 210.9 um in the
-spine) against the cluster's 2.0%. No ECO round has run on this layout.
+**Top.** Run "cluster, spine pairs" on that tile, its first ECO round
+(`CLUSTER_SIGN_STAGE=eco`): `SIGNOFF PASS fge_cluster`
+(runs/fge_cluster-signoff-spine-pairs.txt). Setup +2.4 ps and hold +1.8 ps
+in both modes at SS, TT and FF, slew within Liberty's limit, routing, LVS
+and DRC clean, drop 1.88% on VDD (13.1 mV) and 1.47% on VSS (10.3 mV) at
+the peak's 517.7 mW, eight tiles at 61.18 mW.
 
-Against the top's previous sign-off (run "cluster, peak grid",
-runs/fge_cluster-signoff-peak.txt, tree of commit `d51e9b1`), the
-distributor's `idle` and the decoder's barrier no longer set the setup
-(-63.1 ps there, 16 cells into `idle`), hold went from -3.4 ps at SS and
--5.6 ps at FF to met, router markers from 563 to 13, LVS shorts from 70 to
-6, DRC errors from 74 to 2 and slew from 13 pins to 6, while the drop on VDD went from 1.94% to
-2.12% at the same power and setup from -63.1 ps to -80.1 ps
-(runs/cluster-route.rst, Run "cluster, pin delays").
+Against the top's previous sign-off (run "cluster, pin delays",
+runs/fge_cluster-signoff-pin-delays.txt, commit `d2f3516`), router
+markers went from 13 to 0, LVS shorts from 6 to 0, DRC errors from 2 to
+0, setup at SS from -80.1 ps to +2.4 ps, slew from 6 pins over to none
+and the drop on VDD from 2.12% to 1.88%. Two changes made it
+(runs/cluster-route.rst, Run "cluster, held port registers" and Run
+"cluster, spine pairs"; runs/cluster-ir.rst, Extra spine pairs). The
+placement finds each tile output's registers up to three logic levels
+behind the pin and holds them there through the second global placement,
+which took the repeaters out of the channel east of tile 0, where the
+router had left its markers and the distributor's nets their detours. The
+grid takes twelve extra spine M5 pairs where the distributor's row bus
+stage and the tree's buffers draw the most current.
 
 The earlier top that printed SIGNOFF PASS (ninth ECO round of run
 "cluster, wide M9", r18, runs/fge_cluster-signoff-r18-eco9.txt) took power
 and drop over the whole workload run on the previous tile grid, and `make`
 no longer builds it. Its ECO rounds ran at commit `50c259a` (the ninth)
 and the ECO of run "cluster, peak grid" at commit `4c35384`; the rounds
-stay in the tree outside the default build (`CLUSTER_SIGN_STAGE=eco` to
-`eco9`).
+after the first stay in the tree outside the default build
+(`CLUSTER_SIGN_STAGE=eco2` to `eco9`).
 
-![top, final stage](runs/fge_cluster_route.png)
+![top, ECO stage](runs/fge_cluster_route.png)
 
-The top of run "cluster, pin delays", the final stage that `make` signs,
+The top of run "cluster, spine pairs", the ECO stage that `make` signs,
 with eight tiles (blue) in two rows and the top's wires in the spine (M6
-green, M5 red). At the channel east of tile 0, where the router left its
-markers, signal wires on M5 spread into the channel.
+green, M5 red).
 
 ## Targets
 
 "Tile sign-off" is the whole sign-off run of run "tile, peak grid" of
 28 December (runs/fge_tile-signoff-peak.txt), and "top sign-off" the
-whole sign-off run of the final stage of run "cluster, pin delays"
-(runs/fge_cluster-signoff-pin-delays.txt). "Checks" are the `make checks` run on
+whole sign-off run of the ECO stage of run "cluster, spine pairs"
+(runs/fge_cluster-signoff-spine-pairs.txt). "Checks" are the `make checks` run on
 both (runs/fge_tile-checks.txt, runs/fge_cluster-checks.txt). Every run is
 listed in runs/index.rst.
 
@@ -105,7 +98,7 @@ listed in runs/index.rst.
 | Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 28/30, 18/20 and 26/30, 18/20 | mutants group of each sign-off |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels | coverage group |
 | Tile cells | 26,000 planned, locked 52,000 | 44,806 synthesized, 49,301 routed | tile sign-off |
-| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,985 synthesized, 48,118 placed, 52,640 in the final stage, fill left out | top sign-off, runs/index.rst |
+| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,985 synthesized, 46,534 placed, 51,734 in the ECO stage, fill left out | top sign-off, runs/index.rst |
 | Tile outline | about 1.6:1, 52% | 117.9 x 189.3 um, 1.61:1, 54.8% routed | tile sign-off |
 | Tile pins | all on the north edge | 442 on M3 and M5 | floorplan check, same run |
 | Scan chains per tile | 4, within 10% | 1,469 to 1,470 flops | scan flush, signed tile |
@@ -120,11 +113,11 @@ listed in runs/index.rst.
 | Tile static IR drop | 0.4% (tile share) | 0.35% on VDD (2.42 mV), 0.33% on VSS at the peak; the previous grid read 0.47% and 0.50% there | tile sign-off; runs/tile-ir-trial.rst, Peak power |
 | Tile power | at the workload's peak, 4 mW an SRAM | 61.2 mW (SRAMs 32.0 mW, clock 9.0 mW) | tile sign-off |
 | Cluster channels, spine | at most 12 um | 10.368 um, spine 44.128 um | floorplan check, checks |
-| Cluster setup and hold | met | **missed**: setup -80.1 ps at SS (153 endpoints); hold met (+5.4 ps at FF), on the tile's views. Flat timing: setup -80.1 ps at SS, hold met (+23.3 ps SS, +5.4 ps FF) | top sign-off; flat timing, checks |
+| Cluster setup and hold | met | setup +2.4 ps at SS, hold +1.8 ps at FF, on the tile's views. Flat timing: setup +2.4 ps at SS, hold +12.4 ps at SS and +1.8 ps at FF, both modes | top sign-off; flat timing, checks |
 | Cluster clocks: port skew | 5% of the period (44.4 ps) | met | top sign-off |
-| Cluster slew | Liberty's 320 ps | **missed** on 6 pins, worst 363 ps | top sign-off |
-| Cluster routing, LVS, DRC | clean | **missed**: 13 router markers, 6 shorts in LVS; 2 judged DRC errors (M4.AUX.3) on 439 of 2,193 windows | top sign-off |
-| Cluster IR drop and power | 2.0% (cluster share), at the peak | **missed**: 2.12% on VDD (14.8 mV), 1.47% on VSS (10.3 mV); 518.4 mW (eight tiles at 61.18 mW) | top sign-off |
+| Cluster slew | Liberty's 320 ps | met | top sign-off |
+| Cluster routing, LVS, DRC | clean | clean (0 markers, no short, no DRC error) | top sign-off |
+| Cluster IR drop and power | 2.0% (cluster share), at the peak | 1.88% on VDD (13.1 mV), 1.47% on VSS (10.3 mV); 517.7 mW (eight tiles at 61.18 mW) | top sign-off |
 
 ## Using it
 
@@ -145,7 +138,7 @@ commits after it change documents, run records and signoff/pending).
 |---|---|
 | `make tile` | tile synthesis, floorplan, grid, placement, clock tree, routing, fill, and the GDS, picture and views of the signed stage, the final one (`TILE_SIGN_STAGE=10_eco` adds the ECO stage, which stopped on today's tile with DRT-1231; not run since) |
 | `make views` | the tile's hand-off views: abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, GDS |
-| `make cluster` | top synthesis, floorplan with eight tiles, grid, supply sources, placement with scan, clock tree, routing, fill, and the GDS, picture and views of the signed stage, the final one; `CLUSTER_SIGN_STAGE=eco` to `eco9` adds that many ECO rounds, each from the one before |
+| `make cluster` | top synthesis, floorplan with eight tiles, grid, supply sources, placement with scan, clock tree, routing, fill, one ECO round, and the GDS, picture and views of the signed stage, that round; `CLUSTER_SIGN_STAGE=final` signs the final stage, and `eco2` to `eco9` add later rounds, each from the one before |
 | `make cluster-views` | the top's hand-off views from the signed stage: abstract LEF (signal pins on M4 and M6 on the west and east edges, supply pins on the M9 straps under the bumps, M1 to M8 obstructed), Liberty at SS, TT and FF (one session a corner, the tiles through their own views of that corner), netlist, SPEF, SDC of both modes, GDS |
 | `make tile-ir-trial`, `cluster-ir-trial`, `cluster-grid-trial` | the project's own static-drop trials (runs/tile-ir-trial.rst, runs/cluster-ir.rst) |
 | `make checks` | the project's own checks (below); `make checks-rejects` shows each one failing on a spoiled input |
@@ -153,17 +146,16 @@ commits after it change documents, run records and signoff/pending).
 | `make cases` | the bench's test cases, from the reference model |
 
 The top's ECO stage (`flow/cluster_eco.tcl`, `flow/eco_round.tcl`,
-`flow/eco_attempts.sh`) runs with `make cluster CLUSTER_SIGN_STAGE=eco`
-(later rounds: `eco2` to `eco9`). A start whose router stops with
-DRT-1231 lists the pins' nets and ends, and the next start, in a new
-session, takes those nets' wires off before its first route (at most three
-starts). The ECO in this form has not run; its form of commit `4c35384`
-ran on run "cluster, peak grid" (runs/cluster-route.rst). The tile's ECO
+`flow/eco_attempts.sh`) runs in `make cluster` (later rounds: `eco2` to
+`eco9`). A start whose router stops with DRT-1231 lists the pins' nets and
+ends, and the next start, in a new session, takes those nets' wires off
+before its first route (at most three starts). On run "cluster, spine
+pairs" its first start routed to no marker. The tile's ECO
 runs with `TILE_SIGN_STAGE=10_eco` and stops on DRT-1231 without a
 restart.
 
-`make cluster-views` wrote the top's views from the routed final stage of
-run "cluster, pin delays"; no tool has read them back. A stage runs again
+`make cluster-views` wrote the top's views from the ECO stage of run
+"cluster, spine pairs"; no tool has read them back. A stage runs again
 only when its inputs change.
 `build/` is scratch space and can be a link to a cache folder.
 
@@ -205,51 +197,34 @@ most 400 ps.
 
 ## Open
 
-- The top misses sign-off on the final stage of run "cluster, pin
-  delays": routing (13 markers), LVS (6 shorts), DRC (2 errors), setup
-  (-80.1 ps at SS), slew (6 pins) and the drop on VDD (2.12%), each a row
-  of signoff/pending. Most markers and the setup miss stand at one place:
-  the spine's edge rows over the channel east of tile 0, where
-  repair_design's repeaters (102 BUFx6f in 8.5 x 7.7 um) sit on the nets
-  between tile 0's force pins and the collector's capture logic for them.
-  The placement script follows two levels of logic from a tile output to
-  find its port registers, synthesis maps that capture logic in three
-  behind some of tile 0's force pins, and the placer left it 64.9 um from
-  the pins on average (8 to 11 um at the other tiles). Placements that
-  moved the capture logic to its registers cleared the channel but filled
-  the rows by the force pins to 92% to 96%, and one put the distributor's
-  scale sums at -110.5 ps after the tree; none went on
-  (runs/cluster-route.rst, Placement trials). The capture registers and
-  their logic need more room than the pin bands give them, and the
-  distributor's arithmetic must keep its place, both in one placement.
-- The drop on VDD rose from 1.94% to 2.12% at the same 518 mW between the
-  two top layouts, with its worst point in the spine's west half
-  (place8865 at 155.4, 210.9 um); the local current there has not been
-  studied.
-- No ECO round has run on run "cluster, pin delays". The ECO stage now
-  starts again in a new session after a DRT-1231 stop, with those pins'
-  nets taken off before the first route (`flow/eco_attempts.sh`), and
-  leaves out the useful skew and cell moves that broke its router on run
-  "cluster, peak grid"; in this form it has not run.
-- Flat timing fails on setup alone: -80.1 ps at SS in func (the top's own
-  path, as in its sign-off). Hold is met in both modes, +23.3 ps at SS and
-  +5.4 ps at FF, with no unconstrained endpoint. The tile's views read
-  paths across a tile's edge more kindly than flat timing (hold from the
-  outputs up to 10 ps, setup into the control inputs 20 to 31 ps), and
-  the cause is measured (runs/tile-view-gap.rst): write_timing_model sets
-  the views SDC's derates aside, the views are written with a perfect edge
-  at every pin, and the clk pin is one lumped load. A trial of views with
-  the top's slews and an early and a late file per corner brought the
-  named pins within 0 to 6.5 ps of flat; the views in the flow are
-  unchanged, so the top's repairs still work to margins at the tiles' pins
-  (`tile_view_margins`), and whether the sign-off takes two views of one
-  corner has not been tried.
-- The clock figures miss the project's bounds: tile skew 76.8 ps, cluster
-  skew 86.5 ps and insertion 821.2 ps at SS (runs/fge_tile-checks.txt,
-  runs/fge_cluster-checks.txt). With the tile's registers about 330 ps
-  behind its pin at SS, no tree of the top meets the insertion bound. The
-  top's tree balances the tiles against their views' max_clock_tree_path,
-  the latest of the tile's registers, and that choice is open.
+- The clock figures miss the project's own bounds: cluster skew 65.0 ps
+  and insertion 790.8 ps at SS against 44 ps and 400 ps (the top's 7,991
+  flops at 725.8 to 790.8 ps, the tiles' clk pins 387.3 to 398.9 ps before
+  their mean), and tile skew 76.8 ps (runs/fge_cluster-checks.txt,
+  runs/fge_tile-checks.txt). With the tile's registers about 330 ps behind
+  its pin at SS, no tree of the top meets the insertion bound. The top's
+  tree balances the tiles against their views' max_clock_tree_path, the
+  latest of the tile's registers, and that choice is open. Both stand in
+  signoff/pending.
+- The top's margins are thin: setup +2.4 ps at SS, hold +1.8 ps at FF, and
+  the drop 0.12 points under the limit on VDD. The twelve extra spine pairs
+  stand where the drop trial of this placement read over 1.8%
+  (`spine_extra_pairs`); another placement must be checked against them
+  with the trial (runs/cluster-ir.rst, Extra spine pairs).
+- The global route stage's setup repair runs without buffer removal: with
+  it the incremental route stopped at the resizer's first move with
+  GRT-0228 (an edge usage wrapped below zero). The cause in the router was
+  not traced.
+- The tile's views read paths across a tile's edge more kindly than flat
+  timing (hold from the outputs up to 10 ps, setup into the control inputs
+  20 to 31 ps on run "cluster, peak grid"), and the cause is measured
+  (runs/tile-view-gap.rst): write_timing_model sets the views SDC's
+  derates aside, the views are written with a perfect edge at every pin,
+  and the clk pin is one lumped load. The views in the flow are unchanged,
+  so the top's repairs work to margins at the tiles' pins
+  (`tile_view_margins`); flat timing passes on the signed layouts, and
+  whether the sign-off takes an early and a late view of one corner has
+  not been tried.
 - `fge_carry_save_multiplier` repeats the carry-save compression of
   `fge_row_compressor`, since the RTL was frozen before they could share a
   module, and `flow/gds.py` and `flow/stream_gds.py` do the same work. The
