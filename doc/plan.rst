@@ -913,10 +913,10 @@ Checks
 Each result below names its run. The tile sign-off is the whole sign-off
 run of run "tile, peak grid" of 28 December, which printed SIGNOFF PASS
 with power and drop taken over the workload's saturated phase. The top
-sign-off is the whole sign-off run of the final stage of run "cluster, pin
-delays" on that tile, which fails on routing, DRC, LVS, setup, slew and
-the drop on VDD. The project's checks ran on both; flat timing and the
-clock figures fail, so the design is not signed off.
+sign-off is the whole sign-off run of the ECO stage of run "cluster, spine
+pairs" on that tile, which printed SIGNOFF PASS as well. The project's
+checks ran on both; of them only the clock figures, whose bounds are the
+project's own, fail.
 
 .. list-table::
    :header-rows: 1
@@ -943,28 +943,28 @@ clock figures fail, so the design is not signed off.
      - as above
      - sign-off timing, per mode and corner, both levels
      - tile met in both modes at SS, TT and FF, setup +14.7 ps and hold
-       +1.4 ps (tile sign-off). Top missed, with the tiles timed on their
-       Liberty views: setup -80.1 ps at SS on 153 endpoints; hold met in
-       both modes, +5.4 ps at FF (top sign-off)
+       +1.4 ps (tile sign-off). Top met, with the tiles timed on their
+       Liberty views: setup +2.4 ps at SS, hold +1.8 ps at FF in both modes
+       (top sign-off)
    * - flat timing of the cluster
      - no negative slack
      - project script, both modes at SS and FF
-     - fails on setup, -80.1 ps at SS in ``func`` (the top's own path).
-       Hold met in both modes, +23.3 ps at SS and +5.4 ps at FF; no
+     - passes: setup +2.4 ps at SS, hold +12.4 ps at SS and +1.8 ps at FF
+       in both modes; no
        unconstrained endpoint, on the netlists and parasitics of both
        sign-offs
    * - clock skew and insertion delay
      - the project's own bounds
      - project script
      - fails at both levels. Tile skew 76.8 ps on the tile sign-off's SS
-       parasitics. Top skew 86.5 ps and insertion 821.2 ps on the top
+       parasitics. Top skew 65.0 ps and insertion 790.8 ps on the top
        sign-off's SS parasitics
    * - static drop
      - 2.0% cluster, 0.4% tile
      - sign-off ``ir``, both levels
      - tile met at the peak, 0.35% on VDD and 0.33% on VSS at 61.2 mW (tile
-       sign-off; 0.50% on the previous grid). Cluster missed on VDD, 2.12%,
-       and met on VSS, 1.47%, with each tile at the 61.18 mW of its own run
+       sign-off; 0.50% on the previous grid). Cluster met, 1.88% on VDD
+       and 1.47% on VSS at 517.7 mW, with each tile at the 61.18 mW of its own run
        (top sign-off)
    * - SLVT share
      - 25% of cells
