@@ -186,19 +186,24 @@ place-all:
 # Every level to GDS, the sign-off of each level and the project's own
 # checks. It takes hours and runs outside CI; every step runs even when an
 # earlier sign-off fails, and the target fails if any of them did. The
-# tile's sign-off runs whole before the top's, because the top counts each
-# tile with the power of the tile's own run: with the two side by side, the
-# top's power group read the tile's folder while the tile's run had emptied
-# it, and counted every tile at 0 W.
+# tile's sign-off runs beside the top's build, and ends before the top's
+# sign-off starts, because the top counts each tile with the power of the
+# tile's own run: with the two sign-offs side by side, the top's power
+# group read the tile's folder while the tile's run had emptied it, and
+# counted every tile at 0 W.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) tile
-	$(MAKE) cluster
+	@mkdir -p build/signoff
 	@status=0; \
 	signoff run signoff/fge_tile.toml -j 8 -D tile_stage=$(TILE_SIGN_STAGE) $(SIGNOFF_ARGS) \
-		--out build/signoff/fge_tile || status=1; \
+		--out build/signoff/fge_tile > build/signoff/fge_tile.log 2>&1 & tile_signoff=$$!; \
+	built=0; $(MAKE) cluster || built=1; \
+	wait $$tile_signoff || status=1; \
+	cat build/signoff/fge_tile.log; \
+	if [ $$built = 1 ]; then exit 1; fi; \
 	signoff run signoff/fge_cluster.toml -j 8 -D cluster_stage=$(CLUSTER_SIGN_STAGE) $(SIGNOFF_ARGS) \
 		--out build/signoff/fge_cluster || status=1; \
 	$(MAKE) checks || status=1; \
