@@ -176,8 +176,9 @@ Plan review
        report
      - tile met at the peak, 0.35% on VDD and 0.33% on VSS (tile sign-off),
        after its M5 pitch went from 5.376 to 3.36 um (0.50% before, at the
-       peak). Cluster 2.12% on VDD, over its 2.0%, and 1.47% on VSS at the
-       peak (top sign-off). The tile's global route had no
+       peak). Cluster met, 1.88% on VDD (13.1 mV) and 1.47% on VSS at
+       517.7 mW (top sign-off, ECO stage of run "cluster, spine pairs").
+       The tile's global route had no
        overflow (run "tile, peak grid")
    * - R13
      - A west tile's record passes four row stages, more than the latency

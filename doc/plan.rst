@@ -910,7 +910,10 @@ kept inside the tile for it.
 Checks
 ------
 
-Each result below names its run. The tile sign-off is the whole sign-off
+The design is not signed off, because the clock figures of both levels
+miss the project's own bounds and no ``make signoff`` from a clean checkout
+has passed at both levels with the checks. Each result below names its
+run. The tile sign-off is the whole sign-off
 run of run "tile, peak grid" of 28 December, which printed SIGNOFF PASS
 with power and drop taken over the workload's saturated phase. The top
 sign-off is the whole sign-off run of the ECO stage of run "cluster, spine

@@ -17,7 +17,9 @@ stacks at the west and east edges, M5 straps red and M6 via rows green.
 
 ## Status
 
-Both levels pass the sign-off: `SIGNOFF PASS fge_tile` and `SIGNOFF PASS
+The design is not signed off: the clock figures of both levels miss the
+project's own bounds, and no `make signoff` from a clean checkout has
+passed at both levels with the checks. Both levels pass the sign-off: `SIGNOFF PASS fge_tile` and `SIGNOFF PASS
 fge_cluster`. Of the project's twelve checks, the clock figures of both
 levels miss the project's own bounds (skew and insertion, below) and the
 other ten pass, flat timing and the cluster scan flush among them.
@@ -130,9 +132,8 @@ tile flow through global placement with its checks, the early sign-off of
 the placed tile and of the synthesized top, the tile floorplan check on the
 placed tile and on a copy with one SRAM turned, which it must reject, and
 `flat-timing-gate-rejects`. It ends with one line of totals.
-On a clean clone of commit `d2f3516`, with an empty HOME, `.ci/run`
-printed `ci: 9 passed, 0 failed` in 20 minutes on this machine (the
-commits after it change documents, run records and signoff/pending).
+On a clean clone of commit `cccf626`, with an empty HOME, `.ci/run`
+printed `ci: 9 passed, 0 failed` in 20 minutes on this machine.
 
 | Target | What it builds |
 |---|---|
