@@ -187,7 +187,7 @@ dict for {register iterms} $pins_of_register {
     set x [expr {$x + $pin_x}]
   }
   set x [expr {round($x / [llength $iterms] - [[$register getMaster] getWidth] / 2)}]
-  dict lappend targets_of_tile $tile [list $x $register]
+  dict lappend targets_of_tile $tile [list $x [$register getName] $register]
   dict set port_registers $register [lindex $iterms 0]
 }
 dict for {tile targets} $targets_of_tile {
@@ -196,8 +196,8 @@ dict for {tile targets} $targets_of_tile {
   for {set row 1} {$row < $pin_band_rows} {incr row} {
     dict set row_end $row [$box xMin]
   }
-  foreach target [lsort -integer -index 0 $targets] {
-    lassign $target x register
+  foreach target [lsort -integer -index 0 [lsort -index 1 $targets]] {
+    lassign $target x name register
     set width [[$register getMaster] getWidth]
     set best_row 0
     set best_x 0
