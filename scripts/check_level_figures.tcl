@@ -106,6 +106,10 @@ if {"clock" in $figures} {
         read_liberty $::env(TILE_LIB)
     }
     read_sdc $::env(SDC)
+
+    # The clocks are propagated before any estimate, which leaves the wires
+    # of ideal clock nets out.
+    set_propagated_clock [all_clocks]
     if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
         read_spef $::env(SPEF)
         puts "parasitics from $::env(SPEF)"
@@ -114,7 +118,6 @@ if {"clock" in $figures} {
         estimate_parasitics -placement
         puts "note: parasitics estimated from placement"
     }
-    set_propagated_clock [all_clocks]
 
     # Rising arrivals at the slow corner. The SRAM clocks are tapped early on
     # purpose and the tiles' clk pins early by the tile's own insertion, so
