@@ -209,6 +209,33 @@ signoff:
 	$(MAKE) checks || status=1; \
 	exit $$status
 
+# Trials of the clock stage on the placed database of the signed run, each
+# with its global route, in build/clock_tile/NAME or build/clock_cluster/NAME
+# (runs/tile-clock-trials.rst, runs/cluster-clock-trials.rst). CLOCK_TRIAL
+# names the trial.
+CLOCK_TRIAL ?=
+.PHONY: tile-clock-trial cluster-clock-trial
+tile-clock-trial:
+	@test -n "$(CLOCK_TRIAL)" || { echo "tile-clock-trial: CLOCK_TRIAL names the trial"; exit 1; }
+	@test -f $(TILE_OUT)/5_place.odb || { echo "tile-clock-trial: no placed tile $(TILE_OUT)/5_place.odb"; exit 1; }
+	mkdir -p build/clock_tile/$(CLOCK_TRIAL)
+	cp $(TILE_OUT)/5_place.odb build/clock_tile/$(CLOCK_TRIAL)/
+	$(TILE_ENV) OUT_DIR=build/clock_tile/$(CLOCK_TRIAL) CLOCK_TRIAL=$(CLOCK_TRIAL) \
+		openroad -no_init -exit flow/tile_clock_trial.tcl > build/clock_tile/$(CLOCK_TRIAL)/cts.log 2>&1
+	$(TILE_ENV) OUT_DIR=build/clock_tile/$(CLOCK_TRIAL) \
+		openroad -no_init -exit flow/tile_clock_trial_route.tcl > build/clock_tile/$(CLOCK_TRIAL)/global_route.log 2>&1
+	cat build/clock_tile/$(CLOCK_TRIAL)/reports/cts_clock.rpt build/clock_tile/$(CLOCK_TRIAL)/reports/global_route_clock.rpt
+
+cluster-clock-trial:
+	@test -n "$(CLOCK_TRIAL)" || { echo "cluster-clock-trial: CLOCK_TRIAL names the trial"; exit 1; }
+	@test -f $(CLUSTER_OUT)/place.odb || { echo "cluster-clock-trial: no placed top $(CLUSTER_OUT)/place.odb"; exit 1; }
+	mkdir -p build/clock_cluster/$(CLOCK_TRIAL)
+	$(CLUSTER_ENV) CLOCK_TRIAL=$(CLOCK_TRIAL) openroad -no_init -no_splash -exit flow/cluster_clock_trial.tcl \
+		> build/clock_cluster/$(CLOCK_TRIAL)/cts.log 2>&1
+	$(CLUSTER_ENV) CLUSTER_BUILD=build/clock_cluster/$(CLOCK_TRIAL) openroad -no_init -no_splash -exit \
+		flow/cluster_clock_trial_route.tcl > build/clock_cluster/$(CLOCK_TRIAL)/global_route.log 2>&1
+	cat build/clock_cluster/$(CLOCK_TRIAL)/cts_report.txt build/clock_cluster/$(CLOCK_TRIAL)/global_route_report.txt
+
 # The project's own drop trial of a tile grid on a placed tile
 # (runs/tile-ir-trial.rst): TRIAL_GRID="via_row_pitch 6.144 ..." overrides
 # flow/tile_grid.tcl, TRIAL_POWER names a sign-off power table.

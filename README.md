@@ -142,6 +142,7 @@ printed `ci: 9 passed, 0 failed` in 20 minutes on this machine.
 | `make cluster` | top synthesis, floorplan with eight tiles, grid, supply sources, placement with scan, clock tree, routing, fill, one ECO round, and the GDS, picture and views of the signed stage, that round; `CLUSTER_SIGN_STAGE=final` signs the final stage, and `eco2` to `eco9` add later rounds, each from the one before |
 | `make cluster-views` | the top's hand-off views from the signed stage: abstract LEF (signal pins on M4 and M6 on the west and east edges, supply pins on the M9 straps under the bumps, M1 to M8 obstructed), Liberty at SS, TT and FF (one session a corner, the tiles through their own views of that corner), netlist, SPEF, SDC of both modes, GDS |
 | `make tile-ir-trial`, `cluster-ir-trial`, `cluster-grid-trial` | the project's own static-drop trials (runs/tile-ir-trial.rst, runs/cluster-ir.rst) |
+| `make tile-clock-trial`, `cluster-clock-trial` with `CLOCK_TRIAL=NAME` | trials of the clock stage and its global route on the signed run's placement (runs/tile-clock-trials.rst, runs/cluster-clock-trials.rst) |
 | `make checks` | the project's own checks (below); `make checks-rejects` shows each one failing on a spoiled input |
 | `make signoff` | both levels to GDS and views, `signoff run` of the tile and then of the top, and the project's checks (hours, outside CI); `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make cases` | the bench's test cases, from the reference model |
