@@ -17,10 +17,10 @@ in exactly 35 at 10 with one more register per dot product. At 8 columns it
 found no schedule within 35 with that register, which agrees with R10.
 
 All twelve bench runs pass on the RTL, and on the synthesized and final
-netlists from random starts, in two whole sign-off runs: the tile's in
-the run "tile, peak grid" of 28 December, which printed SIGNOFF PASS, and
-the top's on the ECO stage of run "cluster, spine pairs", which printed
-SIGNOFF PASS as well.
+netlists from random starts, in the whole sign-off runs of run "clean
+rebuild": the tile's, which printed SIGNOFF PASS on the layout of run
+"tile, peak grid", and the top's on its first ECO round, which failed on
+slack alone, and on its third, which printed SIGNOFF PASS.
 Rows covered by a layout run, a sign-off run or a project check name the
 run that gave their status.
 
@@ -61,8 +61,8 @@ Plan review
        four-state reset simulation
      - bench runs pass, at gate level too (both sign-offs). The four-state
        simulation passed on the tile's RTL and netlist (run "tile, rail-end
-       straps, ECO") and on the cluster's (checks of run "cluster, pin
-       delays", 3 control outputs known after reset)
+       straps, ECO") and on the cluster's (checks of the third ECO round
+       of run "clean rebuild", 3 control outputs known after reset)
    * - R3
      - A write backs up behind the single-port bank and lands about 10 cycles
        after its handshake. An atom accepted one cycle after the write reaches
@@ -91,9 +91,9 @@ Plan review
      - sign-off timing, ``shift`` hold at FF, both levels, and flat timing in
        ``shift``
      - met in both modes at every corner, worst hold +1.4 ps (tile
-       sign-off) and +1.8 ps (top sign-off of run "cluster, spine pairs").
-       Flat timing meets hold in ``shift``, +12.4 ps at SS and +1.8 ps at
-       FF, on their netlists
+       sign-off) and +5.5 ps (top sign-off, third ECO round of run "clean
+       rebuild"). Flat timing meets hold in ``shift``, +21.7 ps at SS and +5.5 ps at FF, on
+       their netlists
    * - R6
      - A broadcast load needs equal brick bases, and with first-match routing
        every atom then goes to tile 0.
@@ -176,8 +176,8 @@ Plan review
        report
      - tile met at the peak, 0.35% on VDD and 0.33% on VSS (tile sign-off),
        after its M5 pitch went from 5.376 to 3.36 um (0.50% before, at the
-       peak). Cluster met, 1.88% on VDD (13.1 mV) and 1.47% on VSS at
-       517.7 mW (top sign-off, ECO stage of run "cluster, spine pairs").
+       peak). Cluster met, 1.94% on VDD (13.6 mV) and 1.38% on VSS at
+       518.1 mW (top sign-off, third ECO round of run "clean rebuild").
        The tile's global route had no
        overflow (run "tile, peak grid")
    * - R13

@@ -105,12 +105,12 @@ Clock
 The chip's tree must treat the cluster's ``clk`` pin as a sink that is
 early by the cluster's own insertion, so that the chip's registers on
 these ports are clocked together with the cluster's registers. On the
-ECO stage of run "cluster, spine pairs", the stage that make signs, at SS
-on the sign-off's extracted parasitics, the top's 7,991 registers see the
-clock 725.8 to 790.8 ps after the ``clk`` pin, 756.2 ps on average (project
-checks of that stage). The tiles' ``clk`` pins stand 387.3 to 398.9 ps
-before that mean, and the tile's registers 309.3 to 386.1 ps behind its
-own pin at SS, 332.7 ps on average (the tile's own checks).
+third ECO round of run "clean rebuild", at SS on the sign-off's extracted
+parasitics, the top's 7,991 registers see the clock 756.1 to 811.8 ps
+after the ``clk`` pin, 781.7 ps on average (project checks of that stage).
+The tiles' ``clk`` pins stand 389.8 to 426.5 ps before that mean, and the
+tile's registers 309.3 to 386.1 ps behind its own pin at SS, 332.7 ps on
+average (the tile's own checks).
 Each timing model carries the insertion of the layout it was written from
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, for its
 own corner.

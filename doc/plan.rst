@@ -910,16 +910,16 @@ kept inside the tile for it.
 Checks
 ------
 
-The design is not signed off, because the clock figures of both levels
-miss the project's own bounds and no ``make signoff`` from a clean checkout
-has passed at both levels with the checks. Each result below names its
-run. The tile sign-off is the whole sign-off
-run of run "tile, peak grid" of 28 December, which printed SIGNOFF PASS
-with power and drop taken over the workload's saturated phase. The top
-sign-off is the whole sign-off run of the ECO stage of run "cluster, spine
-pairs" on that tile, which printed SIGNOFF PASS as well. The project's
-checks ran on both; of them only the clock figures, whose bounds are the
-project's own, fail.
+The design is not signed off. One ``make signoff`` from a clean checkout
+(run "clean rebuild") rebuilt the tile and printed SIGNOFF PASS for it, but
+the top's first ECO round, which it signs, failed setup and hold, and the
+clock figures of both levels miss the project's own bounds. The top's
+placement of the current tree has not been laid out. Each result below
+names its run. The tile sign-off is the tile's sign-off in run "clean
+rebuild", on the layout of run "tile, peak grid", which printed SIGNOFF
+PASS with power and drop taken over the workload's saturated phase. The
+top sign-off is the sign-off of the third ECO round of run "clean
+rebuild", which printed SIGNOFF PASS. The project's checks ran on both.
 
 .. list-table::
    :header-rows: 1
@@ -947,27 +947,28 @@ project's own, fail.
      - sign-off timing, per mode and corner, both levels
      - tile met in both modes at SS, TT and FF, setup +14.7 ps and hold
        +1.4 ps (tile sign-off). Top met, with the tiles timed on their
-       Liberty views: setup +2.4 ps at SS, hold +1.8 ps at FF in both modes
-       (top sign-off)
+       Liberty views: setup +2.5 ps at SS, hold +5.5 ps at FF in both modes
+       (top sign-off). The top's first ECO round of run "clean rebuild"
+       missed setup by 13.1 ps and hold by 3.5 ps
    * - flat timing of the cluster
      - no negative slack
      - project script, both modes at SS and FF
-     - passes: setup +2.4 ps at SS, hold +12.4 ps at SS and +1.8 ps at FF
-       in both modes; no
-       unconstrained endpoint, on the netlists and parasitics of both
-       sign-offs
+     - passes on the third ECO round: setup +2.5 ps at SS, hold +21.7 ps
+       at SS and +5.5 ps at FF in both modes; no unconstrained endpoint, on
+       the netlists and parasitics of both sign-offs. Fails on the first
+       round (setup -13.1 ps, hold -3.5 ps)
    * - clock skew and insertion delay
      - the project's own bounds
      - project script
      - fails at both levels. Tile skew 76.8 ps on the tile sign-off's SS
-       parasitics. Top skew 65.0 ps and insertion 790.8 ps on the top
+       parasitics. Top skew 55.7 ps and insertion 811.8 ps on the top
        sign-off's SS parasitics
    * - static drop
      - 2.0% cluster, 0.4% tile
      - sign-off ``ir``, both levels
      - tile met at the peak, 0.35% on VDD and 0.33% on VSS at 61.2 mW (tile
-       sign-off; 0.50% on the previous grid). Cluster met, 1.88% on VDD
-       and 1.47% on VSS at 517.7 mW, with each tile at the 61.18 mW of its own run
+       sign-off; 0.50% on the previous grid). Cluster met, 1.94% on VDD
+       and 1.38% on VSS at 518.1 mW, with each tile at the 61.18 mW of its own run
        (top sign-off)
    * - SLVT share
      - 25% of cells

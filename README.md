@@ -17,21 +17,24 @@ stacks at the west and east edges, M5 straps red and M6 via rows green.
 
 ## Status
 
-The design is not signed off: the clock figures of both levels miss the
-project's own bounds, and no `make signoff` from a clean checkout has
-passed at both levels with the checks. Both levels pass the sign-off: `SIGNOFF PASS fge_tile` and `SIGNOFF PASS
-fge_cluster`. Of the project's twelve checks, the clock figures of both
-levels miss the project's own bounds (skew and insertion, below) and the
-other ten pass, flat timing and the cluster scan flush among them.
+The design is not signed off. One `make signoff` from a clean checkout
+(run "clean rebuild", commit `840c99e`, runs/clean-rebuild.rst) rebuilt
+the tile byte for byte and printed `SIGNOFF PASS fge_tile`, but the top's
+sign-off of its first ECO round failed on slack (setup -13.1 ps at SS,
+hold -3.5 ps at FF), flat timing failed with it, and the clock figures of
+both levels miss the project's own bounds. The top's placement did not
+repeat that of run "cluster, spine pairs", whose first ECO round had
+passed, because port registers that share a position were set down in an
+order that changes from one process to the next. Commit `f8a38cb` sets
+them down in name order. It has not been laid out, so no layout of the
+current tree has been signed.
 
-The tile's sign-off ran on 28 December at commit `b5ae0b7`
-(`signoff run signoff/fge_tile.toml -j 3 -D tile_stage=9_final --record`),
-and the tile has not changed since. The top's ran on the same day at
-commit `99ae798` (`signoff run signoff/fge_cluster.toml -j 8 -D
-cluster_stage=eco --record`), by hand on the build folder that `make
-cluster` had brought up to date, with `make checks` beside it once its
-netlist and parasitics were written. One `make signoff` from a clean
-checkout has not run on this layout.
+Two more ECO rounds on the layout of run "clean rebuild"
+(`make cluster CLUSTER_SIGN_STAGE=eco3` on a copy of its build folder, at
+commit `840c99e`) mended its slack, and the sign-off of that stage printed
+`SIGNOFF PASS fge_cluster`. `make checks` on that stage passed 10 of
+the 12 checks, flat timing and the cluster scan flush among them, and
+failed the clock figures of both levels.
 
 Power and static drop are signed over the workload's saturated phase
 (bench FIGUREs `peak_from_ns` to `peak_to_ns`, 14,878.9 to 17,010.1 ns),
@@ -39,58 +42,48 @@ and the workload run fails below eight atoms per 20 cycles there. Each SRAM
 counts 4 mW in that window, and each tile at the top the power of the
 tile's own sign-off run.
 
-**Tile.** Run "tile, peak grid", its final stage (`TILE_SIGN_STAGE=9_final`):
-`SIGNOFF PASS fge_tile` with 27 groups passed, setup +14.7 ps and hold
-+1.4 ps in both modes at SS, TT and FF, drop 0.35% on VDD and 0.33% on VSS
-at the peak's 61.2 mW, routing, LVS and DRC clean
-(runs/fge_tile-signoff-peak.txt). Its M5 straps stand every 3.36 um, since
-the previous 5.376 um grid read 0.503% at the peak against the 0.4% limit
-(runs/tile-ir-trial.rst, Peak power). Its ECO stage stopped with DRT-1231
-(no access point for a scan flop's SE pin); it was not run again.
+**Tile.** Run "tile, peak grid", its final stage (`TILE_SIGN_STAGE=9_final`),
+which run "clean rebuild" made again byte for byte: `SIGNOFF PASS
+fge_tile`, setup +14.7 ps and hold +1.4 ps in both modes at SS, TT and FF,
+drop 0.35% on VDD and 0.33% on VSS at the peak's 61.2 mW, routing, LVS and
+DRC clean (runs/fge_tile-signoff-clean-rebuild.txt). Its M5 straps stand
+every 3.36 um, since the previous 5.376 um grid read 0.503% at the peak
+against the 0.4% limit (runs/tile-ir-trial.rst, Peak power). Its ECO stage
+stopped with DRT-1231 (no access point for a scan flop's SE pin); it was
+not run again.
 
-**Top.** Run "cluster, spine pairs" on that tile, its first ECO round
-(`CLUSTER_SIGN_STAGE=eco`): `SIGNOFF PASS fge_cluster`
-(runs/fge_cluster-signoff-spine-pairs.txt). Setup +2.4 ps and hold +1.8 ps
-in both modes at SS, TT and FF, slew within Liberty's limit, routing, LVS
-and DRC clean, drop 1.88% on VDD (13.1 mV) and 1.47% on VSS (10.3 mV) at
-the peak's 517.7 mW, eight tiles at 61.18 mW.
+**Top.** Run "clean rebuild" on that tile. Its first ECO round, the stage
+that `make signoff` signs: `SIGNOFF FAIL fge_cluster` on slack alone
+(runs/fge_cluster-signoff-clean-rebuild.txt), with routing, LVS, DRC, slew
+and the drop passed (1.94% on VDD, 1.38% on VSS at 518.1 mW). Its third
+round (`CLUSTER_SIGN_STAGE=eco3`): `SIGNOFF PASS fge_cluster` with 28
+groups passed (runs/fge_cluster-signoff-clean-rebuild-eco3.txt). Setup
++2.5 ps and hold +5.5 ps in both modes at SS, TT and FF, slew within
+Liberty's limit, routing, LVS and DRC clean, drop 1.94% on VDD (13.6 mV)
+and 1.38% on VSS (9.7 mV) at the peak's 518.1 mW, eight tiles at
+61.18 mW.
 
-Against the top's previous sign-off (run "cluster, pin delays",
-runs/fge_cluster-signoff-pin-delays.txt, commit `d2f3516`), router
-markers went from 13 to 0, LVS shorts from 6 to 0, DRC errors from 2 to
-0, setup at SS from -80.1 ps to +2.4 ps, slew from 6 pins over to none
-and the drop on VDD from 2.12% to 1.88%. Two changes made it
-(runs/cluster-route.rst, Run "cluster, held port registers" and Run
-"cluster, spine pairs"; runs/cluster-ir.rst, Extra spine pairs). The
-placement finds each tile output's registers up to three logic levels
-behind the pin and holds them there through the second global placement,
-which took the repeaters out of the channel east of tile 0, where the
-router had left its markers and the distributor's nets their detours. The
-grid takes twelve extra spine M5 pairs where the distributor's row bus
-stage and the tree's buffers draw the most current.
+The rounds after the first stay in the tree outside the default build
+(`CLUSTER_SIGN_STAGE=eco2` to `eco9`). Run "clean rebuild" ran eco2 and
+eco3 at commit `840c99e`. The ninth round of run "cluster, wide M9" (r18)
+ran at commit `50c259a` and the ECO of run "cluster, peak grid" at commit
+`4c35384`, and `make` no longer builds those layouts.
 
-The earlier top that printed SIGNOFF PASS (ninth ECO round of run
-"cluster, wide M9", r18, runs/fge_cluster-signoff-r18-eco9.txt) took power
-and drop over the whole workload run on the previous tile grid, and `make`
-no longer builds it. Its ECO rounds ran at commit `50c259a` (the ninth)
-and the ECO of run "cluster, peak grid" at commit `4c35384`; the rounds
-after the first stay in the tree outside the default build
-(`CLUSTER_SIGN_STAGE=eco2` to `eco9`).
+![top, third ECO round](runs/fge_cluster_route.png)
 
-![top, ECO stage](runs/fge_cluster_route.png)
-
-The top of run "cluster, spine pairs", the ECO stage that `make` signs,
-with eight tiles (blue) in two rows and the top's wires in the spine (M6
-green, M5 red).
+The top of run "clean rebuild" after its third ECO round, with eight tiles
+(blue) in two rows and the top's wires in the spine (M6 green, M5 red).
 
 ## Targets
 
-"Tile sign-off" is the whole sign-off run of run "tile, peak grid" of
-28 December (runs/fge_tile-signoff-peak.txt), and "top sign-off" the
-whole sign-off run of the ECO stage of run "cluster, spine pairs"
-(runs/fge_cluster-signoff-spine-pairs.txt). "Checks" are the `make checks` run on
-both (runs/fge_tile-checks.txt, runs/fge_cluster-checks.txt). Every run is
-listed in runs/index.rst.
+"Tile sign-off" is the tile's sign-off in run "clean rebuild"
+(runs/fge_tile-signoff-clean-rebuild.txt), on the layout of run "tile,
+peak grid". "Top sign-off" is the sign-off of the third ECO round of run
+"clean rebuild" (runs/fge_cluster-signoff-clean-rebuild-eco3.txt). The
+sign-off of its first round, the one that `make signoff` takes, failed on
+slack alone (runs/fge_cluster-signoff-clean-rebuild.txt). "Checks" are
+`make checks` on the third round (runs/fge_tile-checks.txt,
+runs/fge_cluster-checks.txt). Every run is listed in runs/index.rst.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -100,7 +93,7 @@ listed in runs/index.rst.
 | Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 28/30, 18/20 and 26/30, 18/20 | mutants group of each sign-off |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels | coverage group |
 | Tile cells | 26,000 planned, locked 52,000 | 44,806 synthesized, 49,301 routed | tile sign-off |
-| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,985 synthesized, 46,534 placed, 51,734 in the ECO stage, fill left out | top sign-off, runs/index.rst |
+| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,985 synthesized, 46,596 placed, 51,982 in the third ECO round, fill left out | top sign-off, runs/index.rst |
 | Tile outline | about 1.6:1, 52% | 117.9 x 189.3 um, 1.61:1, 54.8% routed | tile sign-off |
 | Tile pins | all on the north edge | 442 on M3 and M5 | floorplan check, same run |
 | Scan chains per tile | 4, within 10% | 1,469 to 1,470 flops | scan flush, signed tile |
@@ -115,11 +108,11 @@ listed in runs/index.rst.
 | Tile static IR drop | 0.4% (tile share) | 0.35% on VDD (2.42 mV), 0.33% on VSS at the peak; the previous grid read 0.47% and 0.50% there | tile sign-off; runs/tile-ir-trial.rst, Peak power |
 | Tile power | at the workload's peak, 4 mW an SRAM | 61.2 mW (SRAMs 32.0 mW, clock 9.0 mW) | tile sign-off |
 | Cluster channels, spine | at most 12 um | 10.368 um, spine 44.128 um | floorplan check, checks |
-| Cluster setup and hold | met | setup +2.4 ps at SS, hold +1.8 ps at FF, on the tile's views. Flat timing: setup +2.4 ps at SS, hold +12.4 ps at SS and +1.8 ps at FF, both modes | top sign-off; flat timing, checks |
+| Cluster setup and hold | met | setup +2.5 ps at SS, hold +5.5 ps at FF, on the tile's views. Flat timing: setup +2.5 ps at SS, hold +21.7 ps at SS and +5.5 ps at FF, both modes. The first ECO round, which `make signoff` signs: setup -13.1 ps at SS, hold -3.5 ps at FF | top sign-off; flat timing, checks; runs/clean-rebuild.rst |
 | Cluster clocks: port skew | 5% of the period (44.4 ps) | met | top sign-off |
 | Cluster slew | Liberty's 320 ps | met | top sign-off |
 | Cluster routing, LVS, DRC | clean | clean (0 markers, no short, no DRC error) | top sign-off |
-| Cluster IR drop and power | 2.0% (cluster share), at the peak | 1.88% on VDD (13.1 mV), 1.47% on VSS (10.3 mV); 517.7 mW (eight tiles at 61.18 mW) | top sign-off |
+| Cluster IR drop and power | 2.0% (cluster share), at the peak | 1.94% on VDD (13.6 mV), 1.38% on VSS (9.7 mV); 518.1 mW (eight tiles at 61.18 mW) | top sign-off |
 
 ## Using it
 
@@ -151,13 +144,14 @@ The top's ECO stage (`flow/cluster_eco.tcl`, `flow/eco_round.tcl`,
 `flow/eco_attempts.sh`) runs in `make cluster` (later rounds: `eco2` to
 `eco9`). A start whose router stops with DRT-1231 lists the pins' nets and
 ends, and the next start, in a new session, takes those nets' wires off
-before its first route (at most three starts). On run "cluster, spine
-pairs" its first start routed to no marker. The tile's ECO
+before its first route (at most three starts). In run "clean rebuild"
+the first start of each of its three rounds routed to no marker. The tile's ECO
 runs with `TILE_SIGN_STAGE=10_eco` and stops on DRT-1231 without a
 restart.
 
-`make cluster-views` wrote the top's views from the ECO stage of run
-"cluster, spine pairs"; no tool has read them back. A stage runs again
+The top's views of run "clean rebuild" were written from its first ECO
+round by `make signoff` and from its third by `make cluster
+CLUSTER_SIGN_STAGE=eco3`; no tool has read them back. A stage runs again
 only when its inputs change.
 `build/` is scratch space and can be a link to a cache folder.
 
@@ -199,20 +193,31 @@ most 400 ps.
 
 ## Open
 
-- The clock figures miss the project's own bounds: cluster skew 65.0 ps
-  and insertion 790.8 ps at SS against 44 ps and 400 ps (the top's 7,991
-  flops at 725.8 to 790.8 ps, the tiles' clk pins 387.3 to 398.9 ps before
-  their mean), and tile skew 76.8 ps (runs/fge_cluster-checks.txt,
-  runs/fge_tile-checks.txt). With the tile's registers about 330 ps behind
-  its pin at SS, no tree of the top meets the insertion bound. The top's
-  tree balances the tiles against their views' max_clock_tree_path, the
-  latest of the tile's registers, and that choice is open. Both stand in
-  signoff/pending.
-- The top's margins are thin: setup +2.4 ps at SS, hold +1.8 ps at FF, and
-  the drop 0.12 points under the limit on VDD. The twelve extra spine pairs
-  stand where the drop trial of this placement read over 1.8%
-  (`spine_extra_pairs`); another placement must be checked against them
-  with the trial (runs/cluster-ir.rst, Extra spine pairs).
+- The top's placement has not been laid out since commit `f8a38cb`, which
+  sets port registers that share a position down in name order. Before it
+  the order followed object handles, so two runs of the same inputs
+  placed 58 registers differently, and run "clean rebuild" did not repeat
+  run "cluster, spine pairs" (runs/clean-rebuild.rst).
+- `make signoff` signs the top's first ECO round, which missed setup by
+  13.1 ps and hold by 3.5 ps in run "clean rebuild". Its third round met
+  both, with sizing on the two cones of `atom_distributor.read_pointer[1]`
+  in turn. The rounds work to a few ps: setup +2.5 ps at SS and hold
+  +5.5 ps at FF there, and the drop 0.06 points under the limit on VDD.
+  The twelve extra spine pairs stand where the drop trial of the placement
+  of run "cluster, spine pairs" read over 1.8% (`spine_extra_pairs`).
+- The clock figures miss the project's own bounds: cluster skew 55.7 ps
+  and insertion 811.8 ps at SS against 44 ps and 400 ps, and tile skew
+  76.8 ps (runs/fge_cluster-checks.txt, runs/fge_tile-checks.txt). With the
+  tile's registers 348 ps behind its pin at SS, no tree of the top meets
+  the insertion bound. The top's routed clock wires add about 26 ps of
+  spread in the west half after the clock stage, where the global route
+  stage takes the clock nets' spacing rules off
+  (runs/cluster-clock-trials.rst). The tile's trial branch_delay reads
+  41.7 ps at global route and has not been routed
+  (runs/tile-clock-trials.rst). Both stand in signoff/pending.
+- The clock trial scripts are the clock stage scripts with their changes,
+  so most of their lines repeat those of `flow/cts.tcl` and
+  `flow/cluster_cts.tcl`.
 - The global route stage's setup repair runs without buffer removal: with
   it the incremental route stopped at the resizer's first move with
   GRT-0228 (an edge usage wrapped below zero). The cause in the router was
@@ -230,7 +235,7 @@ most 400 ps.
 - `fge_carry_save_multiplier` repeats the carry-save compression of
   `fge_row_compressor`, since the RTL was frozen before they could share a
   module, and `flow/gds.py` and `flow/stream_gds.py` do the same work. The
-  `duplicates` tool lists 65 pairs, most in schedule tables that
+  `duplicates` tool lists 69 pairs, most in schedule tables that
   `scripts/schedule.py` also computes.
 - The tile and the top are 1.7 and 2.9 times their planned cell counts
   (Design plan, Column count), both under the synthesized-netlist ceiling
