@@ -137,7 +137,7 @@ printed `ci: 9 passed, 0 failed` in 20 minutes on this machine.
 | `make tile-ir-trial`, `cluster-ir-trial`, `cluster-grid-trial` | the project's own static-drop trials (runs/tile-ir-trial.rst, runs/cluster-ir.rst) |
 | `make tile-clock-trial`, `cluster-clock-trial` with `CLOCK_TRIAL=NAME` | trials of the clock stage and its global route on the signed run's placement (runs/tile-clock-trials.rst, runs/cluster-clock-trials.rst) |
 | `make checks` | the project's own checks (below); `make checks-rejects` shows each one failing on a spoiled input |
-| `make signoff` | both levels to GDS and views, `signoff run` of the tile and then of the top, and the project's checks (hours, outside CI); `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
+| `make signoff` | both levels to GDS and views, `signoff run` of the tile beside the top's build and then of the top, and the project's checks (about five hours, outside CI); `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make cases` | the bench's test cases, from the reference model |
 
 The top's ECO stage (`flow/cluster_eco.tcl`, `flow/eco_round.tcl`,
