@@ -125,7 +125,7 @@ tile flow through global placement with its checks, the early sign-off of
 the placed tile and of the synthesized top, the tile floorplan check on the
 placed tile and on a copy with one SRAM turned, which it must reject, and
 `flat-timing-gate-rejects`. It ends with one line of totals.
-On a clean clone of commit `cccf626`, with an empty HOME, `.ci/run`
+On a clean clone of commit `66f42e7`, with an empty HOME, `.ci/run`
 printed `ci: 9 passed, 0 failed` in 20 minutes on this machine.
 
 | Target | What it builds |
