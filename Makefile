@@ -185,28 +185,42 @@ place-all:
 
 # Every level to GDS, the sign-off of each level and the project's own
 # checks. It takes hours and runs outside CI; every step runs even when an
-# earlier sign-off fails, and the target fails if any of them did. The
-# tile's sign-off runs beside the top's build, and ends before the top's
-# sign-off starts, because the top counts each tile with the power of the
-# tile's own run: with the two sign-offs side by side, the top's power
-# group read the tile's folder while the tile's run had emptied it, and
-# counted every tile at 0 W.
+# earlier sign-off fails, and the target fails if any of them did. The top
+# takes ECO rounds until one closes timing (cluster-closed), and that round
+# is signed. The tile's sign-off runs beside the top's build, and ends
+# before the top's sign-off starts, because the top counts each tile with
+# the power of the tile's own run: with the two sign-offs side by side, the
+# top's power group read the tile's folder while the tile's run had emptied
+# it, and counted every tile at 0 W. The top's views and the cluster's scan
+# flush (about an hour in Icarus, on the netlist written from the signed
+# database) run beside the top's sign-off; the other checks read the
+# sign-off's netlists and parasitics, and follow it.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) tile
-	@mkdir -p build/signoff
+	@mkdir -p build/signoff build/checks/logs
 	@status=0; \
 	signoff run signoff/fge_tile.toml -j 8 -D tile_stage=$(TILE_SIGN_STAGE) $(SIGNOFF_ARGS) \
 		--out build/signoff/fge_tile > build/signoff/fge_tile.log 2>&1 & tile_signoff=$$!; \
-	built=0; $(MAKE) cluster || built=1; \
+	built=0; $(MAKE) cluster-closed || built=1; \
+	stage=$$(cat $(CLUSTER_OUT)/closed_stage.txt 2>/dev/null || true); \
+	if [ $$built = 0 ]; then $(MAKE) cluster-layout CLUSTER_SIGN_STAGE=$$stage || built=1; fi; \
 	wait $$tile_signoff || status=1; \
 	cat build/signoff/fge_tile.log; \
 	if [ $$built = 1 ]; then exit 1; fi; \
-	signoff run signoff/fge_cluster.toml -j 8 -D cluster_stage=$(CLUSTER_SIGN_STAGE) $(SIGNOFF_ARGS) \
+	$(MAKE) cluster-views CLUSTER_SIGN_STAGE=$$stage > build/signoff/fge_cluster_views.log 2>&1 & views=$$!; \
+	rm -f build/checks/logs/scan-flush-cluster.status; \
+	{ flushed=0; $(MAKE) --no-print-directory scan-flush-cluster CLUSTER_SIGN_STAGE=$$stage \
+		SIGNOFF_CLUSTER=build/signoff/fge_cluster.unused > build/checks/logs/scan-flush-cluster.log 2>&1 \
+		|| flushed=$$?; echo $$flushed > build/checks/logs/scan-flush-cluster.status; } & flush=$$!; \
+	signoff run signoff/fge_cluster.toml -j 8 -D cluster_stage=$$stage $(SIGNOFF_ARGS) \
 		--out build/signoff/fge_cluster || status=1; \
-	$(MAKE) checks || status=1; \
+	wait $$views || { status=1; tail -20 build/signoff/fge_cluster_views.log; }; \
+	wait $$flush || true; \
+	$(MAKE) checks CLUSTER_SIGN_STAGE=$$stage CHECKS_DONE=scan-flush-cluster || status=1; \
+	echo "signoff: top signed at stage $$stage"; \
 	exit $$status
 
 # Trials of the clock stage on the placed database of the signed run, each

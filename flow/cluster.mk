@@ -44,9 +44,12 @@ define cluster_stage
 endef
 
 .PHONY: cluster cluster-synth cluster-floorplan cluster-pdn cluster-sources cluster-place cluster-image cluster-eco2 \
-	cluster-cts cluster-global-route cluster-route cluster-final cluster-eco cluster-gds cluster-route-image cluster-views cluster-eco3 cluster-eco4 cluster-eco5 cluster-eco6 cluster-eco7 cluster-eco8 cluster-eco9 clean-cluster
+	cluster-cts cluster-global-route cluster-route cluster-final cluster-eco cluster-gds cluster-route-image cluster-views cluster-layout cluster-closed cluster-eco3 cluster-eco4 cluster-eco5 cluster-eco6 cluster-eco7 cluster-eco8 cluster-eco9 clean-cluster
 
-cluster: cluster-gds cluster-image cluster-route-image cluster-sources cluster-views
+cluster: cluster-layout cluster-views
+
+# the signed stage's layout, drawings and supply sources, without the views
+cluster-layout: cluster-gds cluster-image cluster-route-image cluster-sources
 
 cluster-synth:
 	$(call cluster_stage,synth,design.json designs/fge_tile.json $(CLUSTER_RTL) $(CLUSTER_TILE_RTL) \
@@ -136,8 +139,31 @@ $(eval $(call cluster_eco_round,eco6,eco7))
 $(eval $(call cluster_eco_round,eco7,eco8))
 $(eval $(call cluster_eco_round,eco8,eco9))
 
+# ECO rounds in turn until one closes timing on its own extracted
+# parasitics with CLOSURE_MARGIN_PS to spare (flow/eco_closed.py), at most
+# those of CLOSURE_ROUNDS; the round it stops at, closed or the last, is
+# written to closed_stage.txt, and make signoff signs it. In run "clean
+# rebuild" the first round read -13.1 ps of setup and -3.5 ps of hold,
+# the second -2.1 / +5.5 ps and the third +2.8 / +5.5 ps, signed at +2.5 /
+# +5.5 ps: the first round repairs on the placement estimate of the nets
+# that it changes, and its route moves them (runs/clean-rebuild.rst).
+CLOSURE_ROUNDS ?= eco eco2 eco3
+CLOSURE_MARGIN_PS ?= 1.0
+cluster-closed:
+	@rm -f $(CLUSTER_OUT)/closed_stage.txt; \
+	for round in $(CLOSURE_ROUNDS); do \
+		$(MAKE) --no-print-directory cluster-$$round || exit 1; \
+		status=0; $(PYTHON) flow/eco_closed.py --report $(CLUSTER_OUT)/$${round}_report.txt \
+			--margin $(CLOSURE_MARGIN_PS) || status=$$?; \
+		if [ $$status -eq 2 ]; then exit 1; fi; \
+		echo $$round > $(CLUSTER_OUT)/closed_stage.txt; \
+		if [ $$status -eq 0 ]; then break; fi; \
+	done; \
+	echo "cluster-closed: signed stage $$(cat $(CLUSTER_OUT)/closed_stage.txt)"
+
 # The stage whose layout is streamed, drawn and signed: the first ECO
-# round. CLUSTER_SIGN_STAGE=final signs the final stage, and eco2 to eco9
+# round by default, and in make signoff the round that cluster-closed
+# names. CLUSTER_SIGN_STAGE=final signs the final stage, and eco2 to eco9
 # the later rounds, each from the one before (r18 was signed on eco9), with
 # signoff's -D cluster_stage set to the same stage.
 CLUSTER_SIGN_STAGE ?= eco

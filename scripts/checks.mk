@@ -44,12 +44,16 @@ CHECK_TARGETS := scan-flush-cluster scan-flush-tile reset-x-tile reset-x-cluster
 	level-figures-tile level-figures-cluster clock-figures-tile clock-figures-cluster \
 	m6-reservation-tile m6-reservation-cluster cluster-floorplan-check
 CHECK_SHARED := $(CHECK_MODELS) $(TILE_NETLIST) $(CLUSTER_NETLIST)
+# CHECKS_DONE names checks that ran before, in this build folder, each
+# with its log and status (make signoff runs the cluster's scan flush beside
+# the top's sign-off): they are not run again, and count with their status.
+CHECKS_DONE ?=
 checks:
 	@mkdir -p $(CHECKS_OUT)/logs
-	@rm -f $(CHECKS_OUT)/logs/*.status
+	@for target in $(filter-out $(CHECKS_DONE),$(CHECK_TARGETS)); do rm -f $(CHECKS_OUT)/logs/$$target.status; done
 	@$(MAKE) --no-print-directory $(CHECK_SHARED) > $(CHECKS_OUT)/logs/shared-inputs.log 2>&1 \
 		|| echo "note: a shared input failed, log $(CHECKS_OUT)/logs/shared-inputs.log"
-	@printf '%s\n' $(CHECK_TARGETS) | xargs -P $(CHECK_JOBS) -I TARGET sh -c \
+	@printf '%s\n' $(filter-out $(CHECKS_DONE),$(CHECK_TARGETS)) | xargs -P $(CHECK_JOBS) -I TARGET sh -c \
 		'$(MAKE) --no-print-directory TARGET > $(CHECKS_OUT)/logs/TARGET.log 2>&1; echo $$? > $(CHECKS_OUT)/logs/TARGET.status'
 	@failed=0; for target in $(CHECK_TARGETS); do \
 		if [ "$$(cat $(CHECKS_OUT)/logs/$$target.status 2>/dev/null)" = 0 ]; then \
@@ -249,6 +253,24 @@ flat-timing-gate-rejects:
 		> $(REJECTS)/flat_timing_gate_shift.log 2>&1 || { grep "CHECK FAILED" $(REJECTS)/flat_timing_gate_shift.log; exit 1; }
 	grep -q "8 of 24 registers behind 8 clock gates, 16 of their endpoints timed" $(REJECTS)/flat_timing_gate_shift.log
 	@echo "flat_timing_gate: passes with the shift SDC, $$(grep -m1 'behind' $(REJECTS)/flat_timing_gate_shift.log)"
+
+# the top's ECO closure test (flow/eco_closed.py): closes only where both
+# slacks meet the margin, and stops on a report that it cannot read
+ECO_CLOSURE_CASES := tests/cases/eco_closure
+.PHONY: eco-closure-rejects
+eco-closure-rejects:
+	$(PYTHON) flow/eco_closed.py --report $(ECO_CLOSURE_CASES)/closed_report.txt --margin 1.0
+	for report in hold_short setup_missed; do \
+		status=0; $(PYTHON) flow/eco_closed.py --report $(ECO_CLOSURE_CASES)/$${report}_report.txt --margin 1.0 \
+			|| status=$$?; \
+		[ $$status -eq 1 ] || { echo "eco_closed: $$report gave status $$status, 1 expected"; exit 1; }; \
+	done
+	for report in garbled missing; do \
+		status=0; $(PYTHON) flow/eco_closed.py --report $(ECO_CLOSURE_CASES)/$${report}_report.txt --margin 1.0 \
+			|| status=$$?; \
+		[ $$status -eq 2 ] || { echo "eco_closed: $$report gave status $$status, 2 expected"; exit 1; }; \
+	done
+	@echo "eco_closed: closes on both slacks at the margin, rejects a miss of either and an unreadable report"
 
 level-figures-rejects:
 	@mkdir -p $(REJECTS)

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
 steps=(reference-model-test function-tile function-cluster tile-global-place early-tile early-cluster floorplan-check floorplan-check-rejects
-    flat-timing-gate-rejects)
+    flat-timing-gate-rejects eco-closure-rejects)
 passed=0
 failed=0
 for step in "${steps[@]}"; do
