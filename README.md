@@ -119,14 +119,17 @@ runs/fge_cluster-checks.txt). Every run is listed in runs/index.rst.
 The project needs the `signoff` command, OpenROAD, Yosys with read_slang,
 Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the ASAP7
 platform of OpenROAD flow scripts under `$FLOW_HOME`. CI runs `make ci` on
-every landing. Its nine steps are the reference model's self-test,
+every landing. Its ten steps are the reference model's self-test,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 tile flow through global placement with its checks, the early sign-off of
 the placed tile and of the synthesized top, the tile floorplan check on the
-placed tile and on a copy with one SRAM turned, which it must reject, and
-`flat-timing-gate-rejects`. It ends with one line of totals.
-On a clean clone of commit `66f42e7`, with an empty HOME, `.ci/run`
-printed `ci: 9 passed, 0 failed` in 20 minutes on this machine.
+placed tile and on a copy with one SRAM turned, which it must reject,
+`flat-timing-gate-rejects`, and `eco-closure-rejects` (the top's ECO
+closure test on four reports in tests/cases/eco_closure: it must close on
+one, not on a setup or a hold miss, and stop on a garbled or missing
+report). It ends with one line of totals.
+On a clean clone of commit `d394a62`, with an empty HOME, `.ci/run`
+printed `ci: 10 passed, 0 failed` in 19 minutes on this machine.
 
 | Target | What it builds |
 |---|---|
@@ -137,7 +140,7 @@ printed `ci: 9 passed, 0 failed` in 20 minutes on this machine.
 | `make tile-ir-trial`, `cluster-ir-trial`, `cluster-grid-trial` | the project's own static-drop trials (runs/tile-ir-trial.rst, runs/cluster-ir.rst) |
 | `make tile-clock-trial`, `cluster-clock-trial` with `CLOCK_TRIAL=NAME` | trials of the clock stage and its global route on the signed run's placement (runs/tile-clock-trials.rst, runs/cluster-clock-trials.rst) |
 | `make checks` | the project's own checks (below); `make checks-rejects` shows each one failing on a spoiled input |
-| `make signoff` | both levels to GDS and views, `signoff run` of the tile beside the top's build and then of the top, and the project's checks (about five hours, outside CI); `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
+| `make signoff` | both levels to GDS and views: `signoff run` of the tile beside the top's build, the top's ECO rounds until one closes timing with 1.0 ps to spare on its own extracted parasitics (`make cluster-closed`: `eco`, `eco2`, `eco3` at most), the top's sign-off of that round with its views and the cluster's scan flush beside it, and the project's other checks (outside CI); `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make cases` | the bench's test cases, from the reference model |
 
 The top's ECO stage (`flow/cluster_eco.tcl`, `flow/eco_round.tcl`,
