@@ -17,10 +17,11 @@ in exactly 35 at 10 with one more register per dot product. At 8 columns it
 found no schedule within 35 with that register, which agrees with R10.
 
 All twelve bench runs pass on the RTL, and on the synthesized and final
-netlists from random starts, in the whole sign-off runs of run "clean
-rebuild": the tile's, which printed SIGNOFF PASS on the layout of run
-"tile, peak grid", and the top's on its first ECO round, which failed on
-slack alone, and on its third, which printed SIGNOFF PASS.
+netlists from random starts, in the whole sign-off runs of run "closure
+rounds": the tile's, which printed SIGNOFF PASS on the layout of run
+"tile, peak grid", and the top's on its third ECO round, which failed on a
+stale pending row alone, and which printed SIGNOFF PASS when signed again
+without that row.
 Rows covered by a layout run, a sign-off run or a project check name the
 run that gave their status.
 
@@ -61,8 +62,8 @@ Plan review
        four-state reset simulation
      - bench runs pass, at gate level too (both sign-offs). The four-state
        simulation passed on the tile's RTL and netlist (run "tile, rail-end
-       straps, ECO") and on the cluster's (checks of the third ECO round
-       of run "clean rebuild", 3 control outputs known after reset)
+       straps, ECO") and on the cluster's (checks of run "closure
+       rounds", 3 control outputs known after reset)
    * - R3
      - A write backs up behind the single-port bank and lands about 10 cycles
        after its handshake. An atom accepted one cycle after the write reaches
@@ -176,8 +177,8 @@ Plan review
        report
      - tile met at the peak, 0.35% on VDD and 0.33% on VSS (tile sign-off),
        after its M5 pitch went from 5.376 to 3.36 um (0.50% before, at the
-       peak). Cluster met, 1.94% on VDD (13.6 mV) and 1.38% on VSS at
-       518.1 mW (top sign-off, third ECO round of run "clean rebuild").
+       peak). Cluster met, 1.93% on VDD (13.5 mV) and 1.41% on VSS at
+       517.8 mW (top sign-off, third ECO round of run "closure rounds").
        The tile's global route had no
        overflow (run "tile, peak grid")
    * - R13

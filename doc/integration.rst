@@ -13,9 +13,10 @@ Hand-off views
 --------------
 
 ``make cluster-views`` writes the views of the top from the stage that
-sign-off signs (``CLUSTER_SIGN_STAGE`` in ``flow/cluster.mk``), from its
-database and the SPEF that the stage extracted. ``make cluster``, and so
-``make signoff``, builds it. The files are written to ``build/fge_cluster``
+sign-off signs (``CLUSTER_SIGN_STAGE`` in ``flow/cluster.mk``; in ``make
+signoff``, the ECO round that ``make cluster-closed`` names), from its
+database and the SPEF that the stage extracted. ``make cluster`` and
+``make signoff`` build it. The files are written to ``build/fge_cluster``
 (``build/fge_cluster/RUN`` with ``RUN=...``):
 
 ============================= ====================================================
@@ -105,10 +106,10 @@ Clock
 The chip's tree must treat the cluster's ``clk`` pin as a sink that is
 early by the cluster's own insertion, so that the chip's registers on
 these ports are clocked together with the cluster's registers. On the
-third ECO round of run "clean rebuild", at SS on the sign-off's extracted
-parasitics, the top's 7,991 registers see the clock 756.1 to 811.8 ps
-after the ``clk`` pin, 781.7 ps on average (project checks of that stage).
-The tiles' ``clk`` pins stand 389.8 to 426.5 ps before that mean, and the
+third ECO round of run "closure rounds", at SS on the sign-off's extracted
+parasitics, the top's 7,991 registers see the clock 736.5 to 801.7 ps
+after the ``clk`` pin, 774.6 ps on average (project checks of that run).
+The tiles' ``clk`` pins stand 407.8 to 424.5 ps before that mean, and the
 tile's registers 309.3 to 386.1 ps behind its own pin at SS, 332.7 ps on
 average (the tile's own checks).
 Each timing model carries the insertion of the layout it was written from

@@ -911,15 +911,17 @@ Checks
 ------
 
 The design is not signed off. One ``make signoff`` from a clean checkout
-(run "clean rebuild") rebuilt the tile and printed SIGNOFF PASS for it, but
-the top's first ECO round, which it signs, failed setup and hold, and the
-clock figures of both levels miss the project's own bounds. The top's
-placement of the current tree has not been laid out. Each result below
-names its run. The tile sign-off is the tile's sign-off in run "clean
-rebuild", on the layout of run "tile, peak grid", which printed SIGNOFF
-PASS with power and drop taken over the workload's saturated phase. The
-top sign-off is the sign-off of the third ECO round of run "clean
-rebuild", which printed SIGNOFF PASS. The project's checks ran on both.
+of the current flow (run "closure rounds") printed SIGNOFF PASS for the
+tile; its top sign-off failed only on a stale pending row, and the same
+layout signed again once the row was removed printed SIGNOFF
+PASS, in a second sign-off run by hand. The clock
+figures of both levels miss the project's own bounds. Each result below
+names its run. The tile sign-off is the tile's sign-off in run "closure
+rounds", on the layout of run "tile, peak grid" made again byte for byte,
+with power and drop taken over the workload's saturated phase. The top
+sign-off is the sign-off of the third ECO round of run "closure rounds",
+the round that its make signed. The project's checks of that run ran on
+both.
 
 .. list-table::
    :header-rows: 1
@@ -947,28 +949,27 @@ rebuild", which printed SIGNOFF PASS. The project's checks ran on both.
      - sign-off timing, per mode and corner, both levels
      - tile met in both modes at SS, TT and FF, setup +14.7 ps and hold
        +1.4 ps (tile sign-off). Top met, with the tiles timed on their
-       Liberty views: setup +2.5 ps at SS, hold +5.5 ps at FF in both modes
-       (top sign-off). The top's first ECO round of run "clean rebuild"
-       missed setup by 13.1 ps and hold by 3.5 ps
+       Liberty views: setup +0.5 ps at SS, hold +4.6 ps at FF in both modes
+       (top sign-off)
    * - flat timing of the cluster
      - no negative slack
      - project script, both modes at SS and FF
-     - passes on the third ECO round: setup +2.5 ps at SS, hold +21.7 ps
-       at SS and +5.5 ps at FF in both modes; no unconstrained endpoint, on
-       the netlists and parasitics of both sign-offs. Fails on the first
-       round (setup -13.1 ps, hold -3.5 ps)
+     - passes on the third ECO round of run "closure rounds": setup
+       +0.5 ps at SS, hold +11.5 ps at SS and +4.6 ps at FF in both modes;
+       no unconstrained endpoint, on the netlists and parasitics of both
+       sign-offs
    * - clock skew and insertion delay
      - the project's own bounds
      - project script
      - fails at both levels. Tile skew 76.8 ps on the tile sign-off's SS
-       parasitics. Top skew 55.7 ps and insertion 811.8 ps on the top
+       parasitics. Top skew 65.2 ps and insertion 801.7 ps on the top
        sign-off's SS parasitics
    * - static drop
      - 2.0% cluster, 0.4% tile
      - sign-off ``ir``, both levels
      - tile met at the peak, 0.35% on VDD and 0.33% on VSS at 61.2 mW (tile
-       sign-off; 0.50% on the previous grid). Cluster met, 1.94% on VDD
-       and 1.38% on VSS at 518.1 mW, with each tile at the 61.18 mW of its own run
+       sign-off; 0.50% on the previous grid). Cluster met, 1.93% on VDD
+       and 1.41% on VSS at 517.8 mW, with each tile at the 61.18 mW of its own run
        (top sign-off)
    * - SLVT share
      - 25% of cells
@@ -989,9 +990,11 @@ rebuild", which printed SIGNOFF PASS. The project's checks ran on both.
    * - scan chains
      - 4 and 16, within 10%
      - floorplan check script, scan flush
-     - passed at both levels on the sign-offs' netlists: tile 4 chains of
-       1,469 to 1,470 flops, cluster 16 chains of 3,438 to 3,439 flops, 499
-       to 500 of them in the top (project checks on both sign-offs)
+     - passed at both levels: tile 4 chains of 1,469 to 1,470 flops on its
+       sign-off's netlist, cluster 16 chains of 3,438 to 3,439 flops, 499
+       to 500 of them in the top, on the netlist written from the signed
+       database beside the top's sign-off (project checks of run "closure
+       rounds")
    * - no unknown control output
      - after reset
      - four-state reset simulation (Icarus)

@@ -183,6 +183,17 @@ cluster, clean rebuild              sign-off     -13.1        -104.8     -3.5   
 cluster, clean rebuild              ECO, second  -2.1         -4.3       +5.5 (FF)  -        0     make cluster CLUSTER_SIGN_STAGE=eco3 on a copy of the build folder: 6 nets routed again
 cluster, clean rebuild              ECO, third   +2.8         0          +5.5 (FF)  -        0     2 nets routed again
 cluster, clean rebuild              sign-off     +2.5         0          +5.5       -        0     third round: SIGNOFF PASS, 28 groups; drop 1.94% / 1.38% at 518.1 mW; flat timing passes (fge_cluster-signoff-clean-rebuild-eco3.txt)
+tile, closure rounds                sign-off     +14.7        0          +1.4       -        0     make signoff at d394a62: the layout of run "tile, peak grid" byte for byte again; SIGNOFF PASS (closure-rounds.rst)
+cluster, closure rounds             placement    -13.4        -79.0      +8.0 (SS)  not run  -     46,570 top cells; port registers set down in name order (f8a38cb)
+cluster, closure rounds             clock tree   -42.3        -1,825.9   +5.0 (FF)  -        -     same database
+cluster, closure rounds             global route -26.5        -86.1      +10.0 (FF) 0        -     HB4xp67 port hold delay behind grid_in_tdest[1], six loads
+cluster, closure rounds             route        -            -          -          -        0     after 7 passes in 34 min, 12 threads
+cluster, closure rounds             final, RC    -67.7        -828.8     +0.1 (FF)  -        0     51,549 top cells; the port hold delay takes 233 ps at SS
+cluster, closure rounds             ECO          -11.4        -29.4      -5.7 (FF)  -        0     210 nets routed again; port hold delay taken out
+cluster, closure rounds             ECO, second  -58.5        -657.9     +5.3 (FF)  -        0     22 nets; the same port hold delay put back
+cluster, closure rounds             ECO, third   +0.5         0          +4.7 (FF)  -        0     10 nets; the port hold delay made a BUFx2; the round that make cluster-closed named
+cluster, closure rounds             sign-off     +0.5         0          +4.6       -        0     SIGNOFF FAIL on the stale pending row alone; drop 1.93% / 1.41% at 517.8 mW; flat timing passes (fge_cluster-signoff-closure-rounds.txt)
+cluster, closure rounds             sign-off     +0.5         0          +4.6       -        0     signed again at 11a5a09 without the stale row: SIGNOFF PASS, 28 groups (fge_cluster-signoff-closure-rounds-rerun.txt)
 =================================== ============ ============ ========== ========== ======== ===== ==============================================
 
 Records:
@@ -297,6 +308,9 @@ the run "cluster, spine pairs", its ECO stage
   cluster-clock-trials.rst).
 * Clean rebuild: ``make signoff`` on a fresh clone, the top's placement
   that did not repeat, and the top's later ECO rounds (clean-rebuild.rst).
+* Closure rounds: ``make signoff`` on a fresh clone with the top's ECO
+  rounds until one closes, and the top's sign-off again without the stale
+  pending row (closure-rounds.rst).
 
 Builds outside the plain flow:
 
@@ -322,3 +336,7 @@ Builds outside the plain flow:
   clone of commit ``840c99e``. Its second and third ECO rounds ran with
   ``make cluster CLUSTER_SIGN_STAGE=eco3`` on a copy of its build folder at
   the same commit, and the third round's sign-off and checks by hand there.
+* Run "closure rounds" ran ``make signoff SIGNOFF_ARGS=--record`` on a
+  fresh clone of commit ``d394a62``. The top's sign-off of its third ECO
+  round ran again in that clone at commit ``11a5a09``, which removes a
+  pending row and changes no build input.

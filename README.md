@@ -17,24 +17,20 @@ stacks at the west and east edges, M5 straps red and M6 via rows green.
 
 ## Status
 
-The design is not signed off. One `make signoff` from a clean checkout
-(run "clean rebuild", commit `840c99e`, runs/clean-rebuild.rst) rebuilt
-the tile byte for byte and printed `SIGNOFF PASS fge_tile`, but the top's
-sign-off of its first ECO round failed on slack (setup -13.1 ps at SS,
-hold -3.5 ps at FF), flat timing failed with it, and the clock figures of
-both levels miss the project's own bounds. The top's placement did not
-repeat that of run "cluster, spine pairs", whose first ECO round had
-passed, because port registers that share a position were set down in an
-order that changes from one process to the next. Commit `f8a38cb` sets
-them down in name order. It has not been laid out, so no layout of the
-current tree has been signed.
+The design is not signed off. One `make signoff` from a clean checkout of
+the current flow (run "closure rounds", commit `d394a62`,
+runs/closure-rounds.rst) printed `SIGNOFF PASS fge_tile`, and its top
+sign-off failed on one item alone: a pending row, `fge_cluster:slack`,
+that had stood for the run before and had nothing left to fail under it.
+The same layout, signed again after the row was removed (commit
+`11a5a09`), printed `SIGNOFF PASS fge_cluster` with 28 groups passed, but that was a second run of the sign-off by hand, not one `make signoff`. The project's clock figures miss their own
+bounds at both levels, and stand in signoff/pending with three trials at
+each level.
 
-Two more ECO rounds on the layout of run "clean rebuild"
-(`make cluster CLUSTER_SIGN_STAGE=eco3` on a copy of its build folder, at
-commit `840c99e`) mended its slack, and the sign-off of that stage printed
-`SIGNOFF PASS fge_cluster`. `make checks` on that stage passed 10 of
-the 12 checks, flat timing and the cluster scan flush among them, and
-failed the clock figures of both levels.
+That run took the top through three ECO rounds (`make cluster-closed`),
+and the third, which it signed, meets setup by 0.5 ps at SS and hold by
+4.6 ps at FF; flat timing passed on it, and `make checks` failed only the
+clock figures of both levels.
 
 Power and static drop are signed over the workload's saturated phase
 (bench FIGUREs `peak_from_ns` to `peak_to_ns`, 14,878.9 to 17,010.1 ns),
@@ -43,47 +39,43 @@ counts 4 mW in that window, and each tile at the top the power of the
 tile's own sign-off run.
 
 **Tile.** Run "tile, peak grid", its final stage (`TILE_SIGN_STAGE=9_final`),
-which run "clean rebuild" made again byte for byte: `SIGNOFF PASS
+which run "closure rounds" made again byte for byte: `SIGNOFF PASS
 fge_tile`, setup +14.7 ps and hold +1.4 ps in both modes at SS, TT and FF,
 drop 0.35% on VDD and 0.33% on VSS at the peak's 61.2 mW, routing, LVS and
-DRC clean (runs/fge_tile-signoff-clean-rebuild.txt). Its M5 straps stand
+DRC clean (runs/fge_tile-signoff-closure-rounds.txt). Its M5 straps stand
 every 3.36 um, since the previous 5.376 um grid read 0.503% at the peak
 against the 0.4% limit (runs/tile-ir-trial.rst, Peak power). Its ECO stage
 stopped with DRT-1231 (no access point for a scan flop's SE pin); it was
 not run again.
 
-**Top.** Run "clean rebuild" on that tile. Its first ECO round, the stage
-that `make signoff` signs: `SIGNOFF FAIL fge_cluster` on slack alone
-(runs/fge_cluster-signoff-clean-rebuild.txt), with routing, LVS, DRC, slew
-and the drop passed (1.94% on VDD, 1.38% on VSS at 518.1 mW). Its third
-round (`CLUSTER_SIGN_STAGE=eco3`): `SIGNOFF PASS fge_cluster` with 28
-groups passed (runs/fge_cluster-signoff-clean-rebuild-eco3.txt). Setup
-+2.5 ps and hold +5.5 ps in both modes at SS, TT and FF, slew within
-Liberty's limit, routing, LVS and DRC clean, drop 1.94% on VDD (13.6 mV)
-and 1.38% on VSS (9.7 mV) at the peak's 518.1 mW, eight tiles at
-61.18 mW.
+**Top.** Run "closure rounds" on that tile, its third ECO round (`eco3`,
+the round that `make cluster-closed` named): `SIGNOFF PASS fge_cluster` with 28 groups passed once the stale row was removed (runs/fge_cluster-signoff-closure-rounds-rerun.txt). Setup +0.5 ps and
+hold +4.6 ps in both modes at SS, TT and FF, slew within Liberty's limit,
+routing, LVS and DRC clean, drop 1.93% on VDD (13.5 mV) and 1.41% on VSS
+(9.9 mV) at the peak's 517.8 mW, eight tiles at 61.18 mW.
 
-The rounds after the first stay in the tree outside the default build
-(`CLUSTER_SIGN_STAGE=eco2` to `eco9`). Run "clean rebuild" ran eco2 and
-eco3 at commit `840c99e`. The ninth round of run "cluster, wide M9" (r18)
-ran at commit `50c259a` and the ECO of run "cluster, peak grid" at commit
-`4c35384`, and `make` no longer builds those layouts.
+Rounds beyond the third stay in the tree outside `make signoff`
+(`CLUSTER_SIGN_STAGE=eco4` to `eco9`, each from the one before). The ninth
+round of run "cluster, wide M9" (r18) ran at commit `50c259a` and the ECO
+of run "cluster, peak grid" at commit `4c35384`, and `make` no longer
+builds those layouts.
 
 ![top, third ECO round](runs/fge_cluster_route.png)
 
-The top of run "clean rebuild" after its third ECO round, with eight tiles
+The top of run "closure rounds" after its third ECO round, with eight tiles
 (blue) in two rows and the top's wires in the spine (M6 green, M5 red).
 
 ## Targets
 
-"Tile sign-off" is the tile's sign-off in run "clean rebuild"
-(runs/fge_tile-signoff-clean-rebuild.txt), on the layout of run "tile,
+"Tile sign-off" is the tile's sign-off in run "closure rounds"
+(runs/fge_tile-signoff-closure-rounds.txt), on the layout of run "tile,
 peak grid". "Top sign-off" is the sign-off of the third ECO round of run
-"clean rebuild" (runs/fge_cluster-signoff-clean-rebuild-eco3.txt). The
-sign-off of its first round, the one that `make signoff` takes, failed on
-slack alone (runs/fge_cluster-signoff-clean-rebuild.txt). "Checks" are
-`make checks` on the third round (runs/fge_tile-checks.txt,
-runs/fge_cluster-checks.txt). Every run is listed in runs/index.rst.
+"closure rounds" after the stale pending row was removed
+(runs/fge_cluster-signoff-closure-rounds-rerun.txt); the run's own
+sign-off of the same layout differs only in that row
+(runs/fge_cluster-signoff-closure-rounds.txt). "Checks" are that run's
+`make checks` (runs/fge_tile-checks.txt, runs/fge_cluster-checks.txt).
+Every run is listed in runs/index.rst.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -93,7 +85,7 @@ runs/fge_cluster-checks.txt). Every run is listed in runs/index.rst.
 | Mutants caught, tile / cluster | 26 of 30 and 14 of 20 | 28/30, 18/20 and 26/30, 18/20 | mutants group of each sign-off |
 | RTL coverage, lines and branches | at least 90% | 100% and 100% at both levels | coverage group |
 | Tile cells | 26,000 planned, locked 52,000 | 44,806 synthesized, 49,301 routed | tile sign-off |
-| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,985 synthesized, 46,596 placed, 51,982 in the third ECO round, fill left out | top sign-off, runs/index.rst |
+| Top cells | 15,000 planned, locked 30,000 (ceiling 1.5 times) | 43,985 synthesized, 46,570 placed, 51,644 in the third ECO round, fill left out | top sign-off, runs/index.rst |
 | Tile outline | about 1.6:1, 52% | 117.9 x 189.3 um, 1.61:1, 54.8% routed | tile sign-off |
 | Tile pins | all on the north edge | 442 on M3 and M5 | floorplan check, same run |
 | Scan chains per tile | 4, within 10% | 1,469 to 1,470 flops | scan flush, signed tile |
@@ -108,11 +100,11 @@ runs/fge_cluster-checks.txt). Every run is listed in runs/index.rst.
 | Tile static IR drop | 0.4% (tile share) | 0.35% on VDD (2.42 mV), 0.33% on VSS at the peak; the previous grid read 0.47% and 0.50% there | tile sign-off; runs/tile-ir-trial.rst, Peak power |
 | Tile power | at the workload's peak, 4 mW an SRAM | 61.2 mW (SRAMs 32.0 mW, clock 9.0 mW) | tile sign-off |
 | Cluster channels, spine | at most 12 um | 10.368 um, spine 44.128 um | floorplan check, checks |
-| Cluster setup and hold | met | setup +2.5 ps at SS, hold +5.5 ps at FF, on the tile's views. Flat timing: setup +2.5 ps at SS, hold +21.7 ps at SS and +5.5 ps at FF, both modes. The first ECO round, which `make signoff` signs: setup -13.1 ps at SS, hold -3.5 ps at FF | top sign-off; flat timing, checks; runs/clean-rebuild.rst |
+| Cluster setup and hold | met | setup +0.5 ps at SS, hold +4.6 ps at FF, on the tile's views. Flat timing: setup +0.5 ps at SS, hold +11.5 ps at SS and +4.6 ps at FF, both modes | top sign-off; flat timing, checks; runs/closure-rounds.rst |
 | Cluster clocks: port skew | 5% of the period (44.4 ps) | met | top sign-off |
 | Cluster slew | Liberty's 320 ps | met | top sign-off |
 | Cluster routing, LVS, DRC | clean | clean (0 markers, no short, no DRC error) | top sign-off |
-| Cluster IR drop and power | 2.0% (cluster share), at the peak | 1.94% on VDD (13.6 mV), 1.38% on VSS (9.7 mV); 518.1 mW (eight tiles at 61.18 mW) | top sign-off |
+| Cluster IR drop and power | 2.0% (cluster share), at the peak | 1.93% on VDD (13.5 mV), 1.41% on VSS (9.9 mV); 517.8 mW (eight tiles at 61.18 mW) | top sign-off |
 
 ## Using it
 
@@ -140,21 +132,20 @@ printed `ci: 10 passed, 0 failed` in 19 minutes on this machine.
 | `make tile-ir-trial`, `cluster-ir-trial`, `cluster-grid-trial` | the project's own static-drop trials (runs/tile-ir-trial.rst, runs/cluster-ir.rst) |
 | `make tile-clock-trial`, `cluster-clock-trial` with `CLOCK_TRIAL=NAME` | trials of the clock stage and its global route on the signed run's placement (runs/tile-clock-trials.rst, runs/cluster-clock-trials.rst) |
 | `make checks` | the project's own checks (below); `make checks-rejects` shows each one failing on a spoiled input |
-| `make signoff` | both levels to GDS and views: `signoff run` of the tile beside the top's build, the top's ECO rounds until one closes timing with 1.0 ps to spare on its own extracted parasitics (`make cluster-closed`: `eco`, `eco2`, `eco3` at most), the top's sign-off of that round with its views and the cluster's scan flush beside it, and the project's other checks (outside CI); `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
+| `make signoff` | both levels to GDS and views: `signoff run` of the tile beside the top's build, the top's ECO rounds until one closes timing with 1.0 ps to spare on its own extracted parasitics (`make cluster-closed`: `eco`, `eco2`, `eco3` at most), the top's sign-off of that round with its views and the cluster's scan flush beside it, and the project's other checks (outside CI; 4 h 33 min in run "closure rounds"); `SIGNOFF_ARGS=--record` writes runs/signoff.csv |
 | `make cases` | the bench's test cases, from the reference model |
 
 The top's ECO stage (`flow/cluster_eco.tcl`, `flow/eco_round.tcl`,
 `flow/eco_attempts.sh`) runs in `make cluster` (later rounds: `eco2` to
 `eco9`). A start whose router stops with DRT-1231 lists the pins' nets and
 ends, and the next start, in a new session, takes those nets' wires off
-before its first route (at most three starts). In run "clean rebuild"
+before its first route (at most three starts). In run "closure rounds"
 the first start of each of its three rounds routed to no marker. The tile's ECO
 runs with `TILE_SIGN_STAGE=10_eco` and stops on DRT-1231 without a
 restart.
 
-The top's views of run "clean rebuild" were written from its first ECO
-round by `make signoff` and from its third by `make cluster
-CLUSTER_SIGN_STAGE=eco3`; no tool has read them back. A stage runs again
+The top's views of run "closure rounds" were written from its third ECO
+round by `make signoff`; no tool has read them back. A stage runs again
 only when its inputs change.
 `build/` is scratch space and can be a link to a cache folder.
 
@@ -196,25 +187,28 @@ most 400 ps.
 
 ## Open
 
-- The top's placement has not been laid out since commit `f8a38cb`, which
-  sets port registers that share a position down in name order. Before it
-  the order followed object handles, so two runs of the same inputs
-  placed 58 registers differently, and run "clean rebuild" did not repeat
-  run "cluster, spine pairs" (runs/clean-rebuild.rst).
-- `make signoff` signs the top's first ECO round, which missed setup by
-  13.1 ps and hold by 3.5 ps in run "clean rebuild". Its third round met
-  both, with sizing on the two cones of `atom_distributor.read_pointer[1]`
-  in turn. The rounds work to a few ps: setup +2.5 ps at SS and hold
-  +5.5 ps at FF there, and the drop 0.06 points under the limit on VDD.
-  The twelve extra spine pairs stand where the drop trial of the placement
-  of run "cluster, spine pairs" read over 1.8% (`spine_extra_pairs`).
-- The clock figures miss the project's own bounds: cluster skew 55.7 ps
-  and insertion 811.8 ps at SS against 44 ps and 400 ps, and tile skew
+- The top's rounds work to a fraction of a ps: setup +0.5 ps at SS and
+  hold +4.6 ps at FF in run "closure rounds", and `make cluster-closed`
+  found no round that closed at its 1.0 ps margin, so it named the last.
+  Its placement read -13.4 ps where run "clean rebuild" read -5.2 ps, and
+  -67.7 ps at the final stage.
+- `port_hold_delays` (flow/cluster_setup.tcl) checks a port's setup slack
+  before it inserts its HB4xp67, not with the cell at the net's real load.
+  Behind `grid_in_tdest[1]` (six loads, 9 fF) the cell took 223 to 233 ps
+  at SS, and the ECO rounds took it out, put it back and made it a BUFx2
+  in turn (runs/closure-rounds.rst). The flow was not changed after that
+  run.
+- The drop stands 0.07 points under the limit on VDD (1.93%). The twelve
+  extra spine pairs stand where the drop trial of the placement of run
+  "cluster, spine pairs" read over 1.8% (`spine_extra_pairs`), and were
+  not placed again for this placement.
+- The clock figures miss the project's own bounds: cluster skew 65.2 ps
+  and insertion 801.7 ps at SS against 44 ps and 400 ps, and tile skew
   76.8 ps (runs/fge_cluster-checks.txt, runs/fge_tile-checks.txt). With the
   tile's registers 348 ps behind its pin at SS, no tree of the top meets
-  the insertion bound. The top's routed clock wires add about 26 ps of
-  spread in the west half after the clock stage, where the global route
-  stage takes the clock nets' spacing rules off
+  the insertion bound. The top's routed clock wires added about 26 ps of
+  spread in the west half after the clock stage in run "clean rebuild",
+  where the global route stage takes the clock nets' spacing rules off
   (runs/cluster-clock-trials.rst). The tile's trial branch_delay reads
   41.7 ps at global route and has not been routed
   (runs/tile-clock-trials.rst). Both stand in signoff/pending.
