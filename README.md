@@ -23,9 +23,10 @@ runs/closure-rounds.rst) printed `SIGNOFF PASS fge_tile`, and its top
 sign-off failed on one item alone: a pending row, `fge_cluster:slack`,
 that had stood for the run before and had nothing left to fail under it.
 The same layout, signed again after the row was removed (commit
-`11a5a09`), printed `SIGNOFF PASS fge_cluster` with 28 groups passed, but that was a second run of the sign-off by hand, not one `make signoff`. The project's clock figures miss their own
-bounds at both levels, and stand in signoff/pending with three trials at
-each level.
+`11a5a09`), printed `SIGNOFF PASS fge_cluster` with 28 groups passed,
+but in a second sign-off run by hand, not in one `make signoff`. The
+project's clock figures miss their own bounds at both levels, and stand in
+signoff/pending with three trials at each level.
 
 That run took the top through three ECO rounds (`make cluster-closed`),
 and the third, which it signed, meets setup by 0.5 ps at SS and hold by
